@@ -1,0 +1,29 @@
+// ---------------------------------------------------------------------------
+// fakeram7_256x32.v    Simulation model of the 256 x 32 SRAM macro
+// ---------------------------------------------------------------------------
+
+module fakeram7_256x32 (
+  output reg  [31:0] rd_out,
+  input  wire [7:0]  addr_in,
+  input  wire        we_in,
+  input  wire [31:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [31:0] mem [0:255];
+
+  // Read returns the old word, also in a write cycle
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+    else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule
