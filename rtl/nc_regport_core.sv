@@ -1,0 +1,388 @@
+// ---------------------------------------------------------------------------
+// nc_regport_core.sv    Register port, core clock side and registers
+// ---------------------------------------------------------------------------
+
+module nc_regport_core
+  import nc_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+
+  // From the configuration clock side
+  input  logic              cfg_req,
+  input  logic              cfg_we,
+  input  logic [15:0]       cfg_addr,
+  input  logic [31:0]       cfg_wdata,
+
+  // To the configuration clock side
+  output logic              core_ack,
+  output logic              core_busy,
+  output logic [31:0]       core_rdata,
+
+  // Control
+  output logic              ctrl_run,
+  output logic              ctrl_neuron_mode,
+  output logic              ctrl_count_enable,
+  output logic [2:0]        ctrl_count_k,
+  output logic [4:0]        ctrl_shift,
+  output logic              input_mode,
+  output logic              input_mode_write,
+  output logic              clear_start,
+
+  // Status events
+  input  logic              status_late_tick,
+  input  logic              status_overrun,
+  input  logic              status_flit_error,
+  input  logic              status_kind_error,
+  input  logic              status_staging_error,
+  input  logic              status_output_late,
+  input  logic              flit_error_count_pulse,
+  input  logic              clear_done,
+
+  // Counters
+  input  logic [31:0]       timestep_count,
+  input  logic [15:0]       ts_cycles,
+  input  logic [15:0]       ts_events,
+  input  logic              clear_busy,
+
+  // Memory access bus
+  output logic              mem_we,
+  output logic [15:0]       mem_addr,
+  output logic [31:0]       mem_wdata,
+  output logic              mem_req_route,
+  output logic              mem_req_bank,
+  output logic              mem_req_state,
+  output logic [7:0]        mem_req_weight,
+  input  logic              mem_done_route,
+  input  logic              mem_done_bank,
+  input  logic              mem_done_state,
+  input  logic [7:0]        mem_done_weight,
+  input  logic [31:0]       mem_rdata_route,
+  input  logic [31:0]       mem_rdata_bank,
+  input  logic [31:0]       mem_rdata_state,
+  input  logic [7:0][31:0]  mem_rdata_weight
+);
+
+  // ---------------------------------------------------------------------------
+  // Request crossing
+  // ---------------------------------------------------------------------------
+
+  logic req_sync;
+
+  nc_sync2 #(
+    .RESET_VALUE (1'b0)
+  ) u_req_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (cfg_req),
+    .q   (req_sync)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Address decode
+  // ---------------------------------------------------------------------------
+
+  logic       hit_internal;
+  logic       hit_route;
+  logic       hit_bank;
+  logic       hit_state;
+  logic       hit_weight;
+  logic [2:0] weight_feeder;
+  logic       hit_ctrl;
+  logic       hit_input_mode;
+  logic       hit_status;
+  logic       hit_command;
+  logic       hit_flit_errors;
+
+  assign hit_internal    = (mem_addr[15:8] == 8'h00);
+  assign hit_route       = (mem_addr[15:8] == 8'h01);
+  assign hit_bank        = (mem_addr[15:9] == 7'b000_0001);
+  assign hit_state       = (mem_addr[15:9] == 7'b000_0010);
+  assign hit_weight      = (mem_addr[15:14] == 2'b01);
+  assign weight_feeder   = mem_addr[13:11];
+
+  assign hit_ctrl        = (mem_addr == ADDR_CTRL);
+  assign hit_input_mode  = (mem_addr == ADDR_INPUT_MODE);
+  assign hit_status      = (mem_addr == ADDR_STATUS);
+  assign hit_command     = (mem_addr == ADDR_COMMAND);
+  assign hit_flit_errors = (mem_addr == ADDR_FLIT_ERRORS);
+
+  // ---------------------------------------------------------------------------
+  // Internal read data
+  // ---------------------------------------------------------------------------
+
+  logic [5:0]  status_flags;
+  logic [15:0] flit_errors;
+  logic [31:0] internal_rdata;
+
+  always_comb begin
+    internal_rdata = '0;
+    if (hit_internal) begin
+      case (mem_addr[7:0])
+        ADDR_CTRL[7:0]: begin
+          internal_rdata[0]    = ctrl_run;
+          internal_rdata[1]    = ctrl_neuron_mode;
+          internal_rdata[2]    = ctrl_count_enable;
+          internal_rdata[6:4]  = ctrl_count_k;
+          internal_rdata[12:8] = ctrl_shift;
+        end
+        ADDR_INPUT_MODE[7:0]: begin
+          internal_rdata[0] = input_mode;
+        end
+        ADDR_STATUS[7:0]: begin
+          internal_rdata[5:0]               = status_flags;
+          internal_rdata[STATUS_CLEAR_BUSY] = clear_busy;
+        end
+        ADDR_FLIT_ERRORS[7:0]: begin
+          internal_rdata[15:0] = flit_errors;
+        end
+        ADDR_TIMESTEP[7:0]: begin
+          internal_rdata = timestep_count;
+        end
+        ADDR_TS_CYCLES[7:0]: begin
+          internal_rdata[15:0] = ts_cycles;
+        end
+        ADDR_TS_EVENTS[7:0]: begin
+          internal_rdata[15:0] = ts_events;
+        end
+        default: begin
+          internal_rdata = '0;
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Memory returns
+  // ---------------------------------------------------------------------------
+
+  logic        memory_done;
+  logic [31:0] memory_rdata;
+
+  always_comb begin
+    memory_done  = (mem_req_route & mem_done_route) |
+                   (mem_req_bank  & mem_done_bank)  |
+                   (mem_req_state & mem_done_state) |
+                   (|(mem_req_weight & mem_done_weight));
+    memory_rdata = ({32{mem_req_route}} & mem_rdata_route) |
+                   ({32{mem_req_bank}}  & mem_rdata_bank)  |
+                   ({32{mem_req_state}} & mem_rdata_state);
+    for (int t = 0; t < 8; t++) begin
+      memory_rdata = memory_rdata | ({32{mem_req_weight[t]}} & mem_rdata_weight[t]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Access sequence
+  // ---------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DECODE,
+    MEMORY,
+    CLEAR,
+    ACK
+  } state_t;
+
+  state_t state;
+  logic   write_access;
+  logic   ctrl_write;
+  logic   input_mode_access;
+  logic   status_write;
+  logic   flit_errors_write;
+
+  assign write_access      = (state == DECODE) && mem_we;
+  assign ctrl_write        = write_access && hit_ctrl;
+  assign input_mode_access = write_access && hit_input_mode;
+  assign status_write      = write_access && hit_status;
+  assign flit_errors_write = write_access && hit_flit_errors;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state          <= IDLE;
+      core_busy      <= 1'b0;
+      core_ack       <= 1'b0;
+      mem_req_route  <= 1'b0;
+      mem_req_bank   <= 1'b0;
+      mem_req_state  <= 1'b0;
+      mem_req_weight <= '0;
+      clear_start    <= 1'b0;
+    end
+    else begin
+      clear_start <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (req_sync) begin
+            core_busy <= 1'b1;
+            state     <= DECODE;
+          end
+        end
+
+        DECODE: begin
+          if (hit_route) begin
+            mem_req_route <= 1'b1;
+            state         <= MEMORY;
+          end
+          else if (hit_bank) begin
+            mem_req_bank <= 1'b1;
+            state        <= MEMORY;
+          end
+          else if (hit_state) begin
+            mem_req_state <= 1'b1;
+            state         <= MEMORY;
+          end
+          else if (hit_weight) begin
+            mem_req_weight[weight_feeder] <= 1'b1;
+            state                         <= MEMORY;
+          end
+          else if (hit_command && mem_we && mem_wdata[0]) begin
+            clear_start <= 1'b1;
+            state       <= CLEAR;
+          end
+          else begin
+            core_ack <= 1'b1;
+            state    <= ACK;
+          end
+        end
+
+        MEMORY: begin
+          if (memory_done) begin
+            mem_req_route  <= 1'b0;
+            mem_req_bank   <= 1'b0;
+            mem_req_state  <= 1'b0;
+            mem_req_weight <= '0;
+            core_ack       <= 1'b1;
+            state          <= ACK;
+          end
+        end
+
+        // The compute side answers a refused clear with clear_done as well,
+        // so this state always ends.
+        CLEAR: begin
+          if (clear_done) begin
+            core_ack <= 1'b1;
+            state    <= ACK;
+          end
+        end
+
+        ACK: begin
+          if (!req_sync) begin
+            core_ack  <= 1'b0;
+            core_busy <= 1'b0;
+            state     <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Captured request
+  // ---------------------------------------------------------------------------
+
+  // The held fields are stable for two cycles before the synchronized
+  // request is seen, so they are captured as plain data at acceptance.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mem_we    <= 1'b0;
+      mem_addr  <= '0;
+      mem_wdata <= '0;
+    end
+    else if (state == IDLE && req_sync) begin
+      mem_we    <= cfg_we;
+      mem_addr  <= cfg_addr;
+      mem_wdata <= cfg_wdata;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+
+  // No reset on purpose: the value must stay put if rst_n arrives after the
+  // acknowledge has started to cross, while the other side samples it.
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      core_rdata <= mem_we ? '0 : internal_rdata;
+    end
+    else if (state == MEMORY && memory_done) begin
+      core_rdata <= mem_we ? '0 : memory_rdata;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Control registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctrl_run          <= 1'b0;
+      ctrl_neuron_mode  <= 1'b0;
+      ctrl_count_enable <= 1'b0;
+      ctrl_count_k      <= '0;
+      ctrl_shift        <= '0;
+      input_mode        <= 1'b0;
+      input_mode_write  <= 1'b0;
+    end
+    else begin
+      input_mode_write <= input_mode_access;
+
+      if (ctrl_write) begin
+        ctrl_run          <= mem_wdata[0];
+        ctrl_neuron_mode  <= mem_wdata[1];
+        ctrl_count_enable <= mem_wdata[2];
+        ctrl_count_k      <= mem_wdata[6:4];
+        ctrl_shift        <= mem_wdata[12:8];
+      end
+
+      if (input_mode_access) begin
+        input_mode <= mem_wdata[0];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status flags and flit error count
+  // ---------------------------------------------------------------------------
+
+  logic [5:0] status_events;
+  logic [5:0] status_clear;
+
+  assign status_events[STATUS_LATE_TICK]     = status_late_tick;
+  assign status_events[STATUS_OVERRUN]       = status_overrun;
+  assign status_events[STATUS_FLIT_ERROR]    = status_flit_error;
+  assign status_events[STATUS_KIND_ERROR]    = status_kind_error;
+  assign status_events[STATUS_STAGING_ERROR] = status_staging_error;
+  assign status_events[STATUS_OUTPUT_LATE]   = status_output_late;
+
+  assign status_clear = status_write ? mem_wdata[5:0] : 6'b0;
+
+  // An event in the cycle of a write-1-to-clear wins, so it is never lost.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_flags <= '0;
+    end
+    else begin
+      status_flags <= (status_flags & ~status_clear) | status_events;
+    end
+  end
+
+  // A count pulse in the cycle of a clearing write is counted after the clear.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flit_errors <= '0;
+    end
+    else if (flit_errors_write) begin
+      flit_errors <= {15'b0, flit_error_count_pulse};
+    end
+    else if (flit_error_count_pulse && flit_errors != 16'hFFFF) begin
+      flit_errors <= flit_errors + 16'd1;
+    end
+  end
+
+endmodule
