@@ -1,0 +1,216 @@
+# ---------------------------------------------------------------------------
+# Makefile    Implementation flow for nc_tile and nc_core
+# ---------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS      ?= 4
+OPENROAD     ?= openroad
+BUILD        := build
+
+# ---------------------------------------------------------------------------
+# Stage interface
+# ---------------------------------------------------------------------------
+# Each layout stage runs flow/LEVEL/STAGE.tcl (LEVEL is tile or core) in a
+# session of its own, from the repository root. The stage scripts source the
+# shared steps in flow/common/ (read.tcl first, save.tcl last), and take these
+# variables from the environment:
+#
+#   DESIGN        top module                    nc_tile, nc_core
+#   LEVEL_DIR     build folder of the level     build/nc_tile, build/nc_core
+#   REPORTS       report folder                 LEVEL_DIR/reports
+#   PLATFORM_DIR  ASAP7 platform, read in place
+#   TECH_LEF      technology LEF
+#   LEF_FILES     cell LEFs, then macro LEFs
+#   LIB_FILES     Liberty of one corner, macros last
+#   CORNER        ss (every stage) or ff (views)
+#   NETLIST       synthesized netlist           LEVEL_DIR/synth.v
+#   SDC_FILE      flow constraints              constraints/nc_LEVEL_func.sdc
+#   SDC_SHIFT     mode shift constraints        constraints/nc_LEVEL_shift.sdc
+#   INPUT_DB      database of the stage before  (not set for the floorplan)
+#   OUTPUT_DB     database of this stage        LEVEL_DIR/STAGE.odb
+#   OUTPUT_DEF    the same as DEF               LEVEL_DIR/STAGE.def
+#   HOOKS_DIR     tool settings                 tools/hooks, sourced by run_hook
+#   THREADS       thread count                  4
+#   DONT_USE      cell patterns kept out of synthesis and repair
+#
+# Synthesis also takes RTL_FILES, BLACKBOXES and OUTPUT, the tile views
+# VIEWS_DIR and WRITE_LEF, and the timing check INPUT_DEF and REPORT.
+#
+# Stages and their outputs, the same for both levels:
+#
+#   synth      LEVEL_DIR/synth.v        tools/synth.tcl
+#   floorplan  LEVEL_DIR/floorplan.odb  outline, rows, pins, taps, scan swap
+#   pdn        LEVEL_DIR/pdn.odb        power grid
+#   place      LEVEL_DIR/placed.odb     placement, scan stitch, repair, and placed.def
+#   views      LEVEL_DIR/views/         abstract LEF and Liberty, tile only
+#
+# Targets are LEVEL-synth, LEVEL-floorplan, LEVEL-pdn, LEVEL-place,
+# LEVEL-check (plain timing of placed.def in each mode), LEVEL-early
+# (signoff --early on placed.def), LEVEL-clean, and tile-views.
+#
+# A stage is redone when the content of its inputs changes, never for their
+# dates alone. Each output has a stamp beside it (STAGE.sha256) that lists the
+# digests of its inputs and settings, and the stamp is rewritten only when
+# that list changes.
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+VT_FLAVOURS  := LVT RVT SLVT
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# $(call cell_libs,SS|FF): standard cells of every flavour in use
+LIB_GROUPS   := AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib
+cell_libs     = $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group))))
+
+# DFFHQx4 has no scan twin, so flops go to DFFHQNx1 and are swapped for SDFHx1
+# after the floorplan. The thin and fractional drives ease congestion.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+# ---------------------------------------------------------------------------
+# Levels
+# ---------------------------------------------------------------------------
+
+TILE_RTL           := rtl/nc_pkg.sv rtl/nc_clock_gate.sv rtl/nc_multiplier.sv rtl/nc_lane.sv rtl/nc_tile.sv
+TILE_SDC           := constraints/nc_tile_func.sdc
+TILE_SHIFT         := constraints/nc_tile_shift.sdc
+TILE_SDC_ALL       := $(wildcard constraints/nc_tile_*.sdc)
+TILE_MACRO_LEFS    :=
+TILE_MACRO_LIBS_SS :=
+TILE_MACRO_LIBS_FF :=
+TILE_BLACKBOXES    :=
+TILE_VIEWS         := $(BUILD)/nc_tile/views
+
+CORE_RTL           := rtl/nc_pkg.sv $(filter-out rtl/nc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CORE_SDC           := constraints/nc_core_func.sdc
+CORE_SHIFT         := constraints/nc_core_shift.sdc
+CORE_SDC_ALL       := $(wildcard constraints/nc_core_*.sdc)
+CORE_MACROS        := fakeram_256x128 fakeram7_256x32 fakeram7_64x256
+CORE_MACRO_LEFS    := $(TILE_VIEWS)/nc_tile.lef $(foreach macro,$(CORE_MACROS),$(LEF_DIR)/$(macro).lef)
+CORE_MACRO_LIBS_SS := $(TILE_VIEWS)/nc_tile_ss.lib $(foreach macro,$(CORE_MACROS),$(LIB_DIR)/$(macro).lib)
+CORE_MACRO_LIBS_FF := $(TILE_VIEWS)/nc_tile_ff.lib $(foreach macro,$(CORE_MACROS),$(LIB_DIR)/$(macro).lib)
+CORE_BLACKBOXES    := nc_tile
+
+export PLATFORM_DIR TECH_LEF THREADS DONT_USE
+export HOOKS_DIR := tools/hooks
+
+FORCE:
+.PHONY: FORCE
+
+# $(call stamp,SETTINGS): digests of the prerequisites and the settings,
+# written to the target only when they differ from what it holds
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))' | sha256sum | sed 's/-$$/settings/'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Stage rules of one level: $(1) short name (tile, core), $(2) design, $(3) prefix
+# ---------------------------------------------------------------------------
+
+define level_rules
+$(2)_DIR      := $(BUILD)/$(2)
+$(2)_ENV       = DESIGN=$(2) LEVEL_DIR=$$($(2)_DIR) REPORTS=$$($(2)_DIR)/reports \
+                 NETLIST=$$($(2)_DIR)/synth.v SDC_FILE=$$($(3)_SDC) SDC_SHIFT=$$($(3)_SHIFT) \
+                 LEF_FILES="$(CELL_LEFS) $$($(3)_MACRO_LEFS)"
+$(2)_SS        = CORNER=ss LIB_FILES="$$(call cell_libs,SS) $$($(3)_MACRO_LIBS_SS)"
+$(2)_FF        = CORNER=ff LIB_FILES="$$(call cell_libs,FF) $$($(3)_MACRO_LIBS_FF)"
+$(2)_LAYOUT_IN = flow/$(1)/$$$$(notdir $$$$(basename $$$$@)).tcl $(wildcard flow/common/*.tcl) $(wildcard tools/hooks/*.tcl) \
+                 $$($(3)_SDC_ALL) tools/tools.mk $$($(3)_MACRO_LEFS) $$($(3)_MACRO_LIBS_SS)
+
+# Synthesis
+$$($(2)_DIR)/synth.sha256: $$($(3)_RTL) $$($(3)_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk $$($(3)_MACRO_LIBS_SS) FORCE
+	$$(call stamp,$(TOOL_VERSIONS) $$($(2)_ENV) $$($(2)_SS) $(DONT_USE) $(THREADS) $$($(3)_BLACKBOXES))
+
+$$($(2)_DIR)/synth.v: $$($(2)_DIR)/synth.sha256
+	@mkdir -p $$($(2)_DIR)/reports
+	$$($(2)_ENV) $$($(2)_SS) RTL_FILES="$$($(3)_RTL)" BLACKBOXES="$$($(3)_BLACKBOXES)" OUTPUT=$$@ \
+	  $$(call synth_run,$$($(2)_DIR)/synth)
+
+# Floorplan, scan swap included
+$$($(2)_DIR)/floorplan.sha256: $$($(2)_DIR)/synth.v $$($(2)_LAYOUT_IN) FORCE
+	$$(call stamp,$(TOOL_VERSIONS) $$($(2)_ENV) $$($(2)_SS) $(DONT_USE) $(THREADS))
+
+$$($(2)_DIR)/floorplan.odb: $$($(2)_DIR)/floorplan.sha256
+	$$($(2)_ENV) $$($(2)_SS) OUTPUT_DB=$$@ OUTPUT_DEF=$$(@:.odb=.def) \
+	  $$(call pnr_run,$$(@:.odb=.log),flow/$(1)/floorplan.tcl)
+
+# Power grid
+$$($(2)_DIR)/pdn.sha256: $$($(2)_DIR)/floorplan.odb $$($(2)_LAYOUT_IN) FORCE
+	$$(call stamp,$(TOOL_VERSIONS) $$($(2)_ENV) $$($(2)_SS) $(DONT_USE) $(THREADS))
+
+$$($(2)_DIR)/pdn.odb: $$($(2)_DIR)/pdn.sha256
+	$$($(2)_ENV) $$($(2)_SS) INPUT_DB=$$($(2)_DIR)/floorplan.odb OUTPUT_DB=$$@ OUTPUT_DEF=$$(@:.odb=.def) \
+	  $$(call pnr_run,$$(@:.odb=.log),flow/$(1)/pdn.tcl)
+
+# Placement, scan stitch and repair
+$$($(2)_DIR)/place.sha256: $$($(2)_DIR)/pdn.odb $$($(2)_LAYOUT_IN) FORCE
+	$$(call stamp,$(TOOL_VERSIONS) $$($(2)_ENV) $$($(2)_SS) $(DONT_USE) $(THREADS))
+
+$$($(2)_DIR)/placed.odb: $$($(2)_DIR)/place.sha256
+	$$($(2)_ENV) $$($(2)_SS) INPUT_DB=$$($(2)_DIR)/pdn.odb OUTPUT_DB=$$@ OUTPUT_DEF=$$(@:.odb=.def) \
+	  $$(call pnr_run,$$($(2)_DIR)/place.log,flow/$(1)/place.tcl)
+
+$$($(2)_DIR)/placed.def: $$($(2)_DIR)/placed.odb
+	@test -f $$@
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-early $(1)-clean
+$(1)-synth:     $$($(2)_DIR)/synth.v
+$(1)-floorplan: $$($(2)_DIR)/floorplan.odb
+$(1)-pdn:       $$($(2)_DIR)/pdn.odb
+$(1)-place:     $$($(2)_DIR)/placed.odb
+
+# Plain timing of the placed layout in OpenROAD, in each mode
+$(1)-check: $$($(2)_DIR)/placed.def
+	$$($(2)_ENV) $$($(2)_SS) INPUT_DEF=$$< REPORT=$$($(2)_DIR)/reports/check_func.rpt \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/check_timing.tcl > $$($(2)_DIR)/check_func.log 2>&1
+	$$($(2)_ENV) $$($(2)_SS) SDC_FILE=$$($(3)_SHIFT) INPUT_DEF=$$< REPORT=$$($(2)_DIR)/reports/check_shift.rpt \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/check_timing.tcl > $$($(2)_DIR)/check_shift.log 2>&1
+	@grep -H "wns\|tns\|worst slack" $$($(2)_DIR)/reports/check_func.rpt $$($(2)_DIR)/reports/check_shift.rpt
+
+# Constraints and taps before routing
+$(1)-early: $$($(2)_DIR)/placed.def
+	signoff run signoff/$(2).toml --early $$<
+
+$(1)-clean:
+	rm -rf $$($(2)_DIR)
+endef
+
+$(eval $(call level_rules,tile,nc_tile,TILE))
+$(eval $(call level_rules,core,nc_core,CORE))
+
+# ---------------------------------------------------------------------------
+# Tile views for the core, one corner a session
+# ---------------------------------------------------------------------------
+
+$(TILE_VIEWS)/views.sha256: $(BUILD)/nc_tile/placed.odb flow/tile/views.tcl constraints/nc_tile_views.sdc \
+                            $(TILE_SDC_ALL) tools/tools.mk FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(nc_tile_ENV) $(DONT_USE) $(THREADS))
+
+$(TILE_VIEWS)/nc_tile.lef $(TILE_VIEWS)/nc_tile_ss.lib &: $(TILE_VIEWS)/views.sha256
+	$(nc_tile_ENV) $(nc_tile_SS) SDC_FILE=constraints/nc_tile_views.sdc INPUT_DB=$(BUILD)/nc_tile/placed.odb VIEWS_DIR=$(TILE_VIEWS) WRITE_LEF=1 \
+	  $(call pnr_run,$(TILE_VIEWS)/views_ss.log,flow/tile/views.tcl)
+
+$(TILE_VIEWS)/nc_tile_ff.lib: $(TILE_VIEWS)/views.sha256
+	$(nc_tile_ENV) $(nc_tile_FF) SDC_FILE=constraints/nc_tile_views.sdc INPUT_DB=$(BUILD)/nc_tile/placed.odb VIEWS_DIR=$(TILE_VIEWS) WRITE_LEF=0 \
+	  $(call pnr_run,$(TILE_VIEWS)/views_ff.log,flow/tile/views.tcl)
+
+.PHONY: tile-views tile core all clean
+tile-views: $(TILE_VIEWS)/nc_tile.lef $(TILE_VIEWS)/nc_tile_ss.lib $(TILE_VIEWS)/nc_tile_ff.lib
+tile: tile-place tile-views
+core: core-place
+all: tile core
+
+clean: tile-clean core-clean
