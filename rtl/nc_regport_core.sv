@@ -97,7 +97,7 @@ module nc_regport_core
   assign hit_internal    = (mem_addr[15:8] == 8'h00);
   assign hit_route       = (mem_addr[15:8] == 8'h01);
   assign hit_bank        = (mem_addr[15:9] == 7'b000_0001);
-  assign hit_state       = (mem_addr[15:9] == 7'b000_0010);
+  assign hit_state       = (mem_addr[15:10] == 6'b00_0001);
   assign hit_weight      = (mem_addr[15:14] == 2'b01);
   assign weight_feeder   = mem_addr[13:11];
 

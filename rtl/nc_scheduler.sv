@@ -1,0 +1,924 @@
+// ---------------------------------------------------------------------------
+// nc_scheduler.sv    Input scheduler with frame banks, spike maps and issue
+// ---------------------------------------------------------------------------
+
+module nc_scheduler
+  import nc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  logic                  input_mode,
+  input  logic                  input_mode_write,
+
+  // Local output of the router
+  input  logic                  local_out_valid,
+  input  logic [FLIT_WIDTH-1:0] local_out_flit,
+  output logic                  local_out_ready,
+
+  // Timestep control
+  input  logic                  timestep_start,
+  input  logic                  issue_enable,
+  input  logic                  delivery_pause,
+  output logic                  issue_done,
+  output logic                  event_issued,
+
+  // Events to the weight feeders
+  output logic                  issue_valid,
+  output logic [7:0]            issue_axon,
+  output logic [7:0]            issue_operand,
+
+  // Delivery errors
+  output logic                  status_flit_error,
+  output logic                  status_kind_error,
+
+  // BANK window
+  input  logic                  mem_req,
+  input  logic                  mem_we,
+  input  logic [15:0]           mem_addr,
+  input  logic [31:0]           mem_wdata,
+  output logic                  mem_done,
+  output logic [31:0]           mem_rdata
+);
+
+  localparam int GROUPS      = 16;
+  localparam int GROUP_WIDTH = AXONS / GROUPS;
+  localparam int WORDS       = 256;
+  localparam int FIFO_DEPTH  = 4;
+
+  // Bank grants and pick results, used ahead of their logic
+  logic [1:0]             register_grant;
+  logic [1:0]             merge_grant;
+  logic [1:0]             issue_grant;
+  logic [2:0]             merge_pick;
+  logic [3:0]             group_index;
+  logic [GROUP_WIDTH-1:0] group_lowest;
+
+  // Bank operations, one a cycle on each bank
+  typedef enum logic [2:0] {
+    OP_IDLE,
+    OP_ISSUE,
+    OP_MERGE,
+    OP_REG_READ,
+    OP_REG_WRITE,
+    OP_INGEST_WRITE,
+    OP_RMW_READ,
+    OP_RMW_WRITE
+  } bank_op_t;
+
+  // ---------------------------------------------------------------------------
+  // Ingest buffer
+  // ---------------------------------------------------------------------------
+
+  // Only the fields used after routing are kept
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [5:0] delay;
+    logic [7:0] axon;
+    logic [7:0] value;
+  } ingest_t;
+
+  ingest_t                          fifo_entry [FIFO_DEPTH];
+  logic [$clog2(FIFO_DEPTH)-1:0]    fifo_write_pointer;
+  logic [$clog2(FIFO_DEPTH)-1:0]    fifo_read_pointer;
+  logic [$clog2(FIFO_DEPTH):0]      fifo_count;
+  logic [$clog2(FIFO_DEPTH):0]      fifo_count_next;
+  logic                             fifo_push;
+  logic                             fifo_pop;
+  ingest_t                          head;
+  logic                             head_valid;
+
+  assign fifo_push  = local_out_valid && local_out_ready;
+  assign head       = fifo_entry[fifo_read_pointer];
+  assign head_valid = (fifo_count != '0);
+
+  always_comb begin
+    fifo_count_next = fifo_count;
+    if (fifo_push && !fifo_pop) begin
+      fifo_count_next = fifo_count + 1'b1;
+    end
+    else if (fifo_pop && !fifo_push) begin
+      fifo_count_next = fifo_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      fifo_entry[fifo_write_pointer].kind  <= local_out_flit[FLIT_KIND_MSB:FLIT_KIND_LSB];
+      fifo_entry[fifo_write_pointer].delay <= local_out_flit[FLIT_DELAY_MSB:FLIT_DELAY_LSB];
+      fifo_entry[fifo_write_pointer].axon  <= local_out_flit[FLIT_AXON_MSB:FLIT_AXON_LSB];
+      fifo_entry[fifo_write_pointer].value <= local_out_flit[FLIT_VALUE_MSB:FLIT_VALUE_LSB];
+    end
+  end
+
+  // Ready is registered, so it may only stay high while one more flit fits
+  // after this cycle's transfer.
+  always_ff @(posedge clk) begin
+    if (rst || input_mode_write) begin
+      fifo_write_pointer <= '0;
+      fifo_read_pointer  <= '0;
+      fifo_count         <= '0;
+      local_out_ready    <= 1'b0;
+    end
+    else begin
+      if (fifo_push) begin
+        fifo_write_pointer <= fifo_write_pointer + 1'b1;
+      end
+      if (fifo_pop) begin
+        fifo_read_pointer <= fifo_read_pointer + 1'b1;
+      end
+      fifo_count      <= fifo_count_next;
+      local_out_ready <= !delivery_pause && (fifo_count_next < ($clog2(FIFO_DEPTH)+1)'(FIFO_DEPTH));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Delivery checks and filing
+  // ---------------------------------------------------------------------------
+
+  logic [5:0]  slot_base;
+  logic        head_spike;
+  logic        head_activation;
+  logic        head_flit_error;
+  logic        head_kind_error;
+  logic        head_next_map;
+  logic [5:0]  head_slot;
+  logic        head_bank;
+  logic [7:0]  head_word;
+  logic [31:0] head_operand;
+
+  assign head_spike      = (head.kind == KIND_SPIKE);
+  assign head_activation = (head.kind == KIND_ACTIVATION);
+  assign head_flit_error = head.kind[1] ||
+                           (head_spike && head.delay == DELAY_DROPPED) ||
+                           (head_activation && head.delay != 6'd0);
+  assign head_kind_error = !head_flit_error && (head_spike != input_mode);
+  assign head_next_map   = head_spike && (head.delay == 6'd0);
+  assign head_slot       = slot_base + head.delay;
+
+  always_comb begin
+    head_operand = '0;
+    if (head_spike) begin
+      head_bank                    = head_slot[0];
+      head_word                    = {head_slot[5:1], head.axon[7:5]};
+      head_operand[head.axon[4:0]] = 1'b1;
+    end
+    else begin
+      head_bank         = slot_base[0];
+      head_word         = head.axon;
+      head_operand[7:0] = head.value;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Filing and dispatch registers
+  // ---------------------------------------------------------------------------
+
+  // The filing register holds the bank word a flit goes to. The dispatch
+  // register adds that word's valid bit, looked up a cycle ahead and kept
+  // current while the operation waits for its bank.
+  logic        filed_valid;
+  logic        filed_next_map;
+  logic        filed_spike;
+  logic        filed_bank;
+  logic [7:0]  filed_word;
+  logic [7:0]  filed_axon;
+  logic [31:0] filed_operand;
+  logic        filed_accept;
+  logic        filed_word_valid;
+
+  logic        dispatch_valid;
+  logic        dispatch_next_map;
+  logic        dispatch_spike;
+  logic        dispatch_bank;
+  logic [7:0]  dispatch_word;
+  logic [7:0]  dispatch_axon;
+  logic [31:0] dispatch_operand;
+  logic        dispatch_word_valid;
+  logic        dispatch_word_current;
+  logic        dispatch_finished;
+  logic        dispatch_free;
+  logic        switch_request;
+  logic [1:0]  ingest_grant;
+
+  assign dispatch_finished = dispatch_valid && (dispatch_next_map || (|ingest_grant));
+  assign dispatch_free     = !dispatch_valid || dispatch_finished;
+
+  // A flit filed against the old slot base must be dispatched before the
+  // timestep switch, so none is filed while the switch waits.
+  assign filed_accept = (!filed_valid || dispatch_free) && !switch_request;
+  assign fifo_pop     = head_valid && filed_accept;
+
+  always_ff @(posedge clk) begin
+    if (rst || input_mode_write) begin
+      filed_valid    <= 1'b0;
+      dispatch_valid <= 1'b0;
+    end
+    else begin
+      if (filed_accept) begin
+        filed_valid <= head_valid && !head_flit_error && !head_kind_error;
+      end
+      else if (dispatch_free) begin
+        filed_valid <= 1'b0;
+      end
+
+      if (dispatch_free) begin
+        dispatch_valid <= filed_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (filed_accept) begin
+      filed_next_map <= head_next_map;
+      filed_spike    <= head_spike;
+      filed_bank     <= head_bank;
+      filed_word     <= head_word;
+      filed_axon     <= head.axon;
+      filed_operand  <= head_operand;
+    end
+
+    if (dispatch_free) begin
+      dispatch_next_map   <= filed_next_map;
+      dispatch_spike      <= filed_spike;
+      dispatch_bank       <= filed_bank;
+      dispatch_word       <= filed_word;
+      dispatch_axon       <= filed_axon;
+      dispatch_operand    <= filed_operand;
+      dispatch_word_valid <= filed_word_valid;
+    end
+    else begin
+      dispatch_word_valid <= dispatch_word_current;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_flit_error <= 1'b0;
+      status_kind_error <= 1'b0;
+    end
+    else begin
+      status_flit_error <= fifo_pop && head_flit_error;
+      status_kind_error <= fifo_pop && head_kind_error;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Valid bits, one per bank word
+  // ---------------------------------------------------------------------------
+
+  logic [1:0][WORDS-1:0] word_valid;
+  logic [1:0][WORDS-1:0] valid_set;
+  logic [1:0][WORDS-1:0] valid_clear;
+  logic [1:0]            valid_update;
+  logic [1:0]            valid_value;
+  logic [1:0][7:0]       valid_index;
+
+  // Each source decodes its own word, so no path runs through the choice
+  // of the bank operation into the 512 bits. At most one source acts on a
+  // bank in a cycle.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < WORDS; i++) begin
+        valid_set[b][i]   = (register_grant[b] && mem_we && mem_addr[7:0] == 8'(i)) ||
+                            (ingest_grant[b] && dispatch_word == 8'(i));
+        valid_clear[b][i] = (merge_grant[b] && {slot_base[5:1], merge_pick} == 8'(i)) ||
+                            (issue_grant[b] && group_index == 4'(i / GROUP_WIDTH) &&
+                             group_lowest[i % GROUP_WIDTH]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || input_mode_write) begin
+      word_valid <= '0;
+    end
+    else begin
+      word_valid <= (word_valid | valid_set) & ~valid_clear;
+    end
+  end
+
+  // Only register writes and ingest set the bits of words that ingest
+  // targets. Issue and merge clear words of the current frame and of the
+  // slot being merged, which no flit filed after the switch can reach.
+  always_comb begin
+    filed_word_valid      = word_valid[filed_bank][filed_word];
+    dispatch_word_current = dispatch_word_valid;
+    for (int b = 0; b < 2; b++) begin
+      if (register_grant[b] && mem_we && filed_bank == 1'(b) && mem_addr[7:0] == filed_word) begin
+        filed_word_valid = 1'b1;
+      end
+      if (ingest_grant[b] && filed_bank == 1'(b) && dispatch_word == filed_word) begin
+        filed_word_valid = 1'b1;
+      end
+      if (register_grant[b] && mem_we && dispatch_bank == 1'(b) && mem_addr[7:0] == dispatch_word) begin
+        dispatch_word_current = 1'b1;
+      end
+    end
+  end
+
+  // The register lookup is taken a cycle early from the held address and
+  // corrected for the updates of that cycle.
+  logic            register_bank;
+  logic            register_lookup;
+  logic            register_word_valid;
+  logic [1:0]      last_update;
+  logic [1:0]      last_value;
+  logic [1:0][7:0] last_index;
+
+  assign register_bank = mem_addr[8];
+
+  always_ff @(posedge clk) begin
+    register_lookup <= word_valid[register_bank][mem_addr[7:0]];
+    last_index      <= valid_index;
+    last_value      <= valid_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_update <= '0;
+    end
+    else begin
+      last_update <= valid_update;
+    end
+  end
+
+  always_comb begin
+    register_word_valid = register_lookup;
+    for (int b = 0; b < 2; b++) begin
+      if (last_update[b] && register_bank == 1'(b) && last_index[b] == mem_addr[7:0]) begin
+        register_word_valid = last_value[b];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Timestep switch
+  // ---------------------------------------------------------------------------
+
+  logic switch_pending;
+  logic switch_now;
+  logic snapshot_pending;
+  logic prime_pending;
+  logic current_bank;
+
+  assign switch_request = timestep_start || switch_pending;
+  assign switch_now     = switch_request && !filed_valid && dispatch_free;
+  assign current_bank   = ~slot_base[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      switch_pending   <= 1'b0;
+      snapshot_pending <= 1'b0;
+      prime_pending    <= 1'b0;
+      slot_base        <= '0;
+    end
+    else begin
+      switch_pending   <= switch_request && !switch_now;
+      snapshot_pending <= switch_now && !input_mode;
+      prime_pending    <= (switch_now && input_mode) || snapshot_pending;
+      if (switch_now) begin
+        slot_base <= slot_base + 6'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Next map and current map
+  // ---------------------------------------------------------------------------
+
+  logic [AXONS-1:0] next_map;
+  logic [AXONS-1:0] next_map_set;
+  logic [AXONS-1:0] merge_set;
+  logic [AXONS-1:0] current_map;
+
+  always_comb begin
+    next_map_set = '0;
+    if (dispatch_valid && dispatch_next_map) begin
+      next_map_set[dispatch_axon] = 1'b1;
+    end
+  end
+
+  // The INT8 frame is copied from the valid bits one cycle after the switch,
+  // when the last flit filed against the old frame has set its bit.
+  always_ff @(posedge clk) begin
+    if (rst || input_mode_write) begin
+      next_map    <= '0;
+      current_map <= '0;
+    end
+    else begin
+      if (switch_now) begin
+        next_map <= '0;
+      end
+      else begin
+        next_map <= next_map | next_map_set | merge_set;
+      end
+
+      if (switch_now && input_mode) begin
+        current_map <= next_map | next_map_set | merge_set;
+      end
+      else if (snapshot_pending) begin
+        current_map <= word_valid[current_bank];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Issue: group pick
+  // ---------------------------------------------------------------------------
+
+  // Two-level find-first. A registered set of remaining groups feeds one
+  // queued group ahead of the group being issued, so a group change costs
+  // no cycle and no path runs through all 256 bits.
+  logic [GROUPS-1:0]                     groups_left;
+  logic [GROUPS-1:0][GROUP_WIDTH-1:0]    map_group;
+  logic [GROUPS-1:0]                     group_occupied;
+  logic [GROUPS-1:0]                     fetch_onehot;
+  logic                                  fetch_any;
+  logic [3:0]                            fetch_group;
+  logic [GROUP_WIDTH-1:0]                fetch_bits;
+
+  assign map_group = current_map;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_occupied[g] = |map_group[g];
+    end
+  end
+
+  always_comb begin
+    fetch_onehot = groups_left & (~groups_left + 1'b1);
+    fetch_any    = |groups_left;
+    fetch_group  = '0;
+    fetch_bits   = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (fetch_onehot[g]) begin
+        fetch_group = 4'(g);
+      end
+      fetch_bits = fetch_bits | ({GROUP_WIDTH{fetch_onehot[g]}} & map_group[g]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Issue: axon pick
+  // ---------------------------------------------------------------------------
+
+  logic                   armed;
+  logic                   queue_valid;
+  logic [GROUP_WIDTH-1:0] queue_bits;
+  logic [3:0]             queue_group;
+  logic                   group_valid;
+  logic [GROUP_WIDTH-1:0] group_bits;
+  logic [GROUP_WIDTH-1:0] group_rest;
+  logic                   group_last;
+  logic [3:0]             lowest_index;
+  logic                   group_free;
+  logic                   queue_take;
+  logic                   queue_free;
+  logic                   issue_pop;
+  logic [7:0]             pop_axon;
+  logic [1:0]             rmw_forced;
+  logic                   issue_empty;
+  logic                   merge_active;
+
+  logic                   group_single;
+  logic [GROUP_WIDTH-1:0] rest_lowest;
+  logic [GROUP_WIDTH-1:0] queue_lowest;
+  logic                   rest_single;
+  logic                   queue_single;
+
+  assign group_lowest = group_bits & (~group_bits + 1'b1);
+  assign group_rest   = group_bits & ~group_lowest;
+  assign group_last   = group_single;
+
+  // Whether one bit is left is kept in a register, so a pop decides the
+  // next group without first finding the lowest bit.
+  assign rest_lowest  = group_rest & (~group_rest + 1'b1);
+  assign rest_single  = ((group_rest & ~rest_lowest) == '0);
+  assign queue_lowest = queue_bits & (~queue_bits + 1'b1);
+  assign queue_single = ((queue_bits & ~queue_lowest) == '0);
+
+  always_comb begin
+    lowest_index = '0;
+    for (int i = 0; i < GROUP_WIDTH; i++) begin
+      if (group_lowest[i]) begin
+        lowest_index = 4'(i);
+      end
+    end
+  end
+
+  assign pop_axon   = {group_index, lowest_index};
+  assign issue_pop  = issue_enable && armed && group_valid &&
+                      !(!input_mode && rmw_forced[current_bank]);
+  assign group_free = !group_valid || (issue_pop && group_last);
+  assign queue_take = group_free && queue_valid;
+  assign queue_free = !queue_valid || queue_take;
+
+  always_ff @(posedge clk) begin
+    if (rst || input_mode_write) begin
+      groups_left <= '0;
+      queue_valid <= 1'b0;
+      group_valid <= 1'b0;
+    end
+    else if (prime_pending) begin
+      groups_left <= group_occupied;
+      queue_valid <= 1'b0;
+      group_valid <= 1'b0;
+    end
+    else begin
+      if (group_free) begin
+        group_valid <= queue_valid;
+      end
+      if (queue_free) begin
+        queue_valid <= fetch_any;
+        groups_left <= groups_left & ~fetch_onehot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_free) begin
+      group_bits   <= queue_bits;
+      group_index  <= queue_group;
+      group_single <= queue_single;
+    end
+    else if (issue_pop) begin
+      group_bits   <= group_rest;
+      group_single <= rest_single;
+    end
+
+    if (queue_free) begin
+      queue_bits  <= fetch_bits;
+      queue_group <= fetch_group;
+    end
+  end
+
+  assign issue_empty = !group_valid && !queue_valid && (groups_left == '0);
+
+  // Armed from the prime cycle of a switch until the issue of that timestep
+  // is reported done. An input mode write empties the pick, so an armed
+  // issue then ends at once.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed      <= 1'b0;
+      issue_done <= 1'b0;
+    end
+    else begin
+      issue_done <= armed && issue_enable && issue_empty && !merge_active && !issue_done;
+      if (prime_pending) begin
+        armed <= 1'b1;
+      end
+      else if (issue_done) begin
+        armed <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Issue: event pipeline to the feeders
+  // ---------------------------------------------------------------------------
+
+  logic       axon_valid;
+  logic [7:0] axon_index;
+  logic       axon_frame;
+  logic       axon_bank;
+  logic       read_valid;
+  logic [7:0] read_axon;
+  logic       read_frame;
+  logic       read_bank;
+
+  logic [1:0][31:0] bank_read_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axon_valid  <= 1'b0;
+      read_valid  <= 1'b0;
+      issue_valid <= 1'b0;
+    end
+    else begin
+      axon_valid  <= issue_pop;
+      read_valid  <= axon_valid;
+      issue_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    axon_index    <= pop_axon;
+    axon_frame    <= !input_mode;
+    axon_bank     <= current_bank;
+    read_axon     <= axon_index;
+    read_frame    <= axon_frame;
+    read_bank     <= axon_bank;
+    issue_axon    <= read_axon;
+    issue_operand <= read_frame ? bank_read_data[read_bank][7:0] : 8'd1;
+  end
+
+  assign event_issued = axon_valid;
+
+  // ---------------------------------------------------------------------------
+  // Merge of the next spike slot
+  // ---------------------------------------------------------------------------
+
+  logic [7:0] merge_slot_valid;
+  logic [7:0] merge_pending;
+  logic [7:0] merge_onehot;
+  logic       merge_bank;
+  logic       merge_load;
+  logic       merge_want;
+  logic [1:0] merge_in_flight;
+
+  assign merge_bank = slot_base[0];
+
+  // The slot's valid bits are copied a cycle after the switch and then
+  // cleared as words are read, since nothing else can set them until the
+  // slot comes round again.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      merge_slot_valid[j] = word_valid[merge_bank][{slot_base[5:1], 3'(j)}];
+    end
+    merge_onehot = merge_pending & (~merge_pending + 1'b1);
+    merge_pick   = '0;
+    for (int j = 0; j < 8; j++) begin
+      if (merge_onehot[j]) begin
+        merge_pick = 3'(j);
+      end
+    end
+  end
+
+  assign merge_want = merge_active && (merge_pending != '0);
+
+  // Merging runs in spiking mode only, because in INT8 mode the same words
+  // hold the frames.
+  always_ff @(posedge clk) begin
+    if (rst || input_mode_write) begin
+      merge_load    <= 1'b0;
+      merge_active  <= 1'b0;
+      merge_pending <= '0;
+    end
+    else begin
+      merge_load <= switch_now && input_mode;
+      if (merge_load) begin
+        merge_active  <= 1'b1;
+        merge_pending <= merge_slot_valid;
+      end
+      else begin
+        if (|merge_grant) begin
+          merge_pending <= merge_pending & ~merge_onehot;
+        end
+        if (merge_active && merge_pending == '0 && merge_in_flight == '0) begin
+          merge_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // BANK window requests
+  // ---------------------------------------------------------------------------
+
+  logic       register_busy;
+  logic       register_served;
+  logic       register_seen;
+  logic       register_want;
+
+  assign register_want = mem_req && !register_busy && !register_served && register_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      register_busy   <= 1'b0;
+      register_served <= 1'b0;
+      register_seen   <= 1'b0;
+    end
+    else begin
+      register_seen <= mem_req && !register_busy && !register_served;
+
+      if (|register_grant) begin
+        register_busy <= 1'b1;
+      end
+      else if (mem_done) begin
+        register_busy <= 1'b0;
+      end
+
+      if (mem_done) begin
+        register_served <= 1'b1;
+      end
+      else if (!mem_req) begin
+        register_served <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bank arbitration
+  // ---------------------------------------------------------------------------
+
+  // Order on each bank: the write half of a read-modify-write, issue,
+  // merge, register access, ingest. The INT8 issue bank is kept for the
+  // issue while it may pop, so no lower request depends on the pick logic.
+  bank_op_t  [1:0]       bank_op;
+  logic      [1:0][7:0]  bank_word;
+  logic      [1:0][31:0] bank_operand;
+  logic      [1:0]       bank_spike;
+  logic      [1:0][2:0]  bank_merge_word;
+  bank_op_t  [1:0]       next_op;
+  logic      [1:0][7:0]  next_word;
+  logic      [1:0][31:0] next_operand;
+  logic      [1:0]       next_spike;
+  logic      [1:0]       issue_hold;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      rmw_forced[b]      = (bank_op[b] == OP_RMW_READ);
+      issue_hold[b]      = !input_mode && armed && issue_enable && (current_bank == 1'(b));
+      issue_grant[b]     = issue_pop && !input_mode && (current_bank == 1'(b));
+      merge_grant[b]     = merge_want && (merge_bank == 1'(b)) &&
+                           !rmw_forced[b] && !issue_hold[b];
+      register_grant[b]  = register_want && (register_bank == 1'(b)) &&
+                           !rmw_forced[b] && !issue_hold[b] &&
+                           !(merge_want && (merge_bank == 1'(b)));
+      ingest_grant[b]    = dispatch_valid && !dispatch_next_map && (dispatch_bank == 1'(b)) &&
+                           !rmw_forced[b] && !issue_hold[b] &&
+                           !(merge_want && (merge_bank == 1'(b))) &&
+                           !(register_want && (register_bank == 1'(b)));
+
+      next_op[b]      = OP_IDLE;
+      next_word[b]    = bank_word[b];
+      next_operand[b] = bank_operand[b];
+      next_spike[b]   = bank_spike[b];
+      valid_update[b] = 1'b0;
+      valid_value[b]  = 1'b0;
+      valid_index[b]  = bank_word[b];
+
+      if (rmw_forced[b]) begin
+        next_op[b] = OP_RMW_WRITE;
+      end
+      else if (issue_grant[b]) begin
+        next_op[b]      = OP_ISSUE;
+        next_word[b]    = pop_axon;
+        valid_update[b] = 1'b1;
+        valid_value[b]  = 1'b0;
+        valid_index[b]  = pop_axon;
+      end
+      else if (merge_grant[b]) begin
+        next_op[b]      = OP_MERGE;
+        next_word[b]    = {slot_base[5:1], merge_pick};
+        valid_update[b] = 1'b1;
+        valid_value[b]  = 1'b0;
+        valid_index[b]  = {slot_base[5:1], merge_pick};
+      end
+      else if (register_grant[b]) begin
+        next_op[b]      = mem_we ? OP_REG_WRITE : OP_REG_READ;
+        next_word[b]    = mem_addr[7:0];
+        next_operand[b] = mem_wdata;
+        valid_update[b] = mem_we;
+        valid_value[b]  = 1'b1;
+        valid_index[b]  = mem_addr[7:0];
+      end
+      else if (ingest_grant[b]) begin
+        next_op[b]      = dispatch_word_valid ? OP_RMW_READ : OP_INGEST_WRITE;
+        next_word[b]    = dispatch_word;
+        next_operand[b] = dispatch_operand;
+        next_spike[b]   = dispatch_spike;
+        valid_update[b] = 1'b1;
+        valid_value[b]  = 1'b1;
+        valid_index[b]  = dispatch_word;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (rst) begin
+        bank_op[b] <= OP_IDLE;
+      end
+      else begin
+        bank_op[b] <= next_op[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_word    <= next_word;
+    bank_operand <= next_operand;
+    bank_spike   <= next_spike;
+    for (int b = 0; b < 2; b++) begin
+      if (merge_grant[b]) begin
+        bank_merge_word[b] <= merge_pick;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Banks
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]       bank_enable;
+  logic [1:0]       bank_write;
+  logic [1:0][31:0] bank_write_data;
+  logic [1:0][31:0] rmw_data;
+  logic [1:0][8:0]  activation_sum;
+
+  // The write half of a read-modify-write takes the word straight from the
+  // read data of the cycle before, with the spike ORed in or the activation
+  // added with saturation at 255.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      activation_sum[b] = {1'b0, bank_read_data[b][7:0]} + {1'b0, bank_operand[b][7:0]};
+      if (bank_spike[b]) begin
+        rmw_data[b] = bank_read_data[b] | bank_operand[b];
+      end
+      else if (activation_sum[b][8]) begin
+        rmw_data[b] = 32'h0000_00FF;
+      end
+      else begin
+        rmw_data[b] = {24'b0, activation_sum[b][7:0]};
+      end
+
+      bank_enable[b]     = (bank_op[b] != OP_IDLE);
+      bank_write[b]      = (bank_op[b] == OP_REG_WRITE) ||
+                           (bank_op[b] == OP_INGEST_WRITE) ||
+                           (bank_op[b] == OP_RMW_WRITE);
+      bank_write_data[b] = (bank_op[b] == OP_RMW_WRITE) ? rmw_data[b] : bank_operand[b];
+    end
+  end
+
+  nc_sram_256x32 u_bank0 (
+    .clk          (clk),
+    .chip_enable  (bank_enable[0]),
+    .write_enable (bank_write[0]),
+    .address      (bank_word[0]),
+    .write_data   (bank_write_data[0]),
+    .read_data    (bank_read_data[0])
+  );
+
+  nc_sram_256x32 u_bank1 (
+    .clk          (clk),
+    .chip_enable  (bank_enable[1]),
+    .write_enable (bank_write[1]),
+    .address      (bank_word[1]),
+    .write_data   (bank_write_data[1]),
+    .read_data    (bank_read_data[1])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read returns
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]      returned_merge;
+  logic [1:0][2:0] returned_merge_word;
+  logic [1:0]      returned_register;
+  logic            register_valid_at_grant;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      returned_merge    <= '0;
+      returned_register <= '0;
+    end
+    else begin
+      for (int b = 0; b < 2; b++) begin
+        returned_merge[b]    <= (bank_op[b] == OP_MERGE);
+        returned_register[b] <= (bank_op[b] == OP_REG_READ);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    returned_merge_word <= bank_merge_word;
+    if (|register_grant) begin
+      register_valid_at_grant <= register_word_valid;
+    end
+  end
+
+  assign merge_in_flight = returned_merge | {bank_op[1] == OP_MERGE, bank_op[0] == OP_MERGE};
+
+  always_comb begin
+    merge_set = '0;
+    for (int b = 0; b < 2; b++) begin
+      if (returned_merge[b]) begin
+        merge_set[returned_merge_word[b]*32 +: 32] = bank_read_data[b];
+      end
+    end
+  end
+
+  // A read of a word whose valid bit is clear returns 0.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mem_done  <= 1'b0;
+      mem_rdata <= '0;
+    end
+    else begin
+      mem_done <= (bank_op[0] == OP_REG_WRITE) || (bank_op[1] == OP_REG_WRITE) ||
+                  (|returned_register);
+      if (returned_register[0]) begin
+        mem_rdata <= register_valid_at_grant ? bank_read_data[0] : 32'd0;
+      end
+      else if (returned_register[1]) begin
+        mem_rdata <= register_valid_at_grant ? bank_read_data[1] : 32'd0;
+      end
+      else if (bank_op[0] == OP_REG_WRITE || bank_op[1] == OP_REG_WRITE) begin
+        mem_rdata <= '0;
+      end
+    end
+  end
+
+endmodule
