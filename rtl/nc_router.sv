@@ -247,7 +247,7 @@ module nc_router
     end
 
     credit_overflow : assert property (
-      @(posedge clk) disable iff (rst)
+      @(posedge clk) disable iff (rst !== 1'b0)
       !(credit_return[o] && !grant_valid[o] && credits[o] == CREDIT_FULL)
     );
   end
@@ -283,7 +283,7 @@ module nc_router
   for (genvar i = 0; i < PORTS; i++) begin : g_latency_input
     for (genvar o = 0; o < PORTS; o++) begin : g_latency_output
       pass_through : assert property (
-        @(posedge clk) disable iff (rst)
+        @(posedge clk) disable iff (rst !== 1'b0)
         $past(in_valid[i], 2) && !$past(head_valid[i]) && request[o] == PORTS'(1 << i) && output_enable[o]
         |=> out_valid[o]
       );

@@ -158,12 +158,12 @@ module nc_router_input
   // ---------------------------------------------------------------------------
 
   buffer_overflow : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(capture_valid && !pop && count == DEPTH[POINTER_WIDTH:0])
   );
 
   pop_from_empty : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(pop && !head_valid)
   );
 

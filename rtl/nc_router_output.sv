@@ -84,7 +84,7 @@ module nc_router_output
   // ---------------------------------------------------------------------------
 
   grant_one_hot : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     (grant & (grant - 1'b1)) == '0
   );
 
