@@ -1,0 +1,372 @@
+..
+   ---------------------------------------------------------------------------
+   interface.rst    Ports, registers and link protocol of nc_core
+   ---------------------------------------------------------------------------
+
+=============================
+Acrylic-NC Core Interface
+=============================
+
+1 Overview
+==========
+
+nc_core is a neural core of 256 neurons with 256 axons each. It receives
+events as 36-bit flits on four mesh links, files them by timestep, applies each
+event to all 256 neurons, updates the neurons once a timestep and sends their
+output events back into the mesh. Software loads weights, neuron state and
+routes through a 32-bit register port on its own clock. This document gives
+everything that is visible at the ports and registers.
+
+Two clocks enter the core. clk runs the neural datapath, the router and the
+links at 666 ps. cfg_clk runs the pin side of the register port at 5 ns and is
+asynchronous to clk.
+
+2 Ports
+=======
+
+The ports are listed in this table. The prefix ``mesh_D_`` stands for the four
+sides ``n``, ``e``, ``s`` and ``w``.
+
+=====================  =====  =====  ========  ===============================================
+Port                   Dir    Width  Clock     Function
+=====================  =====  =====  ========  ===============================================
+clk                    in     1                core clock, 666 ps
+cfg_clk                in     1                register port clock, 5 ns
+rst_n                  in     1      async     core domain reset, low active
+cfg_rst_n              in     1      async     register port domain reset, low active
+tick                   in     1      clk       one-cycle pulse, one per timestep
+mesh_D_in_flit         in     36     clk       flit from the neighbour on side D
+mesh_D_in_valid        in     1      clk       mesh_D_in_flit holds a flit
+mesh_D_in_credit       out    1      clk       one pulse for each input buffer slot freed
+mesh_D_out_flit        out    36     clk       flit to the neighbour on side D
+mesh_D_out_valid       out    1      clk       mesh_D_out_flit holds a flit
+mesh_D_out_credit      in     1      clk       one pulse for each slot the neighbour frees
+reg_req                in     1      cfg_clk   register request, held until reg_ack rises
+reg_we                 in     1      cfg_clk   1 write, 0 read
+reg_addr               in     16     cfg_clk   word address
+reg_wdata              in     32     cfg_clk   write data
+reg_ack                out    1      cfg_clk   acknowledge, held until reg_req falls
+reg_rdata              out    32     cfg_clk   read data, valid while reg_ack is high
+scan_en                in     1                scan shift enable, 0 in function
+scan_in                in     16               scan chain inputs
+scan_out               out    16               scan chain outputs
+=====================  =====  =====  ========  ===============================================
+
+Every link output and reg_ack and reg_rdata are driven from registers. Every
+link input is captured into a register before it is used, and the register
+port inputs are captured by cfg_clk registers.
+
+3 Mesh Links
+============
+
+3.1 Flit Format
+---------------
+
+A flit has the fields in this table. The link carries no parity.
+
+=======  ======  ========================================================
+Bits     Field   Meaning
+=======  ======  ========================================================
+35:30    dx      signed hop count, east positive
+29:24    dy      signed hop count, north positive
+23:22    kind    0 spike, 1 activation, 2 and 3 reserved
+21:16    delay   spike: extra timesteps before delivery, 0 to 62; activation: 0
+15:8     axon    target axon
+7:0      value   UINT8 activation; 0 in a spike
+=======  ======  ========================================================
+
+3.2 Routing
+-----------
+
+Routing is X first, then Y. At each core a flit with dx > 0 leaves east, with
+dx < 0 west, else with dy > 0 north, with dy < 0 south, and with dx = dy = 0 it
+is delivered to the core's own input scheduler. The output port moves the
+field that it serves one step toward zero (east dx - 1, west dx + 1, north
+dy - 1, south dy + 1), so a flit always carries offsets relative to the core
+that receives it. The output converter's flits take the same route, and a
+route with dx = dy = 0 delivers to the core itself.
+
+Each output arbitrates among its five inputs round robin. X-Y order on a mesh
+cannot deadlock, and events of one timestep commute (section 6), so the links
+need no ordering rule.
+
+3.3 Flow Control
+----------------
+
+Each link input has a buffer of 8 flits. A sender starts with 8 credits when
+its reset ends, presents a flit only with a credit in hand, and gains one
+credit for each pulse on its ``mesh_D_out_credit`` input. The receiver pulses
+``mesh_D_in_credit`` once for each flit that leaves its buffer. Eight credits
+cover the round trip between abutted cores, so a link carries one flit every
+cycle.
+
+3.4 Latency
+-----------
+
+A flit that passes through the core, valid on ``mesh_X_in`` in cycle c, is
+valid on ``mesh_Y_out`` in cycle c + 3 when the output is free and holds a
+credit. The three stages are the input register, the router stage and the
+output register.
+
+3.5 Delivery Checks
+-------------------
+
+A flit delivered to the core is dropped and counted in FLIT_ERRORS when its
+kind is reserved, when it is a spike with delay 63, or when it is an
+activation with a delay other than 0 (STATUS.flit_error). A flit whose kind
+does not match the input mode is dropped and counted as well
+(STATUS.kind_error).
+
+4 Register Port
+===============
+
+4.1 Handshake
+-------------
+
+The register port is a four-phase handshake on cfg_clk. The master raises
+reg_req with reg_we, reg_addr and reg_wdata and holds all four until reg_ack
+rises. It then drops reg_req, and the core drops reg_ack. The master may raise
+the next request once reg_ack is low. reg_rdata is valid while reg_ack is high.
+
+The cfg_clk side captures the request fields in its own registers and passes a
+request level to the core domain through a two-stage synchronizer. The core
+domain captures the held fields when it accepts the request, keeps a busy
+level from acceptance until it has seen the request fall after its
+acknowledge, and returns acknowledge and busy through two-stage synchronizers.
+The cfg_clk side loads reg_rdata before it raises reg_ack. It forwards a new
+request only while the returned acknowledge and busy are both low. The busy
+synchronizer resets to 1, so after cfg_rst_n no request is forwarded before
+the core's true busy level has crossed.
+
+An access takes about 5 cfg_clk cycles and 6 clk cycles in the handshake, plus
+the wait for a free memory cycle (section 4.4).
+
+4.2 Register Map
+----------------
+
+Addresses are word addresses. The control and status registers are listed in
+this table. Unlisted addresses read 0 and ignore writes.
+
+=======  ===========  ======  ==================================================================
+Address  Name         Access  Fields
+=======  ===========  ======  ==================================================================
+0x0000   CTRL         rw      [0] run, [1] neuron_mode (0 LIF, 1 ReLU), [2] count_enable,
+                              [6:4] count_k, [12:8] shift; other bits read 0; reset 0
+0x0001   INPUT_MODE   rw      [0] input_mode (0 INT8, 1 spiking); reset 0; any write clears
+                              every stored frame, future spike map, next map and current map
+0x0002   STATUS       r/w1c   [0] late_tick, [1] overrun, [2] flit_error, [3] kind_error,
+                              [4] staging_error, [5] output_late, [6] clear_busy (read only)
+0x0003   COMMAND      w       [0] clear memories (section 4.5)
+0x0004   FLIT_ERRORS  r/wc    [15:0] dropped flits, saturating at 65,535; any write clears
+0x0005   TIMESTEP     r       [31:0] timesteps started since reset
+0x0006   TS_CYCLES    r       [15:0] cycles between the last two timestep starts
+0x0007   TS_EVENTS    r       [15:0] events issued in the last finished synaptic phase
+=======  ===========  ======  ==================================================================
+
+The memory windows are listed in this table.
+
+===============  ========  ==========================================================
+Address          Window    Word
+===============  ========  ==========================================================
+0x0100 + n       ROUTE     route of neuron n, n = 0 to 255
+0x0200 + a       BANK0     scheduler bank 0, word a
+0x0300 + a       BANK1     scheduler bank 1, word a
+0x0400 + 8p + q  STATE     neuron state pair p = 0 to 127, sub-word q = 0 to 7
+0x4000 + 1024s   WEIGHT    weight SRAM s = 0 to 15, axon a, sub-word q = 0 to 3
+  + 4a + q
+===============  ========  ==========================================================
+
+4.3 Memory Words
+----------------
+
+A route has the fields in this table. The reserved bits read back as written.
+
+=======  =======  ==========================================
+Bits     Field    Meaning
+=======  =======  ==========================================
+31       enable   0 drops the neuron's outputs
+30:25    dx       signed hop count of the output flit
+24:19    dy       signed hop count of the output flit
+18:11    axon     axon at the target core
+10:5     delay    spike delay, 0 to 62; ignored for activations
+4:0      ---      reserved
+=======  =======  ==========================================
+
+Weight SRAM s holds byte j of word a as the signed INT8 weight from axon a to
+neuron 16s + j. Sub-word q holds bytes 4q to 4q + 3, byte 4q in bits 7:0.
+
+STATE pair p lies in state SRAM p / 64, word p mod 64. Sub-words 0 to 3 hold the
+record in bits 127:0 of the word, and sub-words 4 to 7 the record in bits
+255:128. Neuron n = 32t + i (tile t, index i) lies in SRAM t / 4, word
+2i + (t / 2 mod 2), upper record if t is odd. A record has the sub-words in
+this table. Fields of 24 bits are two's complement, and the bits above them
+read 0.
+
+=========  ===========================================
+Sub-word   Contents
+=========  ===========================================
+0          [23:0] potential V
+1          [23:0] threshold
+2          [23:0] leak
+3          [23:0] reset value, [31:24] spike count
+=========  ===========================================
+
+A bank word written through the port becomes valid. A bank word that is not
+valid reads as 0. In INT8 mode bank f mod 2 holds frame f, word a holds the
+activation of axon a in bits 7:0. In spiking mode timestep slot s (section 6)
+holds axons 0 to 255 in words 8(s / 2) to 8(s / 2) + 7 of bank s mod 2, axon a
+in word 8(s / 2) + a / 32, bit a mod 32.
+
+4.4 Wide Words and Access Order
+-------------------------------
+
+A weight word (128 bits) or a state word (256 bits) is written through a
+staging register. Writes of the lower sub-words (0 to 2 of a weight word, 0 to
+6 of a state word) go to the staging register, which keeps a valid bit for
+each. The last sub-word commits the whole word to the SRAM if every other
+sub-word is valid for the same word address. Otherwise the SRAM is left
+unchanged and STATUS.staging_error is set. The valid bits clear on commit, on
+rst_n, and when a sub-word of another word address is written, which starts
+the staging register anew with that sub-word. Each weight SRAM pair has its own
+staging register, and the state SRAMs share one. A read returns the addressed
+sub-word of the stored word and never reads the staging register.
+
+The core has priority over the register port at every memory. The port's
+access waits as listed in this table, and completes within one timestep.
+
+==============  =======================================================================
+Window          An access waits for
+==============  =======================================================================
+WEIGHT          a cycle in which no event reads the SRAM pair
+STATE           the end of the somatic phase and its write-backs, so a port write never
+                falls between the somatic read and write-back of a word
+BANK            its turn in the bank's operation sequence, which never splits a
+                read-modify-write
+ROUTE           a cycle in which the output converter does not read the table
+==============  =======================================================================
+
+Requests to one address are served in the order of the handshake, since the
+port carries one request at a time. A port write and a core write to the same
+memory word in one timestep take effect in the order in which the memory
+serves them, which the table above fixes for STATE and BANK. Software changes
+weights and routes only while the core is stopped (CTRL.run = 0) or between
+the events that use them.
+
+4.5 Clear Command
+-----------------
+
+Writing 1 to COMMAND bit 0 while CTRL.run is 0 and no timestep is in progress
+writes zero to every word of the sixteen weight SRAMs, both state SRAMs and the
+routing table, in about 260 clk cycles. The write is acknowledged when the
+clear is done, and STATUS.clear_busy is high meanwhile. With CTRL.run at 1 the
+command is acknowledged at once and does nothing. The SRAMs start with unknown
+contents at power-up, so software clears them before loading.
+
+5 Neuron Model
+==============
+
+Each neuron has a 24-bit sum that the synaptic phase builds and the somatic
+phase reads and clears. An event on axon a adds w(a, n) x operand to the sum of
+every neuron n, where w is the signed INT8 weight and the operand is the UINT8
+activation of an activation event or 1 for a spike. The sum does not saturate,
+since 256 x 128 x 255 is below 2^23.
+
+LIF neurons (CTRL.neuron_mode = 0) follow the integer leaky integrate-and-fire
+model of the Altai chip paper, section 3.2.2::
+
+   v    = saturate24(V + sum - leak)        clamp to [-2^23, 2^23 - 1]
+   fire = v >= threshold
+   V    = fire ? reset : v
+
+A LIF neuron that fires sends a spike. With CTRL.count_enable set it sends no
+spikes. It counts them instead (count = min(count + 1, 255)), and at the end of
+each window of 2^count_k timesteps it sends the count as an activation and
+clears it. Timestep t (counted from 0 after rst_n) ends a window when
+(t + 1) mod 2^count_k = 0.
+
+ReLU neurons (CTRL.neuron_mode = 1) send::
+
+   y = sum <= 0 ? 0 : min(255, (sum + h) >> shift),   h = shift > 0 ? 2^(shift - 1) : 0
+
+which is ReLU, an arithmetic right shift by CTRL.shift with round half up, and
+saturation to UINT8. A ReLU neuron leaves its state record unchanged.
+
+An output of value 0 is never sent. An output is sent as the flit of the
+neuron's route: a spike with the route's delay and value 0, or an activation
+with delay 0 and its value.
+
+6 Timesteps
+===========
+
+6.1 Filing
+----------
+
+Arrivals are filed by the ticks that the core has received. After tick k, an
+activation belongs to frame k + 1 and a spike with delay d to timestep
+k + 1 + d. Activations to one axon in one frame add with saturation at 255, and
+spikes to one axon in one timestep merge by OR, so the result does not depend
+on arrival order. A delay-0 spike is stored in the next map, and a spike with
+delay 1 to 62 in slot (k + 1 + d) mod 64 of the scheduler banks. During
+timestep k the scheduler merges slot k + 1 into the next map.
+
+6.2 Timestep Sequence
+---------------------
+
+A tick starts a timestep when CTRL.run is 1. The timestep issues its events in
+axon order, one every 256 / (8 x LANES) cycles (one a cycle with LANES = 32),
+and then runs the somatic phase of 128 cycles. The next timestep starts at the
+later of its tick and the earliest cycle at which its first accumulate falls
+after the somatic phase has read the last lane. A timestep with N events
+therefore takes N x 256 / (8 x LANES) + 128 cycles in steady state, and ticks
+at that period are never late. This holds while delayed spikes arrive at no
+more than half a spike a cycle on one bank and a timestep has no more outputs
+than cycles.
+
+The outputs of timestep k are sent during timestep k + 1, from the arrival of
+tick k + 1, in ascending neuron order and at one flit a cycle. The tick period
+must exceed the number of outputs plus the mesh's delivery time, so that every
+output arrives before the next tick and is filed by it.
+
+6.3 Early Ticks
+---------------
+
+A tick that arrives before the previous timestep has issued its last event is
+held, and STATUS.late_tick is set. Local delivery then pauses until that issue
+ends (the local router port accepts nothing), because INT8 mode has only two
+frames. The held timestep starts when the issue ends. A tick that arrives while
+another is held sets STATUS.overrun and is otherwise ignored.
+
+7 Resets
+========
+
+The effect of each reset alone is given in this table.
+
+============  ======================================================================
+Event         Behaviour
+============  ======================================================================
+rst_n alone   The core domain clears: router buffers empty, credits back to 8,
+              every stored frame, future spike map, next map and current map,
+              accumulators, pending outputs, staging registers, counters and
+              control registers to their reset values. SRAM contents are kept.
+              While rst_n is low and for two clk cycles after it rises, the links
+              accept nothing, send nothing and return no credit. A register
+              request waits and completes after the reset ends.
+cfg_rst_n     The cfg_clk side clears and reg_ack falls. An operation already
+alone         accepted by the core completes. The cfg_clk side accepts no new
+              request until the core's acknowledge and busy are both low. Core
+              state is untouched.
+INPUT_MODE    Every stored frame and spike map clears, so frames are never read
+write         as spike maps or the reverse.
+============  ======================================================================
+
+rst_n is common to all cores of the mesh, so both ends of a link restart
+together and each sender leaves reset with 8 credits on the same edge as its
+receiver.
+
+8 Scan
+======
+
+In scan shift (scan_en = 1, both clocks at 5 ns) each of the 16 chains runs
+from scan_in[i] to scan_out[i]. Each chain passes one of the two chains of a
+tile and a share of the core's own flip-flops. Clock gates are transparent while
+scan_en is high.

@@ -1,0 +1,273 @@
+..
+   ---------------------------------------------------------------------------
+   spec.rst    Acrylic-NC core specification and implementation plan
+   ---------------------------------------------------------------------------
+
+==================================
+Acrylic-NC Core Specification
+==================================
+
+1 Design
+========
+
+Acrylic-NC is a neural core of 256 neurons with 256 axons each, hardened as
+one ASAP7 macro that abuts its neighbours in an 8 x 8 mesh at 1.5 GHz. A
+timestep has a synaptic phase and a somatic phase, as in the transaction-level
+neuromorphic processor model (synaptic and somatic phases). In the synaptic
+phase every input event, an axon and its operand, is applied to all 256
+neurons at once. In the somatic phase each neuron's 24-bit sum updates its
+state by the integer leaky integrate-and-fire model of the Altai chip paper
+(section 3.2.2), or passes through the INT8 activation function, and the
+neuron may send an output event. Output events travel to other cores as 36-bit
+flits addressed by signed hop offsets (relative AER, Altai chip paper section
+3.2.1). The ports, registers and the function seen from outside are specified
+in the interface document, which this document does not repeat.
+
+The hierarchy has two levels. nc_core is the delivered macro, and it holds
+eight hardened copies of nc_tile.
+
+=========  ========  ==========================  ================================================
+Level      Module    Instances                   Contents
+=========  ========  ==========================  ================================================
+nc_core    nc_core   1                           21 SRAMs, 8 tiles, weight feeders, input
+                                                 scheduler, timestep control, somatic unit,
+                                                 output converter, router, register port
+nc_tile    nc_tile   8, u_tile0 to u_tile7       LANES lanes with 32 accumulators, operand
+                                                 fan-out, accumulator readout
+=========  ========  ==========================  ================================================
+
+LANES is the sizing parameter (nc_pkg). It is 32 or 16, the two values that
+divide the 256 neurons evenly over 8 tiles. Its final value and the cell counts
+that set it are recorded in the run records.
+
+2 Data Flow
+===========
+
+2.1 Synaptic Pipeline
+---------------------
+
+Tile t holds neurons 32t to 32t + 31, and each lane owns 32 / LANES of them.
+A spike uses the operand 1, so one signed 8 x unsigned 8 multiplier serves both
+event kinds. The stages of an event are given in this table. The operand and
+the weights of one event meet at the lane in S3.
+
+=====  ================  ====================================  ===========================
+Stage  Place             Weight path                           Operand path
+=====  ================  ====================================  ===========================
+S0     scheduler         axon issued                           operand issued
+S1     weight feeder     SRAM address and enable registers     feeder register
+S2     weight SRAM,      SRAM read                             tile operand port register
+       tile
+S3     tile              weight port registers                 lane-group registers
+S4     lane              partial products to carry-save
+S5     lane              final add, product register
+S6     lane              24-bit accumulate, one-cycle loop
+=====  ================  ====================================  ===========================
+
+A sum cannot overflow within a timestep, since each axon contributes at most
+once and 256 x 128 x 255 is below 2^23, so the accumulator does not saturate.
+The readout returns one neuron's sum per request and clears it. Each lane has
+its own clock gate, which opens for an event in the lane's stages, for that
+lane's readout and clear, and for reset.
+
+2.2 Weight Feeders
+------------------
+
+One feeder serves each tile and sits beside its SRAM pair. It registers the
+read address and enables of its two 256 x 128 SRAMs and the operand, stages a
+128-bit write word from the register port's 32-bit write bus, and returns
+32-bit read data to the register port. Weight SRAM 2t feeds neurons 0 to 15 of
+tile t and SRAM 2t + 1 neurons 16 to 31, so the 2,048 weight bits of an event
+stay inside the eight slices.
+
+2.3 Input Scheduler
+-------------------
+
+The scheduler files the flits that the router delivers. In INT8 mode the two
+256 x 32 banks hold alternate frames, one activation a word. The first
+activation for an axon in a frame is written, and a second one is added with
+saturation by read-modify-write. In spiking mode a 256-bit next-map register
+takes delay-0 spikes at one a cycle, and spikes with delays 1 to 62 set their
+bit in 64 slots of 8 words by read-modify-write. Every bank word has a valid
+bit (512 in all), and a word whose bit is clear reads as zero. During timestep
+k the scheduler merges slot k + 1 into the next map and clears its valid bits,
+and at the tick the next map becomes the current map.
+
+Sixty-four slots are needed because 63 are live at once: slot k + 1 is merged
+during timestep k while arrivals after tick k target timesteps k + 2 to k + 63.
+
+Events are issued in axon order at one every 256 / (8 x LANES) cycles.
+
+2.4 Somatic Unit
+----------------
+
+Each 64 x 256 state word holds two neuron records of 128 bits (potential,
+threshold, leak, reset value and spike count, with 8 bits spare in each).
+State SRAM 0 serves tiles 0 to 3 and SRAM 1 tiles 4 to 7. Every 4 cycles each
+SRAM reads, writes, reads and writes, so one neuron of every tile is updated
+every 4 cycles and the somatic phase takes 32 x 4 = 128 cycles. All eight tiles
+are asked for the same neuron index every 4 cycles. Each SRAM has its own
+datapath, pipelined so that a word read in one slot is written back in a later
+write slot of the same SRAM.
+
+2.5 Output Converter and Router
+-------------------------------
+
+The converter keeps, for each timestep parity, a 256-bit map of pending
+outputs and the 256 output values. The somatic unit writes both as it updates
+the neurons. From the arrival of tick k + 1 the converter sends the outputs of
+timestep k in ascending neuron order, reading each neuron's route from the
+256 x 32 routing table, at one flit a cycle into the router's local port.
+
+The router has five ports (four links and the local port), an 8-flit buffer
+on each link input, X-Y route computation when a flit is buffered, and
+round-robin arbitration at each output. It sits at the centre of the core, and
+a pass-through hop takes 3 cycles.
+
+2.6 Register Port
+-----------------
+
+The cfg_clk side of the register port sits in the south strip beside its
+pins. The core side holds the control and status registers and serves the
+memory windows over one access bus, one request at a time.
+
+3 Throughput
+============
+
+A timestep with N input events takes N x 256 / (8 x LANES) + 128 cycles. The
+synaptic pipeline latency (S0 to S6) is hidden under the somatic phase. The
+next timestep starts issuing at the later of its tick and the cycle that puts
+its first accumulate just after the somatic phase has read the last neuron
+index. The formula holds while delayed spikes arrive at no more than half a
+spike a cycle on one bank and a timestep has no more outputs than cycles.
+
+4 Clocks, Resets and Modes
+==========================
+
+Both clocks enter on the south edge. Every register of a domain takes a
+synchronous reset from a two-stage synchronizer of that domain's reset pin, so
+every flip-flop can be a scan flip-flop. Clock gates are enabled by reset as
+well as by their function, and take scan_en on their test enable. The only
+crossings are the register port's request, acknowledge and busy levels, each
+through a two-stage synchronizer, with the captured fields and the read data
+held stable while they are in flight.
+
+The constraint modes are listed in this table.
+
+=====  ==========  ==========  ======================================
+Mode   clk         cfg_clk     Case analysis
+=====  ==========  ==========  ======================================
+func   666 ps      5 ns        scan_en = 0
+shift  5 ns        5 ns        scan_en = 1
+=====  ==========  ==========  ======================================
+
+5 Memories
+==========
+
+The SRAMs, clock gates and synchronizers each sit behind a wrapper module. The
+memories are listed in this table.
+
+================  ================  =====  ==========================================
+Memory            Macro             Count  Use
+================  ================  =====  ==========================================
+Weights           fakeram_256x128   16     one read of all 16 per event
+Scheduler banks   fakeram7_256x32   2      frames or future spike maps
+Neuron state      fakeram7_64x256   2      read, write, read, write in the somatic
+                                           phase
+Routing table     fakeram7_256x32   1      one read per output event
+================  ================  =====  ==========================================
+
+The fakeram macros of the kit have an abstract view and a typical timing view
+only, so every figure that rests on their timing is an estimate.
+
+6 Floorplan
+===========
+
+The floorplan is a 3 x 3 arrangement above a 30 um strip along the south edge.
+The centre holds the hub: router, scheduler, timestep control, somatic unit,
+converter, the core side of the register port and the five small SRAMs. Each
+of the other eight places holds a slice: a tile between its two weight SRAMs,
+their pin edges facing the tile, the west SRAM mirrored, and the weight feeder
+in the channels between them. The read data pins of the SRAMs line up with the
+tile's weight pins on its west and east edges. The tile's other pins face
+north, toward the hub for the south row. North-row slices are flipped about
+the x axis. Top-level signals cross tiles on M6 and M7 only, and SRAMs on M5 to
+M7.
+
+A 30 x 30 um keep-out at the southwest corner blocks M1 to M7 and placement,
+for the chip's process and voltage monitor. The south strip east of it holds
+the clock entry, the reset synchronizers, the tick register and the cfg_clk
+side of the register port, beside their pins. West and east link pins sit at
+equal y, north and south link pins at equal x, on the same layers. The outline
+is a multiple of the placement site and of the M8 and M9 pitches, so abutted
+cores keep rows and straps aligned.
+
+The tiles route M1 to M5 with supply pins on M5. The core routes M1 to M7. M8
+and M9 carry only power, and the core's supply pins are its M9 straps.
+
+7 Budgets
+=========
+
+7.1 Utilization
+---------------
+
+Utilization is measured by the project's own script. For a tile it is cell
+area over core area. For the core it is the cell area of the top and of all
+eight tiles, plus SRAM area, over the core area, so the tiles' own free space
+counts as free, as in a flat block. The starting targets are 69% for a tile
+and 63% for the core.
+
+7.2 Clock
+---------
+
+Clock insertion of 650 ps or less and skew of 120 ps or less hold through the
+hierarchy and are measured flat at each corner. The top's own registers and
+the SRAM clock pins are balanced to the arrival at the tile registers, not to
+the tile clock pins, so hub-to-tile paths see no built-in skew.
+
+7.3 Tile Port Budgets
+---------------------
+
+The tile port budgets are the project's own and follow the floorplan. They are
+given in this table as shares of the 666 ps period, counted from the mean clock
+arrival.
+
+=================  =========  ==============================================
+Port               Budget     Reason
+=================  =========  ==============================================
+weight             in 45%     SRAM clock to output, derated, and a 4 um hop
+event_*            in 20%     feeder register beside the tile
+readout_neuron,    in 20%     somatic unit registers in the hub
+readout_valid
+readout_sum        out 50%    about 150 um to the hub registers
+=================  =========  ==============================================
+
+7.4 Static IR Drop
+------------------
+
+The 3% budget of each rail is split 2.0% for the core and 1.0% for a tile,
+since their drops add. The SRAM power figures are 4 mW for each 256 x 128
+macro and 1.5 mW for each other.
+
+7.5 Threshold Voltages
+----------------------
+
+SLVT cells are at most 28% of each level's cells. LVT is unrestricted.
+
+8 Test
+======
+
+Full scan with muxed-D scan flip-flops and all resets synchronous. Each tile
+has two chains, and the core has 16, each passing one tile chain and a share of
+the top's registers. cfg_clk registers are not mixed with clk registers in a
+chain without a lockup latch. Scan ports stand in the RTL of both levels, tied
+off until the flow stitches them.
+
+9 Verification
+==============
+
+The reference model (model/) is bit-exact against this specification and the
+interface document. The core bench (tb/nc_core_tb.sv) runs the cases that the
+model writes (tests/cases/) and checks every output flit and register read
+against them. The tile has its own bench. tests/cases/README.rst lists the
+runs and the review findings that each covers.

@@ -1,0 +1,32 @@
+# ---------------------------------------------------------------------------
+# nc_tile.limits.toml    Tile sign-off limits from the specification
+# ---------------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+
+# Twice the tile's cell estimate
+cells = 60000
+
+[limits]
+ir_drop_pct = 1.0              # tile share of the 3% rail budget; the core takes 2.0
+
+[routing]
+top_layer        = "M5"
+top_supply_layer = "M5"
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.666
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.020]
