@@ -24,6 +24,41 @@ name = "shift"
 sdc  = ["constraints/nc_core_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port drivers, loads and the budgets that the locked limits leave open
+# ---------------------------------------------------------------------------
+
+# An abutted neighbour's output register drives every input, and every
+# output sees one register input of the neighbour over a short wire
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+# Scan pins: a tester's scan rail at 20% of the period in both modes
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 20]
+output_pct = [0, 20]
+
+# In shift mode the functional ports keep their func budgets
+[[timing.port]]
+name       = "mesh_*"
+modes      = ["shift"]
+input_pct  = [0, 35]
+output_pct = [0, 35]
+
+[[timing.port]]
+name      = "tick"
+modes     = ["shift"]
+input_pct = [0, 45]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# ---------------------------------------------------------------------------
 # Memories and the hardened tile
 # ---------------------------------------------------------------------------
 

@@ -1,0 +1,27 @@
+# ---------------------------------------------------------------------------
+# nc_core_func.sdc    Core constraints, functional mode
+# ---------------------------------------------------------------------------
+
+set clk_period 666.0
+
+# The scan ports carry no function in this mode, and keep the tester's
+# share of 20% so that they stay timed like the other ports
+set scan_share 0.2
+
+# Scan shift is off in functional operation. This is set ahead of the port
+# budgets, which measure the clock arrival through the clock gates.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [file normalize [info script]]] nc_core_common.sdc]
+
+# ---------------------------------------------------------------------------
+# Scan ports
+# ---------------------------------------------------------------------------
+
+# The scan ports are timed against clk, but one chain starts on the cfg_clk
+# registers and reaches its tile segment through a lockup latch. At 666 ps
+# against 5 ns the two clocks have no edges in step, so that port path is
+# bounded like the register port crossings. With the scan enable held at 0
+# it carries no function in this mode.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_in*] -to $config_registers
+set_false_path -hold -from [get_ports scan_in*] -to $config_registers

@@ -1,0 +1,80 @@
+# ---------------------------------------------------------------------------
+# place.tcl    Core placement, scan stitch and repair
+# ---------------------------------------------------------------------------
+
+source flow/common/read.tcl
+run_hook place
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+# The channels and the hub hold about 20,000 um2 of rows for 10,000 um2 of
+# top cells, and the south strip 7,000 um2 more. A target density of 0.75
+# keeps the hub logic and the feeders near their SRAM pins: 0.6 spread them
+# along the channels and cost 70 ps, 0.88 gained nothing further.
+
+set density 0.75
+
+# First placement, for the scan order
+global_placement -density $density
+source flow/common/scan_stitch.tcl
+
+# Timing-driven placement with the chains in
+global_placement -density $density -timing_driven -incremental
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# scan_en is held by case analysis in mode func but still needs its buffer tree
+repair_design -case_ports
+detailed_placement
+
+# Setup on ideal clocks; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set reports $::env(REPORTS)
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area > $reports/place_area.rpt
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set cells 0
+set slvt  0
+set area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [string match TAPCELL* $name]} {
+    continue
+  }
+  incr cells
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+  }
+}
+
+set summary [open $reports/place_summary.txt w]
+puts $summary [format "wns_ps      %.1f" [sta::worst_slack -max]]
+puts $summary [format "tns_ps      %.1f" [sta::total_negative_slack -max]]
+puts $summary [format "cells       %d" $cells]
+puts $summary [format "slvt_cells  %d" $slvt]
+puts $summary [format "slvt_share  %.3f" [expr {double($slvt) / $cells}]]
+puts $summary [format "area_um2    %.1f" $area]
+close $summary
+
+source flow/common/save.tcl
