@@ -12,6 +12,9 @@ SHELL        := /bin/bash
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 4
 OPENROAD     ?= openroad
+KLAYOUT      ?= klayout
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
 BUILD        := build
 
 # ---------------------------------------------------------------------------
@@ -29,7 +32,9 @@ BUILD        := build
 #   TECH_LEF      technology LEF
 #   LEF_FILES     cell LEFs, then macro LEFs
 #   LIB_FILES     Liberty of one corner, macros last
-#   CORNER        ss (every stage) or ff (views)
+#   CORNER        ss (every stage), tt or ff (views)
+#   FAST_LIB_FILES  Liberty of the ff corner, loaded beside LIB_FILES by
+#                 the stages that repair hold (cts, route, eco)
 #   NETLIST       synthesized netlist           LEVEL_DIR/synth.v
 #   SDC_FILE      flow constraints              constraints/nc_LEVEL_func.sdc
 #   SDC_SHIFT     mode shift constraints        constraints/nc_LEVEL_shift.sdc
@@ -41,7 +46,9 @@ BUILD        := build
 #   DONT_USE      cell patterns kept out of synthesis and repair
 #
 # Synthesis also takes RTL_FILES, BLACKBOXES and OUTPUT, the tile views
-# VIEWS_DIR and WRITE_LEF, and the timing check INPUT_DEF and REPORT.
+# VIEWS_DIR, WRITE_LEF and SPEF_FILE, the timing check INPUT_DEF and REPORT,
+# the picture INPUT_DEF and PICTURE, and the ECO round SPEF_SLOW and
+# SPEF_FAST (parasitics of a sign-off run).
 #
 # Stages and their outputs, the same for both levels:
 #
@@ -49,11 +56,20 @@ BUILD        := build
 #   floorplan  LEVEL_DIR/floorplan.odb  outline, rows, pins, taps, scan swap
 #   pdn        LEVEL_DIR/pdn.odb        power grid
 #   place      LEVEL_DIR/placed.odb     placement, scan stitch, repair, and placed.def
-#   views      LEVEL_DIR/views/         abstract LEF and Liberty, tile only
+#   cts        LEVEL_DIR/cts.odb        clock tree, setup and hold repair
+#   route      LEVEL_DIR/routed.odb     global and detailed routing, antenna check
+#   finish     LEVEL_DIR/final.odb      fill cells, with final.def and final.v
+#   gds        LEVEL_DIR/final.gds      DEF streamed with the cell layouts (KLayout)
+#   picture    LEVEL_DIR/final.png      flow/LEVEL/picture.tcl (OpenROAD)
+#   eco        LEVEL_DIR/eco.odb        timing repair round on final.odb, with
+#                                       eco.def, eco.v and eco.gds; on request only
+#   views      LEVEL_DIR/views/         abstract LEF, Liberty and SPEF, tile only
 #
 # Targets are LEVEL-synth, LEVEL-floorplan, LEVEL-pdn, LEVEL-place,
+# LEVEL-cts, LEVEL-route, LEVEL-finish, LEVEL-gds, LEVEL-picture, LEVEL-eco,
 # LEVEL-check (plain timing of placed.def in each mode), LEVEL-early
-# (signoff --early on placed.def), LEVEL-clean, and tile-views.
+# (signoff --early on placed.def), LEVEL-signoff (a whole sign-off run),
+# LEVEL-clean, and tile-views.
 #
 # A stage is redone when the content of its inputs changes, never for their
 # dates alone. Each output has a stamp beside it (STAGE.sha256) that lists the
@@ -69,8 +85,10 @@ LEF_DIR      := $(PLATFORM_DIR)/lef
 VT_FLAVOURS  := LVT RVT SLVT
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-# $(call cell_libs,SS|FF): standard cells of every flavour in use
+# $(call cell_libs,SS|TT|FF): standard cells of every flavour in use
 LIB_GROUPS   := AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib
 cell_libs     = $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group))))
 
@@ -88,7 +106,10 @@ TILE_SHIFT         := constraints/nc_tile_shift.sdc
 TILE_SDC_ALL       := $(wildcard constraints/nc_tile_*.sdc)
 TILE_MACRO_LEFS    :=
 TILE_MACRO_LIBS_SS :=
+TILE_MACRO_LIBS_TT :=
 TILE_MACRO_LIBS_FF :=
+TILE_MACRO_GDS     :=
+TILE_EMPTY_CELLS   :=
 TILE_BLACKBOXES    :=
 TILE_VIEWS         := $(BUILD)/nc_tile/views
 
@@ -99,7 +120,10 @@ CORE_SDC_ALL       := $(wildcard constraints/nc_core_*.sdc)
 CORE_MACROS        := fakeram_256x128 fakeram7_256x32 fakeram7_64x256
 CORE_MACRO_LEFS    := $(TILE_VIEWS)/nc_tile.lef $(foreach macro,$(CORE_MACROS),$(LEF_DIR)/$(macro).lef)
 CORE_MACRO_LIBS_SS := $(TILE_VIEWS)/nc_tile_ss.lib $(foreach macro,$(CORE_MACROS),$(LIB_DIR)/$(macro).lib)
+CORE_MACRO_LIBS_TT := $(TILE_VIEWS)/nc_tile_tt.lib $(foreach macro,$(CORE_MACROS),$(LIB_DIR)/$(macro).lib)
 CORE_MACRO_LIBS_FF := $(TILE_VIEWS)/nc_tile_ff.lib $(foreach macro,$(CORE_MACROS),$(LIB_DIR)/$(macro).lib)
+CORE_MACRO_GDS     := $(BUILD)/nc_tile/final.gds
+CORE_EMPTY_CELLS   := fakeram*
 CORE_BLACKBOXES    := nc_tile
 
 export PLATFORM_DIR TECH_LEF THREADS DONT_USE
@@ -117,6 +141,21 @@ define stamp
 endef
 
 # ---------------------------------------------------------------------------
+# GDS of one layout: $(1) design, $(2) prefix, $(3) stem (final, eco)
+# ---------------------------------------------------------------------------
+
+define gds_rules
+$$($(1)_DIR)/$(3)_gds.sha256: $$($(1)_DIR)/$(3).def flow/common/merge_gds.py $(KLAYOUT_TECH) $(CELL_GDS) $$($(2)_MACRO_GDS) FORCE
+	$$(call stamp,$(TECH_LEF) $(CELL_LEFS) $$($(2)_MACRO_LEFS) $$($(2)_EMPTY_CELLS))
+
+$$($(1)_DIR)/$(3).gds: $$($(1)_DIR)/$(3)_gds.sha256
+	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$$($(1)_DIR)/$(3).def -rd out_file=$$@ \
+	  -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $$($(2)_MACRO_LEFS)" \
+	  -rd gds_files="$(CELL_GDS) $$($(2)_MACRO_GDS)" -rd empty_cells="$$($(2)_EMPTY_CELLS)" \
+	  > $$($(1)_DIR)/$(3)_gds.log 2>&1
+endef
+
+# ---------------------------------------------------------------------------
 # Stage rules of one level: $(1) short name (tile, core), $(2) design, $(3) prefix
 # ---------------------------------------------------------------------------
 
@@ -126,7 +165,9 @@ $(2)_ENV       = DESIGN=$(2) LEVEL_DIR=$$($(2)_DIR) REPORTS=$$($(2)_DIR)/reports
                  NETLIST=$$($(2)_DIR)/synth.v SDC_FILE=$$($(3)_SDC) SDC_SHIFT=$$($(3)_SHIFT) \
                  LEF_FILES="$(CELL_LEFS) $$($(3)_MACRO_LEFS)"
 $(2)_SS        = CORNER=ss LIB_FILES="$$(call cell_libs,SS) $$($(3)_MACRO_LIBS_SS)"
+$(2)_TT        = CORNER=tt LIB_FILES="$$(call cell_libs,TT) $$($(3)_MACRO_LIBS_TT)"
 $(2)_FF        = CORNER=ff LIB_FILES="$$(call cell_libs,FF) $$($(3)_MACRO_LIBS_FF)"
+$(2)_FAST      = FAST_LIB_FILES="$$(call cell_libs,FF) $$($(3)_MACRO_LIBS_FF)"
 $(2)_LAYOUT_IN = flow/$(1)/$$$$(notdir $$$$(basename $$$$@)).tcl $(wildcard flow/common/*.tcl) $(wildcard tools/hooks/*.tcl) \
                  $$($(3)_SDC_ALL) tools/tools.mk $$($(3)_MACRO_LEFS) $$($(3)_MACRO_LIBS_SS)
 
@@ -166,11 +207,67 @@ $$($(2)_DIR)/placed.odb: $$($(2)_DIR)/place.sha256
 $$($(2)_DIR)/placed.def: $$($(2)_DIR)/placed.odb
 	@test -f $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-early $(1)-clean
+# Clock tree, with setup and hold repair at both corners
+$$($(2)_DIR)/cts.sha256: $$($(2)_DIR)/placed.odb $$($(2)_LAYOUT_IN) FORCE
+	$$(call stamp,$(TOOL_VERSIONS) $$($(2)_ENV) $$($(2)_SS) $$($(2)_FAST) $(DONT_USE) $(THREADS))
+
+$$($(2)_DIR)/cts.odb: $$($(2)_DIR)/cts.sha256
+	$$($(2)_ENV) $$($(2)_SS) $$($(2)_FAST) INPUT_DB=$$($(2)_DIR)/placed.odb OUTPUT_DB=$$@ OUTPUT_DEF=$$(@:.odb=.def) \
+	  $$(call pnr_run,$$(@:.odb=.log),flow/$(1)/cts.tcl)
+
+# Global and detailed routing
+$$($(2)_DIR)/route.sha256: $$($(2)_DIR)/cts.odb $$($(2)_LAYOUT_IN) FORCE
+	$$(call stamp,$(TOOL_VERSIONS) $$($(2)_ENV) $$($(2)_SS) $$($(2)_FAST) $(DONT_USE) $(THREADS))
+
+$$($(2)_DIR)/routed.odb: $$($(2)_DIR)/route.sha256
+	$$($(2)_ENV) $$($(2)_SS) $$($(2)_FAST) INPUT_DB=$$($(2)_DIR)/cts.odb OUTPUT_DB=$$@ OUTPUT_DEF=$$(@:.odb=.def) \
+	  $$(call pnr_run,$$($(2)_DIR)/route.log,flow/$(1)/route.tcl)
+
+# Fill cells, final database, DEF and netlist
+$$($(2)_DIR)/finish.sha256: $$($(2)_DIR)/routed.odb $$($(2)_LAYOUT_IN) FORCE
+	$$(call stamp,$(TOOL_VERSIONS) $$($(2)_ENV) $$($(2)_SS) $(DONT_USE) $(THREADS))
+
+$$($(2)_DIR)/final.odb: $$($(2)_DIR)/finish.sha256
+	$$($(2)_ENV) $$($(2)_SS) INPUT_DB=$$($(2)_DIR)/routed.odb OUTPUT_DB=$$@ OUTPUT_DEF=$$(@:.odb=.def) \
+	  $$(call pnr_run,$$($(2)_DIR)/finish.log,flow/$(1)/finish.tcl)
+
+$$($(2)_DIR)/final.def $$($(2)_DIR)/final.v: $$($(2)_DIR)/final.odb
+	@test -f $$@
+
+# ECO round on the finished layout, with the parasitics of a sign-off run
+$(2)_SIGNOFF_OUT ?= $(BUILD)/signoff/$(2)
+$$($(2)_DIR)/eco.sha256: $$($(2)_DIR)/final.odb $$($(2)_LAYOUT_IN) \
+                         $$($(2)_SIGNOFF_OUT)/parasitics/SS.spef $$($(2)_SIGNOFF_OUT)/parasitics/FF.spef FORCE
+	$$(call stamp,$(TOOL_VERSIONS) $$($(2)_ENV) $$($(2)_SS) $$($(2)_FAST) $(DONT_USE) $(THREADS))
+
+$$($(2)_DIR)/eco.odb: $$($(2)_DIR)/eco.sha256
+	$$($(2)_ENV) $$($(2)_SS) $$($(2)_FAST) INPUT_DB=$$($(2)_DIR)/final.odb OUTPUT_DB=$$@ OUTPUT_DEF=$$(@:.odb=.def) \
+	  SPEF_SLOW=$$($(2)_SIGNOFF_OUT)/parasitics/SS.spef SPEF_FAST=$$($(2)_SIGNOFF_OUT)/parasitics/FF.spef \
+	  $$(call pnr_run,$$(@:.odb=.log),flow/$(1)/eco.tcl)
+
+$$($(2)_DIR)/eco.def $$($(2)_DIR)/eco.v: $$($(2)_DIR)/eco.odb
+	@test -f $$@
+
+# Layout picture from the final DEF
+$$($(2)_DIR)/picture.sha256: $$($(2)_DIR)/final.def flow/$(1)/picture.tcl FORCE
+	$$(call stamp,$(OPENROAD) $(TECH_LEF) $(CELL_LEFS) $$($(3)_MACRO_LEFS))
+
+$$($(2)_DIR)/final.png: $$($(2)_DIR)/picture.sha256
+	QT_QPA_PLATFORM=offscreen $$($(2)_ENV) INPUT_DEF=$$($(2)_DIR)/final.def PICTURE=$$@ \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/$(1)/picture.tcl > $$($(2)_DIR)/picture.log 2>&1
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-gds $(1)-picture
+.PHONY: $(1)-eco $(1)-check $(1)-early $(1)-signoff $(1)-clean
 $(1)-synth:     $$($(2)_DIR)/synth.v
 $(1)-floorplan: $$($(2)_DIR)/floorplan.odb
 $(1)-pdn:       $$($(2)_DIR)/pdn.odb
 $(1)-place:     $$($(2)_DIR)/placed.odb
+$(1)-cts:       $$($(2)_DIR)/cts.odb
+$(1)-route:     $$($(2)_DIR)/routed.odb
+$(1)-finish:    $$($(2)_DIR)/final.odb
+$(1)-gds:       $$($(2)_DIR)/final.gds
+$(1)-picture:   $$($(2)_DIR)/final.png
+$(1)-eco:       $$($(2)_DIR)/eco.gds
 
 # Plain timing of the placed layout in OpenROAD, in each mode
 $(1)-check: $$($(2)_DIR)/placed.def
@@ -182,7 +279,11 @@ $(1)-check: $$($(2)_DIR)/placed.def
 
 # Constraints and taps before routing
 $(1)-early: $$($(2)_DIR)/placed.def
-	signoff run signoff/$(2).toml --early $$<
+	$(SIGNOFF) run signoff/$(2).toml --early $$<
+
+# Every check on the finished layout
+$(1)-signoff: $$($(2)_DIR)/final.gds
+	$(SIGNOFF) run signoff/$(2).toml -j $(SIGNOFF_JOBS) --out $$($(2)_SIGNOFF_OUT)
 
 $(1)-clean:
 	rm -rf $$($(2)_DIR)
@@ -190,26 +291,40 @@ endef
 
 $(eval $(call level_rules,tile,nc_tile,TILE))
 $(eval $(call level_rules,core,nc_core,CORE))
+$(foreach stem,final eco,$(eval $(call gds_rules,nc_tile,TILE,$(stem))))
+$(foreach stem,final eco,$(eval $(call gds_rules,nc_core,CORE,$(stem))))
 
 # ---------------------------------------------------------------------------
 # Tile views for the core, one corner a session
 # ---------------------------------------------------------------------------
+# TILE_LAYOUT picks the database that the views describe: final, or eco
+# once an ECO round is taken.
 
-$(TILE_VIEWS)/views.sha256: $(BUILD)/nc_tile/placed.odb flow/tile/views.tcl constraints/nc_tile_views.sdc \
-                            $(TILE_SDC_ALL) tools/tools.mk FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(nc_tile_ENV) $(DONT_USE) $(THREADS))
+TILE_LAYOUT  ?= final
+TILE_DB      := $(BUILD)/nc_tile/$(TILE_LAYOUT).odb
+TILE_VIEW_IN := $(TILE_DB) flow/tile/views.tcl $(wildcard flow/common/*.tcl) $(wildcard tools/hooks/*.tcl) \
+                constraints/nc_tile_views.sdc $(TILE_SDC_ALL) tools/tools.mk
 
-$(TILE_VIEWS)/nc_tile.lef $(TILE_VIEWS)/nc_tile_ss.lib &: $(TILE_VIEWS)/views.sha256
-	$(nc_tile_ENV) $(nc_tile_SS) SDC_FILE=constraints/nc_tile_views.sdc INPUT_DB=$(BUILD)/nc_tile/placed.odb VIEWS_DIR=$(TILE_VIEWS) WRITE_LEF=1 \
-	  $(call pnr_run,$(TILE_VIEWS)/views_ss.log,flow/tile/views.tcl)
+$(TILE_VIEWS)/views.sha256: $(TILE_VIEW_IN) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(nc_tile_ENV) $(DONT_USE) $(THREADS) $(TILE_LAYOUT))
 
-$(TILE_VIEWS)/nc_tile_ff.lib: $(TILE_VIEWS)/views.sha256
-	$(nc_tile_ENV) $(nc_tile_FF) SDC_FILE=constraints/nc_tile_views.sdc INPUT_DB=$(BUILD)/nc_tile/placed.odb VIEWS_DIR=$(TILE_VIEWS) WRITE_LEF=0 \
-	  $(call pnr_run,$(TILE_VIEWS)/views_ff.log,flow/tile/views.tcl)
+# $(call tile_view,SS|TT|FF,ss|tt|ff,WRITE_LEF)
+tile_view = $(nc_tile_ENV) $(nc_tile_$(1)) SDC_FILE=constraints/nc_tile_views.sdc INPUT_DB=$(TILE_DB) \
+            VIEWS_DIR=$(TILE_VIEWS) WRITE_LEF=$(3) SPEF_FILE=$(BUILD)/nc_tile/$(TILE_LAYOUT)_$(2).spef \
+            $(call pnr_run,$(TILE_VIEWS)/views_$(2).log,flow/tile/views.tcl)
+
+$(TILE_VIEWS)/nc_tile.lef $(TILE_VIEWS)/nc_tile_ss.lib $(BUILD)/nc_tile/$(TILE_LAYOUT)_ss.spef &: $(TILE_VIEWS)/views.sha256
+	$(call tile_view,SS,ss,1)
+
+$(TILE_VIEWS)/nc_tile_tt.lib $(BUILD)/nc_tile/$(TILE_LAYOUT)_tt.spef &: $(TILE_VIEWS)/views.sha256
+	$(call tile_view,TT,tt,0)
+
+$(TILE_VIEWS)/nc_tile_ff.lib $(BUILD)/nc_tile/$(TILE_LAYOUT)_ff.spef &: $(TILE_VIEWS)/views.sha256
+	$(call tile_view,FF,ff,0)
 
 .PHONY: tile-views tile core all clean
-tile-views: $(TILE_VIEWS)/nc_tile.lef $(TILE_VIEWS)/nc_tile_ss.lib $(TILE_VIEWS)/nc_tile_ff.lib
-tile: tile-place tile-views
+tile-views: $(TILE_VIEWS)/nc_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/nc_tile_$(corner).lib $(BUILD)/nc_tile/$(TILE_LAYOUT)_$(corner).spef)
+tile: tile-gds tile-picture tile-views
 core: core-place
 all: tile core
 

@@ -15,8 +15,20 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+
+# Stages that repair hold load the fast corner beside the stage corner
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners $::env(CORNER) ff
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner $::env(CORNER) $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner ff $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # Design

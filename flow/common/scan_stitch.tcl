@@ -92,15 +92,22 @@ proc net_of {block term name} {
   return $net
 }
 
-# Tie cell left driving nothing once a chain takes its load
+# Tie cell left driving nothing once a chain takes its load. Synthesis may
+# have put a port buffer behind the tie, which goes first.
 proc drop_tie {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 1} {
     return
   }
   set driver [[lindex [$net getITerms] 0] getInst]
-  if {[string match TIE* [[$driver getMaster] getName]]} {
+  set master [[$driver getMaster] getName]
+  if {[string match TIE* $master]} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
+  } elseif {[string match BUF* $master]} {
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    drop_tie $input
   }
 }
 

@@ -9,12 +9,19 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
+# Scan flip-flops
+# ---------------------------------------------------------------------------
+# The swap comes first, so the outline is sized for the larger scan cells.
+
+source flow/common/scan_swap.tcl
+
+# ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
 # The tile is as tall as fakeram_256x128 (84 um) and sits between two of them.
-# Its width follows from the synthesized cell area at 69% utilization. The die
-# width is a multiple of 0.432 um, which is 8 sites and 9 M5 tracks, so the
-# core stays on the site grid and the pins on M5 tracks.
+# Its width follows from the cell area after the scan swap at 69%
+# utilization. The die width is a multiple of 0.432 um, which is 8 sites and
+# 9 M5 tracks, so the core stays on the site grid and the pins on M5 tracks.
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -98,11 +105,5 @@ foreach group $groups {
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 set_routing_layers -signal M2-M5 -clock M4-M5
-
-# ---------------------------------------------------------------------------
-# Scan flip-flops
-# ---------------------------------------------------------------------------
-
-source flow/common/scan_swap.tcl
 
 source flow/common/save.tcl

@@ -15,6 +15,12 @@ source flow/common/scan_stitch.tcl
 global_placement -density $density -timing_driven -incremental
 estimate_parasitics -placement
 
+# Port buffers
+# Every port that switches gets a buffer of its own, so the core sees one
+# cell's pin and not the port registers. Both directions are named, so
+# ports with constrained delays and drivers are buffered too.
+buffer_ports -inputs -outputs
+
 # Electrical repair
 # scan_en is constant by case analysis in mode func, so its net gets a buffer
 # tree only with -case_ports.
