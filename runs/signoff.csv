@@ -1,0 +1,13 @@
+name,figure,value
+nc_tile,cell_area_um2,2421.93
+nc_tile,core_area_um2,3308.49
+nc_tile,die_area_um2,3556.22
+nc_tile,excepted_endpoints,0
+nc_tile,exceptions,2
+nc_tile,hold_slack_ns,0.010742
+nc_tile,period_ns,0.666
+nc_tile,power_mw,15.5725
+nc_tile,setup_slack_ns,0.02025
+nc_tile,synth_cells,13686
+nc_tile,timed_endpoints,12072
+nc_tile,wire_length_um,55563.7
