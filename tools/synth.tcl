@@ -25,8 +25,12 @@ foreach module $::env(BLACKBOXES) {
 read_rtl -top $design {*}$options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-# Build
-synthesize -effort high
+# Build, with inner stages on request
+set stages {}
+if {[info exists ::env(STAGES_DIR)]} {
+  set stages [list -stages $::env(STAGES_DIR)]
+}
+synthesize -effort high {*}$stages
 
 # Reports and netlist
 report_results > $reports/synth_results.txt

@@ -1,0 +1,99 @@
+# ---------------------------------------------------------------------------
+# equiv.mk    Equivalence of the last netlists against the RTL
+# ---------------------------------------------------------------------------
+
+# The default goal stays that of the including makefile
+equiv_default_goal := $(.DEFAULT_GOAL)
+
+EQUIV_BUDGET       ?= 600
+EQUIV_TILE_NETLIST ?= $(BUILD)/nc_tile/$(TILE_LAYOUT).v
+EQUIV_CORE_STAGE   ?=
+
+# ---------------------------------------------------------------------------
+# Levels
+# ---------------------------------------------------------------------------
+# The tile is checked on the netlist that its views describe. The core is
+# checked on the furthest stage whose database is no older than the one
+# before it, so a stage left over from an earlier run is passed over. Only
+# the finish stage writes a netlist, so the others are written here.
+
+equiv-tile: EQUIV_DESIGN  = nc_tile
+equiv-tile: EQUIV_LEVEL   = TILE
+equiv-tile: EQUIV_TIES    =
+equiv-tile: EQUIV_NETLIST = stage=$(TILE_LAYOUT); source=$(EQUIV_TILE_NETLIST)
+
+equiv-core: EQUIV_DESIGN  = nc_core
+equiv-core: EQUIV_LEVEL   = CORE
+equiv-core: EQUIV_NETLIST = $(EQUIV_CORE_NETLIST)
+
+# The core's RTL ties the tile scan inputs to 0 and the stitched netlist
+# chains them. Tile outputs other than scan_out ignore them while scan_en is
+# low, which the tile check proves, so the copy ties them as the RTL does.
+equiv-core: EQUIV_TIES    = nc_tile.scan_in
+
+EQUIV_CORE_DIR      = $(BUILD)/nc_core
+EQUIV_CORE_NETLIST  = stage=$(EQUIV_CORE_STAGE); \
+  if [ -z "$$stage" ]; then \
+    stage=placed; \
+    for next in cts routed final; do \
+      [ -f $(EQUIV_CORE_DIR)/$$next.odb ] && [ ! $(EQUIV_CORE_DIR)/$$next.odb -ot $(EQUIV_CORE_DIR)/$$stage.odb ] || break; \
+      stage=$$next; \
+    done; \
+  fi; \
+  source=$(EQUIV_CORE_DIR)/$$stage.v; \
+  if [ $$stage != final ]; then \
+    source=$(EQUIV_WORK)/stage.v; \
+    [ -f $(EQUIV_CORE_DIR)/$$stage.odb ] || { echo "$(EQUIV_CORE_DIR)/$$stage.odb is missing"; exit 1; }; \
+    INPUT_DB=$(EQUIV_CORE_DIR)/$$stage.odb OUTPUT=$$source $(call pnr_run,$(EQUIV_WORK)/netlist.log,tools/equiv/netlist.tcl) \
+      || { echo "no netlist of $(EQUIV_CORE_DIR)/$$stage.odb, see $(EQUIV_WORK)/netlist.log"; exit 1; }; \
+  fi
+
+# ---------------------------------------------------------------------------
+# Check of one level
+# ---------------------------------------------------------------------------
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the physical folder with every input in in/.
+
+EQUIV_WORK    = $(BUILD)/equiv/$(EQUIV_DESIGN)
+EQUIV_LIBS    = $(call cell_libs,SS) $($(EQUIV_LEVEL)_MACRO_LIBS_SS)
+
+.PHONY: equiv equiv-tile equiv-core
+equiv: equiv-tile equiv-core
+
+# CI checks both levels once ci-flow has built them
+ci-flow: equiv
+
+equiv-tile equiv-core:
+	@cd $(EQUIV_WORK) 2>/dev/null && rm -rf in stage.v job.yaml run.log report.json eqcheck.log || true
+	@mkdir -p $(EQUIV_WORK)/in $(EQUIV_WORK)/reports
+
+	@$(EQUIV_NETLIST); \
+	  [ -f $$source ] || { echo "$$source is missing"; exit 1; }; \
+	  echo "$(EQUIV_DESIGN): stage $$stage, netlist $$source"; \
+	  python3 tools/equiv/candidate.py $$source $(EQUIV_WORK)/in/net.v --top $(EQUIV_DESIGN) \
+	    --remove-port scan_out $(addprefix --tie ,$(EQUIV_TIES))
+
+	@echo "$(EQUIV_DESIGN): synthesis with inner stages, reference"
+	@$($(EQUIV_DESIGN)_ENV) $($(EQUIV_DESIGN)_SS) REPORTS=$(EQUIV_WORK)/reports RTL_FILES="$($(EQUIV_LEVEL)_RTL)" \
+	  BLACKBOXES="$($(EQUIV_LEVEL)_BLACKBOXES)" OUTPUT=$(EQUIV_WORK)/synth.v STAGES_DIR=$(EQUIV_WORK)/in/stages \
+	  $(call synth_run,$(EQUIV_WORK)/synth)
+	@cmp -s $(EQUIV_WORK)/synth.v $(BUILD)/$(EQUIV_DESIGN)/synth.v \
+	  || echo "$(EQUIV_DESIGN): note, the sources now synthesize to another netlist than $(BUILD)/$(EQUIV_DESIGN)/synth.v, so the layout may be behind them"
+	@$(SYNTH) ref --top $(EQUIV_DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$($(EQUIV_LEVEL)_BLACKBOXES)) \
+	  --remove-port scan_out --findings $(EQUIV_WORK)/in/findings.txt -o $(EQUIV_WORK)/in/ref.v $($(EQUIV_LEVEL)_RTL) \
+	  > $(EQUIV_WORK)/ref.log 2>&1
+
+	@liberty=$$(realpath -e $(EQUIV_LIBS) | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g'); \
+	  grep -v '^#' tools/equiv/$(EQUIV_DESIGN).yaml \
+	  | sed -e "s|@LIBERTY@|$$liberty|" -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' \
+	  > $(EQUIV_WORK)/job.yaml
+
+	@echo "$(EQUIV_DESIGN): equivalence check"
+	@cd -P $(EQUIV_WORK); \
+	  start=$$(date +%s); status=0; \
+	  $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
+	  echo "$(EQUIV_DESIGN): $$(( $$(date +%s) - start )) s, exit $$status, report in $$(pwd -P)"; \
+	  grep -h 'Verdict:' run.log | sed 's/^\(\[[^]]*\] *\)*//' || echo "$(EQUIV_DESIGN): no verdict, see run.log"; \
+	  exit $$status
+
+.DEFAULT_GOAL := $(equiv_default_goal)
