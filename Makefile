@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/equiv.mk
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
@@ -329,3 +330,30 @@ core: core-place
 all: tile core
 
 clean: tile-clean core-clean
+
+# ---------------------------------------------------------------------------
+# Tests and continuous integration
+# ---------------------------------------------------------------------------
+# test      model unit tests, generated cases up to date, and the sign-off
+#           command's lock, design and bench checks at both levels
+# mutants   the sign-off command's mutant draw at both levels
+# ci-flow   both levels at full size through the flow, each placed layout
+#           held to the floorplan check and to the early sign-off checks
+
+CI_OUT := $(BUILD)/signoff
+
+.PHONY: test mutants ci-flow
+test:
+	python3 -m pytest -q tests
+	$(SIGNOFF) run signoff/nc_tile.toml --only lock,design,bench --out $(CI_OUT)/ci_tile_bench -j 4
+	$(SIGNOFF) run signoff/nc_core.toml --only lock,design,bench --out $(CI_OUT)/ci_core_bench -j 4
+
+mutants:
+	$(SIGNOFF) run signoff/nc_tile.toml --only mutants --out $(CI_OUT)/ci_tile_mutants -j 4
+	$(SIGNOFF) run signoff/nc_core.toml --only mutants --out $(CI_OUT)/ci_core_mutants -j 8
+
+ci-flow: tile core-place
+	python3 scripts/check_floorplan.py --level tile
+	python3 scripts/check_floorplan.py --level core
+	$(SIGNOFF) run signoff/nc_tile.toml --early $(BUILD)/nc_tile/placed.def --out $(CI_OUT)/ci_tile_early
+	$(SIGNOFF) run signoff/nc_core.toml --early $(BUILD)/nc_core/placed.def --out $(CI_OUT)/ci_core_early -j 8
