@@ -18,3 +18,7 @@ EQUIV        := eqcheck
 
 # Tool versions, part of every stage stamp
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null | head -1; $(PNR) --version 2>/dev/null | head -1)
+
+# Scan shift simulation of a netlist, filled in by scripts/scan_shift.py
+SCAN_SIMULATOR := $(SIM) sim -nospecify --threads $(THREADS) -f {files} --top {top}
+export SCAN_SIMULATOR
