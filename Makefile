@@ -357,3 +357,61 @@ ci-flow: tile core-place
 	python3 scripts/check_floorplan.py --level core
 	$(SIGNOFF) run signoff/nc_tile.toml --early $(BUILD)/nc_tile/placed.def --out $(CI_OUT)/ci_tile_early
 	$(SIGNOFF) run signoff/nc_core.toml --early $(BUILD)/nc_core/placed.def --out $(CI_OUT)/ci_core_early -j 8
+
+# ---------------------------------------------------------------------------
+# The project's own checks
+# ---------------------------------------------------------------------------
+# What the sign-off command does not measure: flat timing across both levels,
+# clock insertion and skew through the hierarchy, utilization and SLVT share,
+# the tile views against the routed tile, abutment of two cores, and a scan
+# shift through every chain. doc/checks.rst describes each.
+
+STA          ?= sta
+CHECKS       := $(BUILD)/checks
+CORNERS      := ss tt ff
+CORE_MODELS  := $(foreach macro,$(CORE_MACROS),--model tb/memories/$(macro).v)
+
+.PHONY: check-flat check-clock check-utilization check-boundary check-abutment check-scan checks
+
+# Flat timing, every corner and mode (about two minutes each)
+check-flat: $(BUILD)/nc_tile/placed.def $(BUILD)/nc_core/placed.def
+	@mkdir -p $(CHECKS)/logs
+	for corner in $(CORNERS); do for mode in func shift; do \
+	  CORNER=$$corner MODE=$$mode THREADS=$(THREADS) $(STA) -exit scripts/flat_timing.tcl \
+	    | tee $(CHECKS)/logs/flat_$${corner}_$$mode.log | grep -v Warning || exit 1; \
+	done; done
+
+# Clock insertion and skew, once both levels are routed
+check-clock:
+	for corner in $(CORNERS); do CORNER=$$corner $(STA) -exit scripts/clock_tree.tcl | grep -v Warning || exit 1; done
+
+# Starting targets at the floorplan, and the SLVT share as placed
+check-utilization: $(BUILD)/nc_tile/floorplan.odb $(BUILD)/nc_core/floorplan.odb $(BUILD)/nc_core/placed.def
+	python3 scripts/utilization.py $(BUILD)/nc_tile/floorplan.def --stage floorplan
+	python3 scripts/utilization.py $(BUILD)/nc_core/floorplan.def --stage floorplan \
+	  --tile-def $(BUILD)/nc_tile/floorplan.def --lef $(TILE_VIEWS)/nc_tile.lef
+	python3 scripts/utilization.py $(BUILD)/nc_tile/placed.def
+	python3 scripts/utilization.py $(BUILD)/nc_core/placed.def --tile-def $(BUILD)/nc_tile/placed.def \
+	  --lef $(TILE_VIEWS)/nc_tile.lef
+
+# Tile views against the routed tile, every corner
+check-boundary:
+	for corner in $(CORNERS); do \
+	  for side in netlist view; do LEVEL=nc_tile CORNER=$$corner SIDE=$$side $(STA) -exit scripts/boundary_models.tcl \
+	    | grep boundary_models || exit 1; done; \
+	  python3 scripts/boundary_compare.py --level nc_tile --corner $$corner || exit 1; \
+	done
+
+check-abutment: $(BUILD)/nc_core/placed.def
+	python3 scripts/abutment.py
+
+# Scan shift of the routed tile and of the core (placed netlist from check-flat's estimate)
+check-scan:
+	python3 scripts/scan_shift.py --top nc_tile --netlist $(BUILD)/nc_tile/final.v --work $(CHECKS)/scan/nc_tile
+	test -f $(BUILD)/nc_core/final.v && core=$(BUILD)/nc_core/final.v || { \
+	  ESTIMATE_LEVEL=nc_core $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl > /dev/null; \
+	  core=$(CHECKS)/estimate/nc_core.v; }; \
+	python3 scripts/scan_shift.py --top nc_core --netlist $$core --netlist $(BUILD)/nc_tile/final.v $(CORE_MODELS) \
+	  --work $(CHECKS)/scan/nc_core
+
+checks: check-utilization check-abutment check-boundary check-scan check-flat check-clock

@@ -1,0 +1,297 @@
+==========================
+Acrylic-NC Project Checks
+==========================
+
+1 Scope
+=======
+
+The sign-off command judges timing per level, the layout and the testbench.
+Six scripts of the project cover the targets that it does not measure: timing
+flat across the core and its eight tiles, clock insertion and skew through the
+hierarchy, utilization and the SLVT share, the tile's Liberty views against its
+own netlist, the abutment of neighbouring cores and the scan shift through
+every chain. They are listed in this table.
+
+======================  =========================  ==========================================
+Script                  Runs in                    Judges
+======================  =========================  ==========================================
+flat_timing.tcl         OpenROAD or OpenSTA        flat setup and hold, both modes
+clock_tree.tcl          OpenROAD or OpenSTA        flat clock insertion and skew
+utilization.py          Python 3                   utilization targets, SLVT share
+boundary_models.tcl,    OpenSTA, then Python 3     view arcs against netlist arcs
+boundary_compare.py
+abutment.py             Python 3                   mesh pins of abutted cores
+scan_shift.py           Python 3 and the           shift through every scan chain
+                        simulator
+======================  =========================  ==========================================
+
+Every script is run from the repository root, prints the figures it measured
+and exits with 1 on a miss, on a missing input or on a report line it can't
+read. Build outputs go to build/checks/.
+
+2 Flat Timing
+=============
+
+flat_timing.tcl reads the core's netlist and the tile's netlist, links nc_core
+with the eight tiles as modules, and reads the core's SPEF and the tile's SPEF
+once for each tile instance (read_spef -path). It then reads the core's
+constraints of one mode and reports the worst slack and the total negative
+slack of setup and hold, flat across both levels. One corner and one mode are
+timed in each run.
+
+A level's routed data (final.v and final_CORNER.spef) is used where it exists.
+Otherwise the script writes the netlist and estimated parasitics of the level's
+placed.def in an OpenROAD run of its own (build/checks/estimate/, redone
+when the DEF is newer) and says so in its output. Clocks are propagated only when every
+level is routed, and are ideal before. The judged checks are given in this
+table.
+
+======  ===================  ======================
+Corner  Judged               Reported
+======  ===================  ======================
+SS      setup and hold       none
+FF      hold                 setup
+TT      none                 setup and hold
+======  ===================  ======================
+
+A run is started as follows, with MODE func or shift::
+
+    CORNER=ss MODE=func sta -exit scripts/flat_timing.tcl
+
+The worst paths are written to build/checks/flat/CORNER_MODE.rpt. A flat
+run of the placed core takes about two minutes. Its limit is that placed
+data gives ideal clocks and wires estimated from placement, so hold figures
+before the core's clock tree show only the data paths.
+
+3 Clock Tree
+============
+
+clock_tree.tcl reads the design and the func constraints as flat timing does,
+propagates the clocks and takes the late arrival of the rising edge at every
+register clock pin, the tile registers included, and at the 21 SRAM clock pins.
+The limits are those of the specification: an insertion delay of 650 ps or less
+and a skew of 120 ps or less at every corner, for each clock. Skew is the
+spread of the register arrivals, and the derates of the constraints are part of
+the arrivals. The SRAM clock pins are held to the same 120 ps window together
+with the tile registers, since the core balances its tree to their arrival.
+Clock gates and the lockup latch are no sinks.
+
+A run takes one corner::
+
+    CORNER=ff sta -exit scripts/clock_tree.tcl
+
+Its limit is that it needs a routed netlist and SPEF at both levels. On placed
+data the arrivals are those of unbuffered clock nets, so the script stops with
+a failure before it reads the design.
+
+4 Utilization
+=============
+
+utilization.py reads a DEF and the kit's LEFs (cells and SRAM macros). The core
+area is the box around the placement rows. For the tile, utilization is its
+standard-cell area over the core area. For the core, it is the area of the
+top's standard cells, plus eight times the tile's standard-cell area read from
+the tile's DEF, plus the SRAM area, over the core area. Tap and fill cells are
+not counted. The SLVT share is the number of cells whose master ends in _SL
+over all standard cells of the level, at most 28% at each level.
+
+The starting targets are 69% for the tile and 63% for the core, within 2
+points. They are judged with --stage floorplan only, and later stages report
+the figure. At the floorplan stage the core is measured with the tile's
+floorplan DEF::
+
+    python3 scripts/utilization.py build/nc_tile/floorplan.def --stage floorplan
+    python3 scripts/utilization.py build/nc_core/floorplan.def --stage floorplan \
+        --tile-def build/nc_tile/floorplan.def --lef build/nc_tile/views/nc_tile.lef
+
+5 Boundary Models
+=================
+
+boundary_models.tcl times one side in each run. With SIDE=netlist it reads
+the level's routed netlist and SPEF (or the placed estimate), and with
+SIDE=view it places the level's Liberty view in a wrapper with the same ports.
+Both sides get the same constraints: a 666 ps clock on clk, input delays and
+output delays of 0 against it, a 20 ps transition on every input, a 4 fF load
+on every output and the 5% derates of the constraints. Each port bit's slack
+then reads as an arc, rise and fall apart, as in this table.
+
+==================  ==========================
+Arc                 Value
+==================  ==========================
+input setup         period - setup slack
+input hold          - hold slack
+clock to output     period - setup slack (late),
+                    hold slack (early)
+==================  ==========================
+
+boundary_compare.py sets the two tables side by side and fails when an arc
+differs by more than 10 ps, or exists on one side only. The tile is checked at
+every corner::
+
+    for side in netlist view; do LEVEL=nc_tile CORNER=ss SIDE=$side sta -exit scripts/boundary_models.tcl; done
+    python3 scripts/boundary_compare.py --level nc_tile --corner ss
+
+The tile's views hold the 5% derate in their setup and hold arcs, which the
+core cannot derate, and leave their clock to output arcs nominal, which the
+core derates. Timed without derates on both sides, the setup and hold arcs
+therefore differ by 9 to 30 ps. The comparison covers one transition and one
+load, not the whole table.
+
+LEVEL=nc_core times the core flat with its tiles against
+build/nc_core/views/nc_core_CORNER.lib. It has not run, because those views do
+not exist yet, and the register port would first need cfg_clk as a clock of
+its own in the script.
+
+6 Abutment
+==========
+
+abutment.py places two cores side by side, east of west and north of south,
+and checks every mesh pin of the second core's facing side (mesh_w_* or
+mesh_s_*) against its partner on the first (mesh_e_* or mesh_n_*). An input
+must face an output (mesh_w_in_flit against mesh_e_out_flit, credits the other
+way), both shapes must reach the common edge, on the same layer and at the same
+offset along it. Pins of other names that touch across the edge are faults,
+except a supply pin meeting its own name. The pins come from the core's
+abstract LEF, or from the PINS of the placed DEF while the LEF does not exist::
+
+    python3 scripts/abutment.py [--lef build/nc_core/views/nc_core.lef] [--def build/nc_core/placed.def]
+
+7 Scan Shift
+============
+
+scan_shift.py reads the structural netlists of a level, flattens them and
+traces every chain from scan_in[k] through buffers, inverters, lockup latches
+and scan flip-flops to scan_out[k]. The chain length is the number of
+flip-flops, and the chain inverts when its flip-flops (QN outputs) and
+inverters together are odd. Every scan flip-flop must be on a chain, and no
+net on a chain may have two drivers.
+
+It then writes a testbench that holds scan_en at 1, drives both clocks
+together and shifts a pseudo-random pattern, as long as the longest chain plus
+128 bits, into every chain. The output of each chain must equal its input
+delayed by the chain length, inverted where the chain inverts, and known in
+every compared cycle. The cells are simulated with the kit's models (copies
+renamed for the L and SL flavours, written to the build folder) and the clock
+gates with tb/cells/icg_model.v. The SRAM models of tb/memories are given for
+the core. The simulator command comes from the tool settings in tools/ as
+SCAN_SIMULATOR, with {files} and {top} in it::
+
+    python3 scripts/scan_shift.py --top nc_tile --netlist build/nc_tile/final.v --work build/checks/scan/nc_tile
+    python3 scripts/scan_shift.py --top nc_core --netlist build/checks/estimate/nc_core.v \
+        --netlist build/nc_tile/final.v --model tb/memories/fakeram_256x128.v \
+        --model tb/memories/fakeram7_256x32.v --model tb/memories/fakeram7_64x256.v \
+        --work build/checks/scan/nc_core
+
+The core's placed netlist is the one that flat_timing.tcl writes to
+build/checks/estimate/ (ESTIMATE_LEVEL=nc_core openroad -exit
+scripts/flat_timing.tcl writes it alone). The simulation is zero-delay, so
+shift timing (hold on the scan paths) is left to flat timing in mode shift. It
+also relies on the simulator updating a flip-flop's output after every
+flip-flop has sampled on the same edge, however many clock buffers stand in
+front of each. The project's simulator does so with 20 buffers in front of the
+second of two flip-flops, while Icarus Verilog passes the first one's new value
+through, so it can't stand in for it here.
+
+8 Results
+=========
+
+The figures below were measured on the routed tile and the placed core, whose
+wires are estimated from placement and whose clocks are still ideal.
+
+8.1 Measured Figures
+--------------------
+
+Flat timing gave the worst slacks in this table.
+
+======  =====  ============  ============  =========================
+Corner  Mode   Setup (ps)    Hold (ps)     Result
+======  =====  ============  ============  =========================
+SS      func   26.2          -3.7          fail, hold
+SS      shift  1767.8        -2.0          fail, hold
+FF      func   165.4         -9.1          fail, hold
+FF      shift  2056.6        -9.1          fail, hold
+TT      func   117.0         -2.8          reported
+TT      shift  1950.9        -2.8          reported
+======  =====  ============  ============  =========================
+
+The hold misses at SS are the router's input capture registers, fed from the
+mesh inputs with a minimum input delay of 0, and those at FF are the write data
+pins of the state SRAMs, which need 58 ps of hold. Both wait for the core's
+clock tree and hold repair.
+
+The other checks gave the results in this table.
+
+================  ==============================================================  ======
+Check             Figures                                                         Result
+================  ==============================================================  ======
+clock tree        not measured, the core has no clock tree yet                    fail
+utilization       tile 68.5% and core 61.3% at the floorplan, tile 73.2%          pass
+                  routed, core 65.5% placed, SLVT 4.6% (tile) and 24.6% (core)
+boundary models   1204 tile arcs at each of SS, TT and FF, worst difference       pass
+                  0.45 ps
+abutment          76 pairs on M6 east to west, 76 pairs on M7 north to south      pass
+scan shift, tile  2 chains of 1494 flip-flops, not inverting                      pass
+scan shift, core  16 chains of 2394 or 2395 flip-flops (one of 1585 with a        pass
+                  lockup latch), 37,503 flip-flops, each with one tile segment
+================  ==============================================================  ======
+
+Measured once on the placed core, the unbuffered clock net gave 33,042 ps of
+insertion and 25,116 ps of skew at SS in about eight minutes, which is why the
+clock tree script refuses placed data. The abutment check was also
+run on a LEF written from the placed core, with the same result as from its
+DEF. The core simulation took 10 s and the tile's 2 s.
+
+8.2 Failures on Bad Inputs
+--------------------------
+
+Each script was shown to fail once, on the inputs and with the commands below.
+flat_timing.tcl stopped on a build folder without the tile, besides its real
+hold misses above::
+
+    mkdir -p build/checks/bad/no_tile && ln -sfn $PWD/build/nc_core build/checks/bad/no_tile/nc_core
+    BUILD_DIR=build/checks/bad/no_tile CORNER=ss MODE=func sta -exit scripts/flat_timing.tcl
+    flat_timing: FAIL: nc_tile has neither final.v with final_ss.spef nor placed.def
+
+clock_tree.tcl refused the placed core::
+
+    CORNER=tt sta -exit scripts/clock_tree.tcl
+    clock_tree: FAIL: no routed netlist with final_tt.spef, so no clock tree to measure, for: nc_core
+
+utilization.py read a tile DEF with every RVT cell renamed to SLVT::
+
+    sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' build/nc_tile/placed.def > build/checks/bad/nc_tile_all_slvt.def
+    python3 scripts/utilization.py build/checks/bad/nc_tile_all_slvt.def
+    utilization: FAIL: SLVT share of nc_tile 78.4 % is over 28 %
+
+The boundary check compared the FF view, given in place of the SS view, with
+the tile's SS timing::
+
+    B=build/checks/bad/wrong_view; mkdir -p $B/nc_tile/views
+    ln -sfn $PWD/build/nc_tile/final.v $B/nc_tile/final.v
+    ln -sfn $PWD/build/nc_tile/final_ss.spef $B/nc_tile/final_ss.spef
+    ln -sfn $PWD/build/nc_tile/views/nc_tile_ff.lib $B/nc_tile/views/nc_tile_ss.lib
+    for side in netlist view; do BUILD_DIR=$B LEVEL=nc_tile CORNER=ss SIDE=$side sta -exit scripts/boundary_models.tcl; done
+    python3 scripts/boundary_compare.py --corner ss --dir $B/checks/boundary
+    boundary_compare: FAIL: 1178 of 1204 arcs disagree
+
+abutment.py read a core DEF with one east pin moved up by 64 nm::
+
+    perl -0pe 's/(- mesh_e_out_flit\[3\] .*?FIXED \( \d+ )(\d+)/$1.($2+64)/se' build/nc_core/placed.def \
+        > build/checks/bad/nc_core_pin_moved.def
+    python3 scripts/abutment.py --def build/checks/bad/nc_core_pin_moved.def
+      MISS mesh_w_in_flit[3] M6 at 154.112 - mesh_e_out_flit[3] M6 at 154.176: layer or offset differs
+    abutment: FAIL: 1 mesh pin problems
+
+scan_shift.py simulated a tile netlist in which one flip-flop of chain 0 has its
+scan enable tied to 0, so it captures its functional input::
+
+    perl -0pe 's/(lane_weight\[5\]\$_DFF_P_  \(\.CLK\(\w+\),\n\s+\.QN\(\w+\),\n\s+\.D\(\w+\),\n\s+\.SE\()\w+\)/${1}1\x27b0)/' \
+        build/nc_tile/final.v > build/checks/bad/nc_tile_se_tied.v
+    python3 scripts/scan_shift.py --top nc_tile --netlist build/checks/bad/nc_tile_se_tied.v --work build/checks/bad/scan_tile_se_tied
+    chain  0  compared  129  mismatched    0  unknown  129  MISS
+    scan_shift: FAIL: 1 of 2 chains do not shift their input through
+
+It also stopped before simulation on a netlist written from an earlier core
+placement, in which the tie-off buffers of the RTL still drove nets named
+scan_out[k], which the netlist joins to the ports. Those 16 nets had two
+drivers each.
