@@ -337,8 +337,9 @@ clean: tile-clean core-clean
 # test      model unit tests, generated cases up to date, and the sign-off
 #           command's lock, design and bench checks at both levels
 # mutants   the sign-off command's mutant draw at both levels
-# ci-flow   both levels at full size through the flow, each placed layout
-#           held to the floorplan check and to the early sign-off checks
+# ci-flow   both levels at full size through detailed routing, each placed
+#           layout held to the floorplan check and to the early sign-off
+#           checks, and the routed slack and router markers to the open items
 
 CI_OUT := $(BUILD)/signoff
 
@@ -352,9 +353,10 @@ mutants:
 	$(SIGNOFF) run signoff/nc_tile.toml --only mutants --out $(CI_OUT)/ci_tile_mutants -j 4
 	$(SIGNOFF) run signoff/nc_core.toml --only mutants --out $(CI_OUT)/ci_core_mutants -j 8
 
-ci-flow: tile core-place
+ci-flow: tile core-route
 	python3 scripts/check_floorplan.py --level tile
 	python3 scripts/check_floorplan.py --level core
+	python3 scripts/check_flow.py nc_tile nc_core
 	$(SIGNOFF) run signoff/nc_tile.toml --early $(BUILD)/nc_tile/placed.def --out $(CI_OUT)/ci_tile_early
 	$(SIGNOFF) run signoff/nc_core.toml --early $(BUILD)/nc_core/placed.def --out $(CI_OUT)/ci_core_early -j 8
 

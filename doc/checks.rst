@@ -1,3 +1,8 @@
+..
+   ---------------------------------------------------------------------------
+   checks.rst    The project's own checks and their results
+   ---------------------------------------------------------------------------
+
 ==========================
 Acrylic-NC Project Checks
 ==========================
@@ -295,3 +300,17 @@ It also stopped before simulation on a netlist written from an earlier core
 placement, in which the tie-off buffers of the RTL still drove nets named
 scan_out[k], which the netlist joins to the ports. Those 16 nets had two
 drivers each.
+
+9 Routed Flow Check
+===================
+
+CI routes both levels at full size and then runs ``scripts/check_flow.py
+nc_tile nc_core``. For each level it reads the routed slack from
+reports/route_summary.txt (setup at SS, hold at SS and FF) and counts the
+router's markers in reports/route_drc.rpt. A negative slack or any marker
+fails the check unless signoff/pending lists its key, which is
+``LEVEL_route_setup_ss``, ``LEVEL_route_hold_ss``, ``LEVEL_route_hold_ff`` or
+``LEVEL_route_drc``. A missing report, or a summary line it can't read, also
+fails. Given a summary with -3.0 ps of setup slack and a report with one short,
+the check failed with both misses (build/checks/bad_flow).
+
