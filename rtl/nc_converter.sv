@@ -34,13 +34,21 @@ module nc_converter (
   localparam int LANES_OUT  = 2;
   localparam int BUFFER     = 3;
 
-  // Lowest set bit of a group
-  function automatic logic [3:0] lowest_bit(input logic [GROUP_SIZE-1:0] bits);
-    lowest_bit = 4'd0;
-    for (int i = GROUP_SIZE - 1; i >= 0; i--) begin
-      if (bits[i]) begin
-        lowest_bit = i[3:0];
-      end
+  // Lowest set bit as a one-hot vector, from a prefix OR of log depth
+  function automatic logic [GROUP_SIZE-1:0] lowest_onehot(input logic [GROUP_SIZE-1:0] bits);
+    logic [GROUP_SIZE-1:0] covered;
+    covered = bits;
+    for (int step = 1; step < GROUP_SIZE; step = step * 2) begin
+      covered = covered | (covered << step);
+    end
+    lowest_onehot = bits & ~(covered << 1);
+  endfunction
+
+  // Position of a one-hot bit, 0 for none
+  function automatic logic [3:0] onehot_index(input logic [GROUP_SIZE-1:0] onehot);
+    onehot_index = 4'd0;
+    for (int i = 0; i < GROUP_SIZE; i++) begin
+      onehot_index = onehot_index | ({4{onehot[i]}} & 4'(i));
     end
   endfunction
 
@@ -60,71 +68,103 @@ module nc_converter (
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Pending outputs
+  // Output lanes
   // ---------------------------------------------------------------------------
-
-  logic [PARITIES-1:0][255:0]       pending;
-  logic [PARITIES-1:0][255:0]       pending_next;
-  logic [PARITIES-1:0][255:0]       arrive;
-  logic [PARITIES-1:0][255:0]       pick_clear;
-  logic [PARITIES-1:0][255:0][7:0]  value;
-  logic [PARITIES-1:0][GROUPS-1:0]  group_any;
-  logic [PARITIES-1:0][GROUPS-1:0]  group_two;
-  logic [PARITIES-1:0][GROUPS-1:0]  group_any_next;
-  logic [PARITIES-1:0][GROUPS-1:0]  group_two_next;
 
   // Spikes are stored with value 0 and activations are never 0, so the value
   // alone gives the flit kind. A zero activation adds nothing and is dropped.
-  // Outputs are registered on entry, so the map updates start from local
-  // registers wherever the somatic unit is placed.
-  logic [LANES_OUT-1:0]             lane_valid;
-  logic [LANES_OUT-1:0][7:0]        lane_neuron;
-  logic [LANES_OUT-1:0][7:0]        lane_value;
-  logic                             lane_parity;
+  // Outputs are registered on entry, decoded to their parity and group, so
+  // the map updates start from local registers wherever the somatic unit is.
+  logic [LANES_OUT-1:0][PARITIES-1:0][GROUPS-1:0] lane_hit;
+  logic [LANES_OUT-1:0][GROUP_SIZE-1:0]           lane_member;
+  logic [LANES_OUT-1:0][7:0]                      lane_value;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lane_valid <= '0;
+      lane_hit <= '0;
     end else begin
       for (int k = 0; k < LANES_OUT; k++) begin
-        lane_valid[k] <= out_valid[k] && !(out_activation[k] && out_value[k] == 8'd0);
+        for (int p = 0; p < PARITIES; p++) begin
+          lane_hit[k][p] <= (out_valid[k] && !(out_activation[k] && out_value[k] == 8'd0) && somatic_parity == p[0])
+                          ? GROUPS'(1) << out_neuron[k][7:4] : '0;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES_OUT; k++) begin
-      lane_neuron[k] <= out_neuron[k];
+      lane_member[k] <= GROUP_SIZE'(1) << out_neuron[k][3:0];
       lane_value[k]  <= out_activation[k] ? out_value[k] : 8'd0;
     end
-    lane_parity <= somatic_parity;
   end
+
+  // ---------------------------------------------------------------------------
+  // Pending outputs
+  // ---------------------------------------------------------------------------
+
+  logic [PARITIES-1:0][GROUPS-1:0][GROUP_SIZE-1:0]      pending;
+  logic [PARITIES-1:0][GROUPS-1:0][GROUP_SIZE-1:0]      pending_next;
+  logic [PARITIES-1:0][GROUPS-1:0][GROUP_SIZE-1:0]      arrive;
+  logic [PARITIES-1:0][GROUPS-1:0][GROUP_SIZE-1:0][7:0] value;
+  logic [PARITIES-1:0][GROUPS-1:0]                      group_any;
+  logic [PARITIES-1:0][GROUPS-1:0]                      group_two;
+  logic [PARITIES-1:0][GROUPS-1:0]                      group_any_next;
+  logic [PARITIES-1:0][GROUPS-1:0]                      group_two_next;
+  logic [PARITIES-1:0][GROUPS-1:0][GROUP_SIZE-1:0]      group_lowest;
+  logic [PARITIES-1:0][GROUPS-1:0][3:0]                 group_lowest_index;
+  logic [PARITIES-1:0][GROUPS-1:0]                      picked_group;
+
+  logic                  select_valid;
+  logic                  select_parity;
+  logic [3:0]            select_group;
+  logic                  pick;
 
   always_comb begin
     arrive = '0;
-    for (int k = 0; k < LANES_OUT; k++) begin
-      if (lane_valid[k]) begin
-        arrive[lane_parity][lane_neuron[k]] = 1'b1;
+    for (int p = 0; p < PARITIES; p++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int k = 0; k < LANES_OUT; k++) begin
+          if (lane_hit[k][p][g]) begin
+            arrive[p][g] = arrive[p][g] | lane_member[k];
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES_OUT; k++) begin
-      if (lane_valid[k]) begin
-        value[lane_parity][lane_neuron[k]] <= lane_value[k];
+    for (int p = 0; p < PARITIES; p++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int i = 0; i < GROUP_SIZE; i++) begin
+          for (int k = 0; k < LANES_OUT; k++) begin
+            if (lane_hit[k][p][g] && lane_member[k][i]) begin
+              value[p][g][i] <= lane_value[k];
+            end
+          end
+        end
       end
     end
   end
 
-  // An arrival for the neuron picked in the same cycle is carried by that
-  // pick, because the value is read in the following cycle.
-  assign pending_next = (pending | arrive) & ~pick_clear;
-
+  // Every group is updated both as picked and as not picked, from registers,
+  // and the pick only chooses. An arrival for the neuron picked in the same
+  // cycle is carried by that pick, because the value is read after the
+  // write.
   for (genvar p = 0; p < PARITIES; p++) begin : g_parity
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      assign group_any_next[p][g] = |pending_next[p][g*GROUP_SIZE +: GROUP_SIZE];
-      assign group_two_next[p][g] = two_or_more(pending_next[p][g*GROUP_SIZE +: GROUP_SIZE]);
+      logic [GROUP_SIZE-1:0] keep_bits;
+      logic [GROUP_SIZE-1:0] pick_bits;
+
+      assign group_lowest[p][g]       = lowest_onehot(pending[p][g]);
+      assign group_lowest_index[p][g] = onehot_index(group_lowest[p][g]);
+      assign keep_bits                = pending[p][g] | arrive[p][g];
+      assign pick_bits                = keep_bits & ~group_lowest[p][g];
+      assign picked_group[p][g]       = pick && (select_parity == p[0]) && (select_group == 4'(g));
+
+      assign pending_next[p][g]   = picked_group[p][g] ? pick_bits : keep_bits;
+      assign group_any_next[p][g] = picked_group[p][g] ? (|pick_bits) : (|keep_bits);
+      assign group_two_next[p][g] = picked_group[p][g] ? two_or_more(pick_bits) : two_or_more(keep_bits);
     end
   end
 
@@ -146,7 +186,6 @@ module nc_converter (
 
   logic [PARITIES-1:0] released;
   logic                latest_release;
-  logic                late_arrival;
   logic                late_at_start;
 
   always_ff @(posedge clk) begin
@@ -167,20 +206,24 @@ module nc_converter (
     end
   end
 
-  always_comb begin
-    late_arrival = 1'b0;
-    for (int k = 0; k < LANES_OUT; k++) begin
-      if (lane_valid[k] && pending[lane_parity][lane_neuron[k]]) begin
-        late_arrival = 1'b1;
-      end
-    end
-  end
+  // The arrivals are checked against all 512 pending bits by group first,
+  // so the status pulse leaves a cycle after the event.
+  logic [PARITIES-1:0][GROUPS-1:0] late_group;
+  logic                            late_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      late_group  <= '0;
+      late_start  <= 1'b0;
       output_late <= 1'b0;
     end else begin
-      output_late <= late_arrival || late_at_start;
+      for (int p = 0; p < PARITIES; p++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          late_group[p][g] <= |(arrive[p][g] & pending[p][g]);
+        end
+      end
+      late_start  <= late_at_start;
+      output_late <= (|late_group) || late_start;
     end
   end
 
@@ -188,54 +231,45 @@ module nc_converter (
   // Search: group select, then bit pick
   // ---------------------------------------------------------------------------
 
-  logic                     select_valid;
-  logic                     select_parity;
-  logic [3:0]               select_group;
-  logic [GROUP_SIZE-1:0]    select_bits;
-  logic [3:0]               pick_bit;
-  logic                     space;
-  logic                     pick;
+  logic [3:0] pick_bit;
+  logic       space;
 
   // Bit pick from the group chosen in the previous cycle. The group flags are
   // exact, so a selected group always holds a pending bit.
-  assign select_bits = pending[select_parity][select_group*GROUP_SIZE +: GROUP_SIZE];
-  assign pick_bit    = lowest_bit(select_bits);
-  assign pick        = select_valid && released[select_parity] && space;
-
-  always_comb begin
-    pick_clear = '0;
-    if (pick) begin
-      pick_clear[select_parity][{select_group, pick_bit}] = 1'b1;
-    end
-  end
+  assign pick_bit = group_lowest_index[select_parity][select_group];
+  assign pick     = select_valid && released[select_parity] && space;
 
   // Group select on the registered group flags. The group being picked keeps
-  // its flag only if a second bit remains after the pick. Both outcomes are
-  // searched ahead and the late pick only chooses between them.
-  logic [GROUPS-1:0]               select_mask;
-  logic                            drop_selected;
-  logic [PARITIES-1:0]             any_kept;
-  logic [PARITIES-1:0]             any_dropped;
-  logic [PARITIES-1:0][3:0]        lowest_kept;
-  logic [PARITIES-1:0][3:0]        lowest_dropped;
-  logic [PARITIES-1:0]             available;
-  logic [PARITIES-1:0][3:0]        first_group;
-  logic                            older;
-  logic                            next_parity;
-  logic [3:0]                      next_group;
-
-  always_comb begin
-    select_mask               = '1;
-    select_mask[select_group] = 1'b0;
-  end
+  // its flag only if a second bit remains after the pick. The lowest and the
+  // second lowest group are found from registers, and the selected group only
+  // chooses between them.
+  logic                     drop_selected;
+  logic [PARITIES-1:0]      any_kept;
+  logic [PARITIES-1:0]      two_kept;
+  logic [PARITIES-1:0][3:0] lowest_kept;
+  logic [PARITIES-1:0][3:0] second_kept;
+  logic [PARITIES-1:0]      selected_lowest;
+  logic [PARITIES-1:0]      any_dropped;
+  logic [PARITIES-1:0][3:0] lowest_dropped;
+  logic [PARITIES-1:0]      available;
+  logic [PARITIES-1:0][3:0] first_group;
+  logic                     older;
+  logic                     next_parity;
+  logic [3:0]               next_group;
 
   assign drop_selected = pick && !group_two[select_parity][select_group];
 
   for (genvar p = 0; p < PARITIES; p++) begin : g_available
-    assign any_kept[p]       = |group_any[p];
-    assign any_dropped[p]    = |(group_any[p] & select_mask);
-    assign lowest_kept[p]    = lowest_bit(group_any[p]);
-    assign lowest_dropped[p] = lowest_bit(group_any[p] & select_mask);
+    logic [GROUPS-1:0] kept_onehot;
+
+    assign kept_onehot        = lowest_onehot(group_any[p]);
+    assign any_kept[p]        = |group_any[p];
+    assign two_kept[p]        = two_or_more(group_any[p]);
+    assign lowest_kept[p]     = onehot_index(kept_onehot);
+    assign second_kept[p]     = onehot_index(lowest_onehot(group_any[p] & ~kept_onehot));
+    assign selected_lowest[p] = (lowest_kept[p] == select_group);
+    assign any_dropped[p]     = selected_lowest[p] ? two_kept[p] : any_kept[p];
+    assign lowest_dropped[p]  = selected_lowest[p] ? second_kept[p] : lowest_kept[p];
 
     always_comb begin
       if (drop_selected && select_parity == p[0]) begin
@@ -275,14 +309,21 @@ module nc_converter (
   // Route read and flit assembly
   // ---------------------------------------------------------------------------
 
-  logic        pick_valid;
-  logic        pick_parity;
-  logic [7:0]  pick_neuron;
-  logic        route_valid;
-  logic [7:0]  flit_value;
-  logic [31:0] read_data;
-  logic        push;
-  logic        activation;
+  // The values of the picked group are taken in the cycle after the pick
+  // and the picked one is chosen with the route word, as the original read
+  // after the pick. This keeps the read of all 512 values off a single
+  // path from the search.
+  logic                             pick_valid;
+  logic                             pick_parity;
+  logic [3:0]                       pick_group;
+  logic [3:0]                       pick_member;
+  logic [3:0]                       route_member;
+  logic                             route_valid;
+  logic [GROUP_SIZE-1:0][7:0]       group_value;
+  logic [7:0]                       flit_value;
+  logic [31:0]                      read_data;
+  logic                             push;
+  logic                             activation;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -295,10 +336,14 @@ module nc_converter (
   end
 
   always_ff @(posedge clk) begin
-    pick_parity <= select_parity;
-    pick_neuron <= {select_group, pick_bit};
-    flit_value  <= value[pick_parity][pick_neuron];
+    pick_parity  <= select_parity;
+    pick_group   <= select_group;
+    pick_member  <= pick_bit;
+    route_member <= pick_member;
+    group_value  <= value[pick_parity][pick_group];
   end
+
+  assign flit_value = group_value[route_member];
 
   // Route word: enable, dx, dy, axon, delay
   assign activation = (flit_value != 8'd0);
@@ -310,14 +355,16 @@ module nc_converter (
 
   // Entry 0 drives the router. A pick is made only while the buffer has room
   // for every flit still in the route read, so no read data is ever lost.
-  // The upper kind bit is always 0 and is not stored.
+  // The count of those places is kept in a register. The upper kind bit is
+  // always 0 and is not stored.
   localparam int ENTRY_BITS = 35;
 
   logic [BUFFER-1:0]                  entry_valid;
   logic [BUFFER-1:0][ENTRY_BITS-1:0]  entry_flit;
   logic [ENTRY_BITS-1:0]              push_entry;
   logic                               transfer;
-  logic [2:0]                         committed;
+  logic                               dropped;
+  logic [1:0]                         occupancy;
 
   assign push_entry = {read_data[30:25],
                        read_data[24:19],
@@ -326,12 +373,23 @@ module nc_converter (
                        read_data[18:11],
                        flit_value};
   assign transfer   = entry_valid[0] && local_in_ready;
-  assign committed  = 3'(entry_valid[0]) + 3'(entry_valid[1]) + 3'(entry_valid[2])
-                    + 3'(pick_valid) + 3'(route_valid) - 3'(transfer);
-  assign space      = (committed < 3'(BUFFER));
+  assign dropped    = route_valid && !read_data[31];
+  assign space      = (occupancy != 2'(BUFFER)) || transfer;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      occupancy <= '0;
+    end else begin
+      occupancy <= occupancy + 2'(pick) - 2'(transfer) - 2'(dropped);
+    end
+  end
+
+  // The route word is written to the first free entry whenever it arrives,
+  // and only the valid bit waits for the enable bit, to keep the SRAM output
+  // off the data selects.
   logic [BUFFER-1:0]                  shifted_valid;
   logic [BUFFER-1:0][ENTRY_BITS-1:0]  shifted_flit;
+  logic [BUFFER-1:0]                  insert;
   logic [BUFFER-1:0]                  next_valid;
   logic [BUFFER-1:0][ENTRY_BITS-1:0]  next_flit;
 
@@ -343,13 +401,10 @@ module nc_converter (
       shifted_valid = entry_valid;
       shifted_flit  = entry_flit;
     end
-    next_valid = shifted_valid;
-    next_flit  = shifted_flit;
     for (int e = 0; e < BUFFER; e++) begin
-      if (push && !shifted_valid[e] && (e == 0 || shifted_valid[e-1])) begin
-        next_valid[e] = 1'b1;
-        next_flit[e]  = push_entry;
-      end
+      insert[e]     = !shifted_valid[e] && (e == 0 || shifted_valid[e-1]);
+      next_valid[e] = shifted_valid[e] || (push && insert[e]);
+      next_flit[e]  = (route_valid && insert[e]) ? push_entry : shifted_flit[e];
     end
   end
 
@@ -368,6 +423,42 @@ module nc_converter (
   assign local_in_valid = entry_valid[0];
   assign local_in_flit  = {entry_flit[0][34:23], 1'b0, entry_flit[0][22:0]};
 
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      a_occupancy : assert (3'(occupancy) == 3'(entry_valid[0]) + 3'(entry_valid[1]) + 3'(entry_valid[2])
+                                             + 3'(pick_valid) + 3'(route_valid));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register bus input
+  // ---------------------------------------------------------------------------
+
+  // The bus comes from the register port, so it is taken into local
+  // registers first. The request is masked from its done pulse until the
+  // port has dropped it.
+  logic        bus_req;
+  logic        bus_served;
+  logic        bus_we;
+  logic [7:0]  bus_addr;
+  logic [31:0] bus_wdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_req    <= 1'b0;
+      bus_served <= 1'b0;
+    end else begin
+      bus_req    <= mem_req && !mem_done && !bus_served;
+      bus_served <= mem_req && (bus_served || mem_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_we    <= mem_we;
+    bus_addr  <= mem_addr[7:0];
+    bus_wdata <= mem_wdata;
+  end
+
   // ---------------------------------------------------------------------------
   // Register access and clear
   // ---------------------------------------------------------------------------
@@ -384,7 +475,7 @@ module nc_converter (
 
   // Table accesses take cycles in which no route is read
   assign clear_go        = clear_pending && !pick;
-  assign register_accept = mem_req && !register_active && !clear_pending && !pick;
+  assign register_accept = bus_req && !register_active && !clear_pending && !pick;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -419,16 +510,19 @@ module nc_converter (
       end else if (mem_done) begin
         register_active <= 1'b0;
       end
-      register_read_op      <= register_accept && !mem_we;
+      register_read_op      <= register_accept && !bus_we;
       register_read_capture <= register_read_op;
-      register_write_op     <= register_accept && mem_we;
+      register_write_op     <= register_accept && bus_we;
       mem_done              <= register_write_op || register_read_capture;
     end
   end
 
+  // The read data is 0 outside the done pulse
   always_ff @(posedge clk) begin
-    if (register_read_capture) begin
-      mem_rdata <= read_data;
+    if (rst) begin
+      mem_rdata <= '0;
+    end else begin
+      mem_rdata <= register_read_capture ? read_data : '0;
     end
   end
 
@@ -447,7 +541,7 @@ module nc_converter (
       table_write  <= 1'b0;
     end else begin
       table_enable <= pick || clear_go || register_accept;
-      table_write  <= !pick && (clear_go || (register_accept && mem_we));
+      table_write  <= !pick && (clear_go || (register_accept && bus_we));
     end
   end
 
@@ -457,14 +551,14 @@ module nc_converter (
     end else if (clear_go) begin
       table_address <= clear_word;
     end else begin
-      table_address <= mem_addr[7:0];
+      table_address <= bus_addr[7:0];
     end
-    table_write_data <= clear_go ? 32'd0 : mem_wdata;
+    table_write_data <= clear_go ? 32'd0 : bus_wdata;
   end
 
   always_ff @(posedge clk) begin
     if (!rst && select_valid) begin
-      a_select_pending : assert (|select_bits);
+      a_select_pending : assert (|pending[select_parity][select_group]);
     end
   end
 

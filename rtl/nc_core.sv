@@ -337,6 +337,23 @@ module nc_core
   logic [TILES-1:0]                 feeder_staging_error;
   logic                             readout_valid;
   logic [4:0]                       readout_neuron;
+  logic [TILES-1:0]                 tile_readout_valid;
+  logic [TILES-1:0][4:0]            tile_readout_neuron;
+
+  // The tiles span the core and their inputs close early, so each tile takes
+  // the somatic readout request from a register of its own, a cycle later.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      tile_readout_valid <= '0;
+    end
+    else begin
+      tile_readout_valid <= {TILES{readout_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tile_readout_neuron <= {TILES{readout_neuron}};
+  end
 
   // Tile scan outputs stay open until the chains are stitched
   logic [TILES-1:0][1:0]            tile_scan_out;
@@ -367,8 +384,8 @@ module nc_core
     .event_valid    (event_valid[0]),
     .event_operand  (event_operand[0]),
     .weight         (weight[0]),
-    .readout_valid  (readout_valid),
-    .readout_neuron (readout_neuron),
+    .readout_valid  (tile_readout_valid[0]),
+    .readout_neuron (tile_readout_neuron[0]),
     .readout_sum    (readout_sum[0]),
     .scan_en        (scan_en),
     .scan_in        (2'b00),
@@ -401,8 +418,8 @@ module nc_core
     .event_valid    (event_valid[1]),
     .event_operand  (event_operand[1]),
     .weight         (weight[1]),
-    .readout_valid  (readout_valid),
-    .readout_neuron (readout_neuron),
+    .readout_valid  (tile_readout_valid[1]),
+    .readout_neuron (tile_readout_neuron[1]),
     .readout_sum    (readout_sum[1]),
     .scan_en        (scan_en),
     .scan_in        (2'b00),
@@ -435,8 +452,8 @@ module nc_core
     .event_valid    (event_valid[2]),
     .event_operand  (event_operand[2]),
     .weight         (weight[2]),
-    .readout_valid  (readout_valid),
-    .readout_neuron (readout_neuron),
+    .readout_valid  (tile_readout_valid[2]),
+    .readout_neuron (tile_readout_neuron[2]),
     .readout_sum    (readout_sum[2]),
     .scan_en        (scan_en),
     .scan_in        (2'b00),
@@ -469,8 +486,8 @@ module nc_core
     .event_valid    (event_valid[3]),
     .event_operand  (event_operand[3]),
     .weight         (weight[3]),
-    .readout_valid  (readout_valid),
-    .readout_neuron (readout_neuron),
+    .readout_valid  (tile_readout_valid[3]),
+    .readout_neuron (tile_readout_neuron[3]),
     .readout_sum    (readout_sum[3]),
     .scan_en        (scan_en),
     .scan_in        (2'b00),
@@ -503,8 +520,8 @@ module nc_core
     .event_valid    (event_valid[4]),
     .event_operand  (event_operand[4]),
     .weight         (weight[4]),
-    .readout_valid  (readout_valid),
-    .readout_neuron (readout_neuron),
+    .readout_valid  (tile_readout_valid[4]),
+    .readout_neuron (tile_readout_neuron[4]),
     .readout_sum    (readout_sum[4]),
     .scan_en        (scan_en),
     .scan_in        (2'b00),
@@ -537,8 +554,8 @@ module nc_core
     .event_valid    (event_valid[5]),
     .event_operand  (event_operand[5]),
     .weight         (weight[5]),
-    .readout_valid  (readout_valid),
-    .readout_neuron (readout_neuron),
+    .readout_valid  (tile_readout_valid[5]),
+    .readout_neuron (tile_readout_neuron[5]),
     .readout_sum    (readout_sum[5]),
     .scan_en        (scan_en),
     .scan_in        (2'b00),
@@ -571,8 +588,8 @@ module nc_core
     .event_valid    (event_valid[6]),
     .event_operand  (event_operand[6]),
     .weight         (weight[6]),
-    .readout_valid  (readout_valid),
-    .readout_neuron (readout_neuron),
+    .readout_valid  (tile_readout_valid[6]),
+    .readout_neuron (tile_readout_neuron[6]),
     .readout_sum    (readout_sum[6]),
     .scan_en        (scan_en),
     .scan_in        (2'b00),
@@ -605,8 +622,8 @@ module nc_core
     .event_valid    (event_valid[7]),
     .event_operand  (event_operand[7]),
     .weight         (weight[7]),
-    .readout_valid  (readout_valid),
-    .readout_neuron (readout_neuron),
+    .readout_valid  (tile_readout_valid[7]),
+    .readout_neuron (tile_readout_neuron[7]),
     .readout_sum    (readout_sum[7]),
     .scan_en        (scan_en),
     .scan_in        (2'b00),

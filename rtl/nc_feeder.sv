@@ -34,6 +34,62 @@ module nc_feeder
 );
 
   // ---------------------------------------------------------------------------
+  // Local reset
+  // ---------------------------------------------------------------------------
+
+  // The reset crosses the core to reach the feeder, so it is registered on
+  // arrival. The feeder enters and leaves reset a cycle after the hub, as if
+  // rst_n had reached it a cycle later, and no request, event or clear can
+  // reach it in the extra cycle after the release.
+  logic feeder_rst;
+
+  always_ff @(posedge clk) begin
+    feeder_rst <= rst;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Inputs from the hub
+  // ---------------------------------------------------------------------------
+
+  // The feeder sits beside its tile, up to the far corner of the core, so
+  // the register bus, the events and the clear command are taken into
+  // registers on arrival. The request is masked from the done of this
+  // feeder until the port has dropped it.
+  logic        bus_req;
+  logic        bus_served;
+  logic        bus_we;
+  logic [10:0] bus_addr;
+  logic [31:0] bus_wdata;
+
+  logic        event_hop_valid;
+  logic [7:0]  event_hop_axon;
+  logic [7:0]  event_hop_operand;
+  logic        clear_go;
+
+  always_ff @(posedge clk) begin
+    if (feeder_rst) begin
+      bus_req         <= 1'b0;
+      bus_served      <= 1'b0;
+      event_hop_valid <= 1'b0;
+      clear_go        <= 1'b0;
+    end
+    else begin
+      bus_req         <= mem_req && !mem_done && !bus_served;
+      bus_served      <= mem_req && (bus_served || mem_done);
+      event_hop_valid <= issue_valid;
+      clear_go        <= clear_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_we            <= mem_we;
+    bus_addr          <= mem_addr[10:0];
+    bus_wdata         <= mem_wdata;
+    event_hop_axon    <= issue_axon;
+    event_hop_operand <= issue_operand;
+  end
+
+  // ---------------------------------------------------------------------------
   // Request decode
   // ---------------------------------------------------------------------------
 
@@ -42,9 +98,9 @@ module nc_feeder
   logic [1:0] request_part;
   logic [8:0] request_address;
 
-  assign request_sram    = mem_addr[10];
-  assign request_word    = mem_addr[9:2];
-  assign request_part    = mem_addr[1:0];
+  assign request_sram    = bus_addr[10];
+  assign request_word    = bus_addr[9:2];
+  assign request_part    = bus_addr[1:0];
   assign request_address = {request_sram, request_word};
 
   // ---------------------------------------------------------------------------
@@ -65,7 +121,6 @@ module nc_feeder
   // ---------------------------------------------------------------------------
 
   logic request_busy;
-  logic request_served;
   logic request_want;
   logic stage_write;
   logic commit_write;
@@ -79,19 +134,18 @@ module nc_feeder
   logic       clear_grant;
 
   // An SRAM access of the window takes a cycle with no event read at S1.
-  assign free_cycle    = !issue_valid;
-  assign request_want  = mem_req && !request_busy && !request_served;
-  assign stage_write   = request_want && mem_we && (request_part != 2'd3);
-  assign commit_write  = mem_we && (request_part == 2'd3) && staged_complete;
-  assign refused_write = request_want && mem_we && (request_part == 2'd3) && !staged_complete;
-  assign sram_access   = request_want && (!mem_we || commit_write);
+  assign free_cycle    = !event_hop_valid;
+  assign request_want  = bus_req && !request_busy;
+  assign stage_write   = request_want && bus_we && (request_part != 2'd3);
+  assign commit_write  = bus_we && (request_part == 2'd3) && staged_complete;
+  assign refused_write = request_want && bus_we && (request_part == 2'd3) && !staged_complete;
+  assign sram_access   = request_want && (!bus_we || commit_write);
   assign sram_grant    = sram_access && free_cycle;
   assign clear_grant   = clear_active && free_cycle;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      request_busy   <= 1'b0;
-      request_served <= 1'b0;
+    if (feeder_rst) begin
+      request_busy <= 1'b0;
     end
     else begin
       if (sram_grant || stage_write || refused_write) begin
@@ -100,20 +154,13 @@ module nc_feeder
       else if (mem_done) begin
         request_busy <= 1'b0;
       end
-
-      if (mem_done) begin
-        request_served <= 1'b1;
-      end
-      else if (!mem_req) begin
-        request_served <= 1'b0;
-      end
     end
   end
 
   // A last sub-word for another word restarts the staging register empty,
   // because that sub-word is never staged.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (feeder_rst) begin
       staged_valid   <= '0;
       staged_address <= '0;
       staging_error  <= 1'b0;
@@ -131,7 +178,7 @@ module nc_feeder
           staged_valid[request_part] <= 1'b1;
         end
       end
-      else if (sram_grant && mem_we) begin
+      else if (sram_grant && bus_we) begin
         staged_valid <= '0;
       end
       else if (refused_write && !staged_match) begin
@@ -143,7 +190,7 @@ module nc_feeder
 
   always_ff @(posedge clk) begin
     if (stage_write) begin
-      staged_data[request_part] <= mem_wdata;
+      staged_data[request_part] <= bus_wdata;
     end
   end
 
@@ -152,14 +199,14 @@ module nc_feeder
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (feeder_rst) begin
       clear_active <= 1'b0;
       clear_word   <= '0;
       clear_done   <= 1'b0;
     end
     else begin
       clear_done <= clear_grant && (clear_word == 8'hFF);
-      if (clear_start) begin
+      if (clear_go) begin
         clear_active <= 1'b1;
         clear_word   <= '0;
       end
@@ -187,7 +234,7 @@ module nc_feeder
   logic [1:0]   read_part;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (feeder_rst) begin
       event_valid  <= 1'b0;
       sram_enable  <= '0;
       sram_write   <= 1'b0;
@@ -196,11 +243,11 @@ module nc_feeder
       read_return  <= 1'b0;
     end
     else begin
-      event_valid  <= issue_valid;
-      access_read  <= sram_grant && !mem_we;
-      access_write <= sram_grant && mem_we;
+      event_valid  <= event_hop_valid;
+      access_read  <= sram_grant && !bus_we;
+      access_write <= sram_grant && bus_we;
       read_return  <= access_read;
-      if (issue_valid) begin
+      if (event_hop_valid) begin
         sram_enable <= 2'b11;
         sram_write  <= 1'b0;
       end
@@ -210,7 +257,7 @@ module nc_feeder
       end
       else if (sram_grant) begin
         sram_enable <= {request_sram, !request_sram};
-        sram_write  <= mem_we;
+        sram_write  <= bus_we;
       end
       else begin
         sram_enable <= '0;
@@ -220,9 +267,9 @@ module nc_feeder
   end
 
   always_ff @(posedge clk) begin
-    event_operand <= issue_operand;
-    if (issue_valid) begin
-      sram_address <= issue_axon;
+    event_operand <= event_hop_operand;
+    if (event_hop_valid) begin
+      sram_address <= event_hop_axon;
     end
     else if (clear_grant) begin
       sram_address    <= clear_word;
@@ -230,7 +277,7 @@ module nc_feeder
     end
     else if (sram_grant) begin
       sram_address    <= request_word;
-      sram_write_data <= {mem_wdata, staged_data[2], staged_data[1], staged_data[0]};
+      sram_write_data <= {bus_wdata, staged_data[2], staged_data[1], staged_data[0]};
       read_sram       <= request_sram;
       read_part       <= request_part;
     end
@@ -267,23 +314,19 @@ module nc_feeder
   // Register returns
   // ---------------------------------------------------------------------------
 
+  // Read data is 0 outside the done pulse, so the port merges returns by OR
   logic [127:0] read_word;
 
   assign read_word = read_sram ? read_data1 : read_data0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (feeder_rst) begin
       mem_done  <= 1'b0;
       mem_rdata <= '0;
     end
     else begin
-      mem_done <= read_return || access_write || stage_write || refused_write;
-      if (read_return) begin
-        mem_rdata <= read_word[read_part*32 +: 32];
-      end
-      else if (access_write || stage_write || refused_write) begin
-        mem_rdata <= '0;
-      end
+      mem_done  <= read_return || access_write || stage_write || refused_write;
+      mem_rdata <= read_return ? read_word[read_part*32 +: 32] : '0;
     end
   end
 

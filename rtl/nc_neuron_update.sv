@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// nc_neuron_update.sv    Three-stage LIF and ReLU neuron update
+// nc_neuron_update.sv    Four-stage LIF and ReLU neuron update
 // ---------------------------------------------------------------------------
 
 module nc_neuron_update (
@@ -35,18 +35,24 @@ module nc_neuron_update (
   assign count       = record_in[103:96];
 
   // ---------------------------------------------------------------------------
-  // Stage 1: three-input add, ReLU rounding
+  // Stage 1: potential less leak, sum less threshold, ReLU rounding
   // ---------------------------------------------------------------------------
 
-  logic [25:0] total;
+  // The threshold compare needs all four fields. Each stage adds two rows
+  // only: p = V - leak and u = sum - threshold here, then p + sum and p + u.
+  logic [24:0] base;
+  logic [24:0] excess;
   logic [23:0] rounded;
   logic        relu_positive;
 
-  assign total         = {{2{potential[23]}}, potential} + {{2{sum[23]}}, sum} - {{2{leak[23]}}, leak};
+  assign base          = {potential[23], potential} - {leak[23], leak};
+  assign excess        = {sum[23], sum} - {threshold[23], threshold};
   assign rounded       = {1'b0, sum[22:0]} + round_bias;
   assign relu_positive = !sum[23] && (sum != 24'd0);
 
-  logic [25:0] total_s1;
+  logic [24:0] base_s1;
+  logic [24:0] excess_s1;
+  logic [23:0] sum_s1;
   logic [23:0] rounded_s1;
   logic        relu_positive_s1;
   logic        relu_mode_s1;
@@ -55,7 +61,9 @@ module nc_neuron_update (
   logic [4:0]  shift_s1;
 
   always_ff @(posedge clk) begin
-    total_s1         <= total;
+    base_s1          <= base;
+    excess_s1        <= excess;
+    sum_s1           <= sum;
     rounded_s1       <= rounded;
     relu_positive_s1 <= relu_positive;
     relu_mode_s1     <= relu_mode;
@@ -64,7 +72,7 @@ module nc_neuron_update (
     shift_s1         <= shift;
   end
 
-  // Unchanged fields, held for two cycles until the write-back word is built
+  // Unchanged fields, held for two cycles until stage 3 has used them
   logic [23:0] potential_held;
   logic [23:0] threshold_held;
   logic [23:0] leak_held;
@@ -82,46 +90,22 @@ module nc_neuron_update (
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: saturate and compare, ReLU shift, count increment
+  // Stage 2: total, threshold margin, ReLU shift, count increment
   // ---------------------------------------------------------------------------
 
-  logic               overflow_high;
-  logic               overflow_low;
-  logic [23:0]        saturated;
-  logic               threshold_is_min;
-  logic signed [25:0] total_signed;
-  logic signed [25:0] threshold_signed;
-  logic               reaches_threshold;
-  logic               fire;
-  logic [23:0]        shifted;
-  logic [7:0]         count_increment;
+  logic [25:0] total;
+  logic [25:0] margin;
+  logic [23:0] shifted;
+  logic [7:0]  count_increment;
 
-  assign overflow_high = !total_s1[25] && (total_s1[24] || total_s1[23]);
-  assign overflow_low  = total_s1[25] && !(total_s1[24] && total_s1[23]);
-
-  always_comb begin
-    if (overflow_high) begin
-      saturated = POTENTIAL_MAX;
-    end else if (overflow_low) begin
-      saturated = POTENTIAL_MIN;
-    end else begin
-      saturated = total_s1[23:0];
-    end
-  end
-
-  // Compare the unsaturated total so the compare runs beside the saturation.
-  // Below the range the saturated value only reaches a threshold at the minimum.
-  assign threshold_is_min  = (threshold_held == POTENTIAL_MIN);
-  assign total_signed      = total_s1;
-  assign threshold_signed  = {{2{threshold_held[23]}}, threshold_held};
-  assign reaches_threshold = (total_signed >= threshold_signed);
-  assign fire              = !relu_mode_s1 && (reaches_threshold || (overflow_low && threshold_is_min));
-
+  assign total           = {base_s1[24], base_s1} + {{2{sum_s1[23]}}, sum_s1};
+  assign margin          = {base_s1[24], base_s1} + {excess_s1[24], excess_s1};
   assign shifted         = rounded_s1 >> shift_s1;
   assign count_increment = (count_held == 8'hFF) ? count_held : count_held + 8'd1;
 
-  logic [23:0] potential_s2;
-  logic        fire_s2;
+  logic [25:0] total_s2;
+  logic        reaches_s2;
+  logic        threshold_min_s2;
   logic [23:0] shifted_s2;
   logic        relu_positive_s2;
   logic [7:0]  count_increment_s2;
@@ -130,8 +114,9 @@ module nc_neuron_update (
   logic        window_end_s2;
 
   always_ff @(posedge clk) begin
-    potential_s2       <= saturated;
-    fire_s2            <= fire;
+    total_s2           <= total;
+    reaches_s2         <= !margin[25];
+    threshold_min_s2   <= (threshold_held == POTENTIAL_MIN);
     shifted_s2         <= shifted;
     relu_positive_s2   <= relu_positive_s1;
     count_increment_s2 <= count_increment;
@@ -141,26 +126,50 @@ module nc_neuron_update (
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: fire and reset, count conversion, ReLU saturation
+  // Stage 3: saturate, fire and reset, count conversion, ReLU saturation
   // ---------------------------------------------------------------------------
 
+  // The compare ran on the unsaturated total. Below the range the saturated
+  // value only reaches a threshold at the minimum, and above it always does,
+  // as the unsaturated total does.
+  logic        overflow_high;
+  logic        overflow_low;
+  logic [23:0] saturated;
+  logic        fire;
   logic [23:0] next_potential;
   logic [7:0]  counted;
   logic [7:0]  next_count;
   logic [7:0]  activation;
+  logic        next_valid;
+  logic        next_activation;
+  logic [7:0]  next_value;
+
+  assign overflow_high = !total_s2[25] && (total_s2[24] || total_s2[23]);
+  assign overflow_low  = total_s2[25] && !(total_s2[24] && total_s2[23]);
+  assign fire          = !relu_mode_s2 && (reaches_s2 || (overflow_low && threshold_min_s2));
+
+  always_comb begin
+    if (overflow_high) begin
+      saturated = POTENTIAL_MAX;
+    end else if (overflow_low) begin
+      saturated = POTENTIAL_MIN;
+    end else begin
+      saturated = total_s2[23:0];
+    end
+  end
 
   // ReLU writes the stored potential back unchanged
   always_comb begin
     if (relu_mode_s2) begin
       next_potential = potential_held;
-    end else if (fire_s2) begin
+    end else if (fire) begin
       next_potential = reset_held;
     end else begin
-      next_potential = potential_s2;
+      next_potential = saturated;
     end
   end
 
-  assign counted = fire_s2 ? count_increment_s2 : count_held;
+  assign counted = fire ? count_increment_s2 : count_held;
 
   always_comb begin
     if (!relu_positive_s2) begin
@@ -173,24 +182,33 @@ module nc_neuron_update (
   end
 
   always_comb begin
-    next_count       = count_held;
-    event_valid      = 1'b0;
-    event_activation = 1'b0;
-    event_value      = 8'd0;
+    next_count      = count_held;
+    next_valid      = 1'b0;
+    next_activation = 1'b0;
+    next_value      = 8'd0;
     if (relu_mode_s2) begin
-      event_valid      = (activation != 8'd0);
-      event_activation = 1'b1;
-      event_value      = activation;
+      next_valid      = (activation != 8'd0);
+      next_activation = 1'b1;
+      next_value      = activation;
     end else if (count_enable_s2) begin
-      next_count       = window_end_s2 ? 8'd0 : counted;
-      event_valid      = window_end_s2 && (counted != 8'd0);
-      event_activation = 1'b1;
-      event_value      = counted;
+      next_count      = window_end_s2 ? 8'd0 : counted;
+      next_valid      = window_end_s2 && (counted != 8'd0);
+      next_activation = 1'b1;
+      next_value      = counted;
     end else begin
-      event_valid      = fire_s2;
+      next_valid      = fire;
     end
   end
 
-  assign record_out = {next_count, reset_held, leak_held, threshold_held, next_potential};
+  // ---------------------------------------------------------------------------
+  // Stage 4: write-back word and output event
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    record_out       <= {next_count, reset_held, leak_held, threshold_held, next_potential};
+    event_valid      <= next_valid;
+    event_activation <= next_activation;
+    event_value      <= next_value;
+  end
 
 endmodule

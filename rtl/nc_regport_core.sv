@@ -82,30 +82,35 @@ module nc_regport_core
   // Address decode
   // ---------------------------------------------------------------------------
 
-  logic       hit_internal;
-  logic       hit_route;
-  logic       hit_bank;
-  logic       hit_state;
-  logic       hit_weight;
-  logic [2:0] weight_feeder;
-  logic       hit_ctrl;
-  logic       hit_input_mode;
-  logic       hit_status;
-  logic       hit_command;
-  logic       hit_flit_errors;
+  // The held address drives the bus to every unit, so it is decoded into
+  // registered targets in a cycle of its own and the access acts on those.
+  logic       target_internal;
+  logic [2:0] target_register;
+  logic       target_route;
+  logic       target_bank;
+  logic       target_state;
+  logic [7:0] target_weight;
+  logic       target_clear;
+  logic       target_ctrl;
+  logic       target_input_mode;
+  logic       target_status;
+  logic       target_flit_errors;
 
-  assign hit_internal    = (mem_addr[15:8] == 8'h00);
-  assign hit_route       = (mem_addr[15:8] == 8'h01);
-  assign hit_bank        = (mem_addr[15:9] == 7'b000_0001);
-  assign hit_state       = (mem_addr[15:10] == 6'b00_0001);
-  assign hit_weight      = (mem_addr[15:14] == 2'b01);
-  assign weight_feeder   = mem_addr[13:11];
-
-  assign hit_ctrl        = (mem_addr == ADDR_CTRL);
-  assign hit_input_mode  = (mem_addr == ADDR_INPUT_MODE);
-  assign hit_status      = (mem_addr == ADDR_STATUS);
-  assign hit_command     = (mem_addr == ADDR_COMMAND);
-  assign hit_flit_errors = (mem_addr == ADDR_FLIT_ERRORS);
+  always_ff @(posedge clk) begin
+    target_internal    <= (mem_addr[15:3] == 13'd0);
+    target_register    <= mem_addr[2:0];
+    target_route       <= (mem_addr[15:8] == WINDOW_ROUTE[15:8]);
+    target_bank        <= (mem_addr[15:9] == WINDOW_BANK[15:9]);
+    target_state       <= (mem_addr[15:10] == WINDOW_STATE[15:10]);
+    target_clear       <= (mem_addr == ADDR_COMMAND) && mem_we && mem_wdata[0];
+    target_ctrl        <= (mem_addr == ADDR_CTRL);
+    target_input_mode  <= (mem_addr == ADDR_INPUT_MODE);
+    target_status      <= (mem_addr == ADDR_STATUS);
+    target_flit_errors <= (mem_addr == ADDR_FLIT_ERRORS);
+    for (int t = 0; t < 8; t++) begin
+      target_weight[t] <= (mem_addr[15:14] == WINDOW_WEIGHT[15:14]) && (mem_addr[13:11] == 3'(t));
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Internal read data
@@ -117,32 +122,32 @@ module nc_regport_core
 
   always_comb begin
     internal_rdata = '0;
-    if (hit_internal) begin
-      case (mem_addr[7:0])
-        ADDR_CTRL[7:0]: begin
+    if (target_internal) begin
+      case (target_register)
+        ADDR_CTRL[2:0]: begin
           internal_rdata[0]    = ctrl_run;
           internal_rdata[1]    = ctrl_neuron_mode;
           internal_rdata[2]    = ctrl_count_enable;
           internal_rdata[6:4]  = ctrl_count_k;
           internal_rdata[12:8] = ctrl_shift;
         end
-        ADDR_INPUT_MODE[7:0]: begin
+        ADDR_INPUT_MODE[2:0]: begin
           internal_rdata[0] = input_mode;
         end
-        ADDR_STATUS[7:0]: begin
+        ADDR_STATUS[2:0]: begin
           internal_rdata[5:0]               = status_flags;
           internal_rdata[STATUS_CLEAR_BUSY] = clear_busy;
         end
-        ADDR_FLIT_ERRORS[7:0]: begin
+        ADDR_FLIT_ERRORS[2:0]: begin
           internal_rdata[15:0] = flit_errors;
         end
-        ADDR_TIMESTEP[7:0]: begin
+        ADDR_TIMESTEP[2:0]: begin
           internal_rdata = timestep_count;
         end
-        ADDR_TS_CYCLES[7:0]: begin
+        ADDR_TS_CYCLES[2:0]: begin
           internal_rdata[15:0] = ts_cycles;
         end
-        ADDR_TS_EVENTS[7:0]: begin
+        ADDR_TS_EVENTS[2:0]: begin
           internal_rdata[15:0] = ts_events;
         end
         default: begin
@@ -156,19 +161,36 @@ module nc_regport_core
   // Memory returns
   // ---------------------------------------------------------------------------
 
-  logic        memory_done;
-  logic [31:0] memory_rdata;
+  // The feeders sit beside their tiles across the core. Every unit drives
+  // its read data only with its done pulse and 0 otherwise, so the returns
+  // are merged by OR, first for each column of slices (tiles 0 to 2, 3 and
+  // 4, 5 to 7) and the hub units, then into one result. A request therefore
+  // falls three cycles after its done pulse.
+  localparam int SOURCES = 4;
 
-  always_comb begin
-    memory_done  = (mem_req_route & mem_done_route) |
-                   (mem_req_bank  & mem_done_bank)  |
-                   (mem_req_state & mem_done_state) |
-                   (|(mem_req_weight & mem_done_weight));
-    memory_rdata = ({32{mem_req_route}} & mem_rdata_route) |
-                   ({32{mem_req_bank}}  & mem_rdata_bank)  |
-                   ({32{mem_req_state}} & mem_rdata_state);
-    for (int t = 0; t < 8; t++) begin
-      memory_rdata = memory_rdata | ({32{mem_req_weight[t]}} & mem_rdata_weight[t]);
+  logic [SOURCES-1:0]       source_done;
+  logic [SOURCES-1:0][31:0] source_rdata;
+  logic                     memory_done;
+  logic [31:0]              memory_result;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_done   <= '0;
+      source_rdata  <= '0;
+      memory_done   <= 1'b0;
+      memory_result <= '0;
+    end
+    else begin
+      source_done[0]  <= |mem_done_weight[2:0];
+      source_done[1]  <= |mem_done_weight[4:3];
+      source_done[2]  <= |mem_done_weight[7:5];
+      source_done[3]  <= mem_done_route | mem_done_bank | mem_done_state;
+      source_rdata[0] <= mem_rdata_weight[0] | mem_rdata_weight[1] | mem_rdata_weight[2];
+      source_rdata[1] <= mem_rdata_weight[3] | mem_rdata_weight[4];
+      source_rdata[2] <= mem_rdata_weight[5] | mem_rdata_weight[6] | mem_rdata_weight[7];
+      source_rdata[3] <= mem_rdata_route | mem_rdata_bank | mem_rdata_state;
+      memory_done     <= |source_done;
+      memory_result   <= source_rdata[0] | source_rdata[1] | source_rdata[2] | source_rdata[3];
     end
   end
 
@@ -179,6 +201,7 @@ module nc_regport_core
   typedef enum logic [2:0] {
     IDLE,
     DECODE,
+    DISPATCH,
     MEMORY,
     CLEAR,
     ACK
@@ -191,11 +214,11 @@ module nc_regport_core
   logic   status_write;
   logic   flit_errors_write;
 
-  assign write_access      = (state == DECODE) && mem_we;
-  assign ctrl_write        = write_access && hit_ctrl;
-  assign input_mode_access = write_access && hit_input_mode;
-  assign status_write      = write_access && hit_status;
-  assign flit_errors_write = write_access && hit_flit_errors;
+  assign write_access      = (state == DISPATCH) && mem_we;
+  assign ctrl_write        = write_access && target_ctrl;
+  assign input_mode_access = write_access && target_input_mode;
+  assign status_write      = write_access && target_status;
+  assign flit_errors_write = write_access && target_flit_errors;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -220,23 +243,18 @@ module nc_regport_core
         end
 
         DECODE: begin
-          if (hit_route) begin
-            mem_req_route <= 1'b1;
-            state         <= MEMORY;
+          state <= DISPATCH;
+        end
+
+        DISPATCH: begin
+          mem_req_route  <= target_route;
+          mem_req_bank   <= target_bank;
+          mem_req_state  <= target_state;
+          mem_req_weight <= target_weight;
+          if (target_route || target_bank || target_state || (|target_weight)) begin
+            state <= MEMORY;
           end
-          else if (hit_bank) begin
-            mem_req_bank <= 1'b1;
-            state        <= MEMORY;
-          end
-          else if (hit_state) begin
-            mem_req_state <= 1'b1;
-            state         <= MEMORY;
-          end
-          else if (hit_weight) begin
-            mem_req_weight[weight_feeder] <= 1'b1;
-            state                         <= MEMORY;
-          end
-          else if (hit_command && mem_we && mem_wdata[0]) begin
+          else if (target_clear) begin
             clear_start <= 1'b1;
             state       <= CLEAR;
           end
@@ -307,11 +325,11 @@ module nc_regport_core
   // No reset on purpose: the value must stay put if rst_n arrives after the
   // acknowledge has started to cross, while the other side samples it.
   always_ff @(posedge clk) begin
-    if (state == DECODE) begin
+    if (state == DISPATCH) begin
       core_rdata <= mem_we ? '0 : internal_rdata;
     end
     else if (state == MEMORY && memory_done) begin
-      core_rdata <= mem_we ? '0 : memory_rdata;
+      core_rdata <= mem_we ? '0 : memory_result;
     end
   end
 

@@ -105,7 +105,9 @@ module nc_router_input
   logic [DEPTH-1:0][4:0]            buffer_route;
   logic [POINTER_WIDTH-1:0]         write_pointer;
   logic [POINTER_WIDTH-1:0]         read_pointer;
+  logic [POINTER_WIDTH-1:0]         follow_pointer;
   logic [POINTER_WIDTH:0]           count;
+  logic [POINTER_WIDTH:0]           count_next;
 
   always_ff @(posedge clk) begin
     if (capture_valid) begin
@@ -114,31 +116,75 @@ module nc_router_input
     end
   end
 
+  always_comb begin
+    count_next = count;
+    if (capture_valid && !pop) begin
+      count_next = count + 1'b1;
+    end
+    else if (!capture_valid && pop) begin
+      count_next = count - 1'b1;
+    end
+  end
+
+  // follow_pointer is always read_pointer + 1, so a pop only selects
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      count         <= '0;
+      write_pointer  <= '0;
+      read_pointer   <= '0;
+      follow_pointer <= POINTER_WIDTH'(1);
+      count          <= '0;
     end
     else begin
       if (capture_valid) begin
         write_pointer <= (write_pointer == LAST) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == LAST) ? '0 : read_pointer + 1'b1;
+        read_pointer   <= follow_pointer;
+        follow_pointer <= (follow_pointer == LAST) ? '0 : follow_pointer + 1'b1;
       end
-      if (capture_valid && !pop) begin
-        count <= count + 1'b1;
-      end
-      else if (!capture_valid && pop) begin
-        count <= count - 1'b1;
-      end
+      count <= count_next;
     end
   end
 
-  assign head_valid = (count != '0);
-  assign head_route = buffer_route[read_pointer];
-  assign head_flit  = buffer_flit[read_pointer];
+  // ---------------------------------------------------------------------------
+  // Head register
+  // ---------------------------------------------------------------------------
+
+  // The head entry is kept in its own register, so arbitration starts from
+  // flip-flops and not from the buffer read mux. After a pop it takes the
+  // following entry, or the flit written now if the buffer runs empty. Both
+  // choices are made ahead of the pop, which only selects between them.
+  logic [FLIT_WIDTH-1:0] follow_flit;
+  logic [4:0]            follow_route;
+  logic [FLIT_WIDTH-1:0] hold_flit;
+  logic [4:0]            hold_route;
+  logic [FLIT_WIDTH-1:0] advance_flit;
+  logic [4:0]            advance_route;
+  logic                  count_zero;
+  logic                  count_one;
+
+  assign count_zero    = (count == '0);
+  assign count_one     = (count == (POINTER_WIDTH+1)'(1));
+  assign follow_flit   = buffer_flit[follow_pointer];
+  assign follow_route  = buffer_route[follow_pointer];
+  assign hold_flit     = count_zero ? write_flit : head_flit;
+  assign hold_route    = count_zero ? route : head_route;
+  assign advance_flit  = count_one ? write_flit : follow_flit;
+  assign advance_route = count_one ? route : follow_route;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end
+    else begin
+      head_valid <= (count_next != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_flit  <= pop ? advance_flit : hold_flit;
+    head_route <= pop ? advance_route : hold_route;
+  end
 
   // ---------------------------------------------------------------------------
   // Credit return
@@ -160,6 +206,11 @@ module nc_router_input
   buffer_overflow : assert property (
     @(posedge clk) disable iff (rst !== 1'b0)
     !(capture_valid && !pop && count == DEPTH[POINTER_WIDTH:0])
+  );
+
+  head_copy : assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    head_valid |-> (head_flit == buffer_flit[read_pointer]) && (head_route == buffer_route[read_pointer])
   );
 
   pop_from_empty : assert property (

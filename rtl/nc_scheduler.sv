@@ -46,6 +46,34 @@ module nc_scheduler
   localparam int WORDS       = 256;
   localparam int FIFO_DEPTH  = 4;
 
+  // Lowest set bit as a one-hot vector, from a prefix OR of log depth
+  function automatic logic [GROUP_WIDTH-1:0] lowest_onehot(input logic [GROUP_WIDTH-1:0] bits);
+    logic [GROUP_WIDTH-1:0] covered;
+    covered = bits;
+    for (int step = 1; step < GROUP_WIDTH; step = step * 2) begin
+      covered = covered | (covered << step);
+    end
+    lowest_onehot = bits & ~(covered << 1);
+  endfunction
+
+  // Activation sum with saturation at 255, carries by a prefix tree, since
+  // the read data arrive late in the cycle
+  function automatic logic [7:0] saturated_sum(input logic [7:0] read, input logic [7:0] operand);
+    logic [7:0] generate_bits;
+    logic [7:0] propagate_bits;
+    logic [7:0] carry_generate;
+    logic [7:0] carry_propagate;
+    generate_bits   = read & operand;
+    propagate_bits  = read ^ operand;
+    carry_generate  = generate_bits;
+    carry_propagate = propagate_bits;
+    for (int step = 1; step < 8; step = step * 2) begin
+      carry_generate  = carry_generate | (carry_propagate & (carry_generate << step));
+      carry_propagate = carry_propagate & ((carry_propagate << step) | 8'((1 << step) - 1));
+    end
+    saturated_sum = carry_generate[7] ? 8'hFF : (propagate_bits ^ (carry_generate << 1));
+  endfunction
+
   // Bank grants and pick results, used ahead of their logic
   logic [1:0]             register_grant;
   logic [1:0]             merge_grant;
@@ -53,6 +81,10 @@ module nc_scheduler
   logic [2:0]             merge_pick;
   logic [3:0]             group_index;
   logic [GROUP_WIDTH-1:0] group_lowest;
+  logic [15:0]            register_row;
+  logic [15:0]            register_column;
+  logic [31:0]            merge_row;
+  logic [7:0]             merge_onehot;
 
   // Bank operations, one a cycle on each bank
   typedef enum logic [2:0] {
@@ -65,6 +97,36 @@ module nc_scheduler
     OP_RMW_READ,
     OP_RMW_WRITE
   } bank_op_t;
+
+  // ---------------------------------------------------------------------------
+  // Register bus input
+  // ---------------------------------------------------------------------------
+
+  // The bus comes from the register port, so it is taken into local
+  // registers first. The request is masked from its done pulse until the
+  // port has dropped it.
+  logic        bus_req;
+  logic        bus_served;
+  logic        bus_we;
+  logic [8:0]  bus_addr;
+  logic [31:0] bus_wdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_req    <= 1'b0;
+      bus_served <= 1'b0;
+    end
+    else begin
+      bus_req    <= mem_req && !mem_done && !bus_served;
+      bus_served <= mem_req && (bus_served || mem_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_we    <= mem_we;
+    bus_addr  <= mem_addr[8:0];
+    bus_wdata <= mem_wdata;
+  end
 
   // ---------------------------------------------------------------------------
   // Ingest buffer
@@ -81,16 +143,21 @@ module nc_scheduler
   ingest_t                          fifo_entry [FIFO_DEPTH];
   logic [$clog2(FIFO_DEPTH)-1:0]    fifo_write_pointer;
   logic [$clog2(FIFO_DEPTH)-1:0]    fifo_read_pointer;
+  logic [$clog2(FIFO_DEPTH)-1:0]    fifo_follow_pointer;
   logic [$clog2(FIFO_DEPTH):0]      fifo_count;
   logic [$clog2(FIFO_DEPTH):0]      fifo_count_next;
   logic                             fifo_push;
   logic                             fifo_pop;
+  ingest_t                          incoming;
   ingest_t                          head;
   logic                             head_valid;
 
-  assign fifo_push  = local_out_valid && local_out_ready;
-  assign head       = fifo_entry[fifo_read_pointer];
-  assign head_valid = (fifo_count != '0);
+  assign fifo_push = local_out_valid && local_out_ready;
+
+  assign incoming.kind  = local_out_flit[FLIT_KIND_MSB:FLIT_KIND_LSB];
+  assign incoming.delay = local_out_flit[FLIT_DELAY_MSB:FLIT_DELAY_LSB];
+  assign incoming.axon  = local_out_flit[FLIT_AXON_MSB:FLIT_AXON_LSB];
+  assign incoming.value = local_out_flit[FLIT_VALUE_MSB:FLIT_VALUE_LSB];
 
   always_comb begin
     fifo_count_next = fifo_count;
@@ -104,10 +171,19 @@ module nc_scheduler
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo_entry[fifo_write_pointer].kind  <= local_out_flit[FLIT_KIND_MSB:FLIT_KIND_LSB];
-      fifo_entry[fifo_write_pointer].delay <= local_out_flit[FLIT_DELAY_MSB:FLIT_DELAY_LSB];
-      fifo_entry[fifo_write_pointer].axon  <= local_out_flit[FLIT_AXON_MSB:FLIT_AXON_LSB];
-      fifo_entry[fifo_write_pointer].value <= local_out_flit[FLIT_VALUE_MSB:FLIT_VALUE_LSB];
+      fifo_entry[fifo_write_pointer] <= incoming;
+    end
+  end
+
+  // The head entry is kept in its own register, so the filing checks start
+  // from flip-flops. After a pop it takes the following entry, or the flit
+  // pushed now if the buffer runs empty.
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      head <= (fifo_count == ($clog2(FIFO_DEPTH)+1)'(1)) ? incoming : fifo_entry[fifo_follow_pointer];
+    end
+    else if (fifo_count == '0) begin
+      head <= incoming;
     end
   end
 
@@ -115,19 +191,23 @@ module nc_scheduler
   // after this cycle's transfer.
   always_ff @(posedge clk) begin
     if (rst || input_mode_write) begin
-      fifo_write_pointer <= '0;
-      fifo_read_pointer  <= '0;
-      fifo_count         <= '0;
-      local_out_ready    <= 1'b0;
+      fifo_write_pointer  <= '0;
+      fifo_read_pointer   <= '0;
+      fifo_follow_pointer <= ($clog2(FIFO_DEPTH))'(1);
+      fifo_count          <= '0;
+      head_valid          <= 1'b0;
+      local_out_ready     <= 1'b0;
     end
     else begin
       if (fifo_push) begin
         fifo_write_pointer <= fifo_write_pointer + 1'b1;
       end
       if (fifo_pop) begin
-        fifo_read_pointer <= fifo_read_pointer + 1'b1;
+        fifo_read_pointer   <= fifo_follow_pointer;
+        fifo_follow_pointer <= fifo_follow_pointer + 1'b1;
       end
       fifo_count      <= fifo_count_next;
+      head_valid      <= (fifo_count_next != '0);
       local_out_ready <= !delivery_pause && (fifo_count_next < ($clog2(FIFO_DEPTH)+1)'(FIFO_DEPTH));
     end
   end
@@ -182,6 +262,8 @@ module nc_scheduler
   logic        filed_spike;
   logic        filed_bank;
   logic [7:0]  filed_word;
+  logic [15:0] filed_row;
+  logic [15:0] filed_column;
   logic [7:0]  filed_axon;
   logic [31:0] filed_operand;
   logic        filed_accept;
@@ -234,6 +316,8 @@ module nc_scheduler
       filed_spike    <= head_spike;
       filed_bank     <= head_bank;
       filed_word     <= head_word;
+      filed_row      <= 16'(1) << head_word[7:4];
+      filed_column   <= 16'(1) << head_word[3:0];
       filed_axon     <= head.axon;
       filed_operand  <= head_operand;
     end
@@ -280,9 +364,9 @@ module nc_scheduler
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       for (int i = 0; i < WORDS; i++) begin
-        valid_set[b][i]   = (register_grant[b] && mem_we && mem_addr[7:0] == 8'(i)) ||
+        valid_set[b][i]   = (register_grant[b] && bus_we && register_row[i / 16] && register_column[i % 16]) ||
                             (ingest_grant[b] && dispatch_word == 8'(i));
-        valid_clear[b][i] = (merge_grant[b] && {slot_base[5:1], merge_pick} == 8'(i)) ||
+        valid_clear[b][i] = (merge_grant[b] && merge_row[i / 8] && merge_onehot[i % 8]) ||
                             (issue_grant[b] && group_index == 4'(i / GROUP_WIDTH) &&
                              group_lowest[i % GROUP_WIDTH]);
       end
@@ -302,16 +386,19 @@ module nc_scheduler
   // targets. Issue and merge clear words of the current frame and of the
   // slot being merged, which no flit filed after the switch can reach.
   always_comb begin
-    filed_word_valid      = word_valid[filed_bank][filed_word];
+    filed_word_valid = 1'b0;
+    for (int i = 0; i < WORDS; i++) begin
+      filed_word_valid = filed_word_valid | (filed_row[i / 16] && filed_column[i % 16] && word_valid[filed_bank][i]);
+    end
     dispatch_word_current = dispatch_word_valid;
     for (int b = 0; b < 2; b++) begin
-      if (register_grant[b] && mem_we && filed_bank == 1'(b) && mem_addr[7:0] == filed_word) begin
+      if (register_grant[b] && bus_we && filed_bank == 1'(b) && bus_addr[7:0] == filed_word) begin
         filed_word_valid = 1'b1;
       end
       if (ingest_grant[b] && filed_bank == 1'(b) && dispatch_word == filed_word) begin
         filed_word_valid = 1'b1;
       end
-      if (register_grant[b] && mem_we && dispatch_bank == 1'(b) && mem_addr[7:0] == dispatch_word) begin
+      if (register_grant[b] && bus_we && dispatch_bank == 1'(b) && bus_addr[7:0] == dispatch_word) begin
         dispatch_word_current = 1'b1;
       end
     end
@@ -320,16 +407,31 @@ module nc_scheduler
   // The register lookup is taken a cycle early from the held address and
   // corrected for the updates of that cycle.
   logic            register_bank;
+  logic            register_hit;
   logic            register_lookup;
   logic            register_word_valid;
   logic [1:0]      last_update;
   logic [1:0]      last_value;
   logic [1:0][7:0] last_index;
 
-  assign register_bank = mem_addr[8];
+  assign register_bank = bus_addr[8];
+
+  // The held address is decoded a cycle after it arrives, still ahead of
+  // the request, into a row and a column of the 256 words.
+  always_ff @(posedge clk) begin
+    register_row    <= 16'(1) << bus_addr[7:4];
+    register_column <= 16'(1) << bus_addr[3:0];
+  end
+
+  always_comb begin
+    register_hit = 1'b0;
+    for (int i = 0; i < WORDS; i++) begin
+      register_hit = register_hit | (register_row[i / 16] && register_column[i % 16] && word_valid[register_bank][i]);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    register_lookup <= word_valid[register_bank][mem_addr[7:0]];
+    register_lookup <= register_hit;
     last_index      <= valid_index;
     last_value      <= valid_value;
   end
@@ -346,7 +448,7 @@ module nc_scheduler
   always_comb begin
     register_word_valid = register_lookup;
     for (int b = 0; b < 2; b++) begin
-      if (last_update[b] && register_bank == 1'(b) && last_index[b] == mem_addr[7:0]) begin
+      if (last_update[b] && register_bank == 1'(b) && last_index[b] == bus_addr[7:0]) begin
         register_word_valid = last_value[b];
       end
     end
@@ -447,7 +549,7 @@ module nc_scheduler
   end
 
   always_comb begin
-    fetch_onehot = groups_left & (~groups_left + 1'b1);
+    fetch_onehot = lowest_onehot(groups_left);
     fetch_any    = |groups_left;
     fetch_group  = '0;
     fetch_bits   = '0;
@@ -487,15 +589,15 @@ module nc_scheduler
   logic                   rest_single;
   logic                   queue_single;
 
-  assign group_lowest = group_bits & (~group_bits + 1'b1);
+  assign group_lowest = lowest_onehot(group_bits);
   assign group_rest   = group_bits & ~group_lowest;
   assign group_last   = group_single;
 
   // Whether one bit is left is kept in a register, so a pop decides the
   // next group without first finding the lowest bit.
-  assign rest_lowest  = group_rest & (~group_rest + 1'b1);
+  assign rest_lowest  = lowest_onehot(group_rest);
   assign rest_single  = ((group_rest & ~rest_lowest) == '0);
-  assign queue_lowest = queue_bits & (~queue_bits + 1'b1);
+  assign queue_lowest = lowest_onehot(queue_bits);
   assign queue_single = ((queue_bits & ~queue_lowest) == '0);
 
   always_comb begin
@@ -619,24 +721,39 @@ module nc_scheduler
   // Merge of the next spike slot
   // ---------------------------------------------------------------------------
 
-  logic [7:0] merge_slot_valid;
-  logic [7:0] merge_pending;
-  logic [7:0] merge_onehot;
-  logic       merge_bank;
-  logic       merge_load;
-  logic       merge_want;
-  logic [1:0] merge_in_flight;
+  logic [7:0]             merge_slot_valid;
+  logic [7:0]             merge_pending;
+  logic [GROUP_WIDTH-1:0] merge_lowest;
+  logic                   merge_bank;
+  logic                   merge_load;
+  logic                   merge_want;
+  logic [2:0]             merge_in_flight;
+  logic [5:0]             next_slot;
 
   assign merge_bank = slot_base[0];
+  assign next_slot  = slot_base + 6'd1;
+
+  // The slot's word row is kept one-hot beside the slot base, so the copy
+  // of its valid bits does not hang on the base register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_row <= 32'd1;
+    end
+    else if (switch_now) begin
+      merge_row <= 32'(1) << next_slot[5:1];
+    end
+  end
 
   // The slot's valid bits are copied a cycle after the switch and then
   // cleared as words are read, since nothing else can set them until the
   // slot comes round again.
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      merge_slot_valid[j] = word_valid[merge_bank][{slot_base[5:1], 3'(j)}];
+    merge_slot_valid = '0;
+    for (int row = 0; row < 32; row++) begin
+      merge_slot_valid = merge_slot_valid | ({8{merge_row[row]}} & word_valid[merge_bank][8*row +: 8]);
     end
-    merge_onehot = merge_pending & (~merge_pending + 1'b1);
+    merge_lowest = lowest_onehot(GROUP_WIDTH'(merge_pending));
+    merge_onehot = merge_lowest[7:0];
     merge_pick   = '0;
     for (int j = 0; j < 8; j++) begin
       if (merge_onehot[j]) begin
@@ -677,33 +794,24 @@ module nc_scheduler
   // ---------------------------------------------------------------------------
 
   logic       register_busy;
-  logic       register_served;
   logic       register_seen;
   logic       register_want;
 
-  assign register_want = mem_req && !register_busy && !register_served && register_seen;
+  assign register_want = bus_req && !register_busy && register_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      register_busy   <= 1'b0;
-      register_served <= 1'b0;
-      register_seen   <= 1'b0;
+      register_busy <= 1'b0;
+      register_seen <= 1'b0;
     end
     else begin
-      register_seen <= mem_req && !register_busy && !register_served;
+      register_seen <= bus_req && !register_busy;
 
       if (|register_grant) begin
         register_busy <= 1'b1;
       end
       else if (mem_done) begin
         register_busy <= 1'b0;
-      end
-
-      if (mem_done) begin
-        register_served <= 1'b1;
-      end
-      else if (!mem_req) begin
-        register_served <= 1'b0;
       end
     end
   end
@@ -767,12 +875,12 @@ module nc_scheduler
         valid_index[b]  = {slot_base[5:1], merge_pick};
       end
       else if (register_grant[b]) begin
-        next_op[b]      = mem_we ? OP_REG_WRITE : OP_REG_READ;
-        next_word[b]    = mem_addr[7:0];
-        next_operand[b] = mem_wdata;
-        valid_update[b] = mem_we;
+        next_op[b]      = bus_we ? OP_REG_WRITE : OP_REG_READ;
+        next_word[b]    = bus_addr[7:0];
+        next_operand[b] = bus_wdata;
+        valid_update[b] = bus_we;
         valid_value[b]  = 1'b1;
-        valid_index[b]  = mem_addr[7:0];
+        valid_index[b]  = bus_addr[7:0];
       end
       else if (ingest_grant[b]) begin
         next_op[b]      = dispatch_word_valid ? OP_RMW_READ : OP_INGEST_WRITE;
@@ -816,22 +924,17 @@ module nc_scheduler
   logic [1:0]       bank_write;
   logic [1:0][31:0] bank_write_data;
   logic [1:0][31:0] rmw_data;
-  logic [1:0][8:0]  activation_sum;
 
   // The write half of a read-modify-write takes the word straight from the
   // read data of the cycle before, with the spike ORed in or the activation
   // added with saturation at 255.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      activation_sum[b] = {1'b0, bank_read_data[b][7:0]} + {1'b0, bank_operand[b][7:0]};
       if (bank_spike[b]) begin
         rmw_data[b] = bank_read_data[b] | bank_operand[b];
       end
-      else if (activation_sum[b][8]) begin
-        rmw_data[b] = 32'h0000_00FF;
-      end
       else begin
-        rmw_data[b] = {24'b0, activation_sum[b][7:0]};
+        rmw_data[b] = {24'b0, saturated_sum(bank_read_data[b][7:0], bank_operand[b][7:0])};
       end
 
       bank_enable[b]     = (bank_op[b] != OP_IDLE);
@@ -889,18 +992,40 @@ module nc_scheduler
     end
   end
 
-  assign merge_in_flight = returned_merge | {bank_op[1] == OP_MERGE, bank_op[0] == OP_MERGE};
+  // Merge reads are registered before they join the next map. A read that
+  // returns in the cycle of an input mode write is dropped, as the clear
+  // of that cycle would drop it.
+  logic [1:0]       merge_data_valid;
+  logic [1:0][2:0]  merge_data_word;
+  logic [1:0][31:0] merge_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_data_valid <= '0;
+    end
+    else begin
+      merge_data_valid <= returned_merge & ~{2{input_mode_write}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merge_data_word <= returned_merge_word;
+    merge_data      <= bank_read_data;
+  end
+
+  assign merge_in_flight = {|merge_data_valid, |returned_merge, (bank_op[1] == OP_MERGE) || (bank_op[0] == OP_MERGE)};
 
   always_comb begin
     merge_set = '0;
     for (int b = 0; b < 2; b++) begin
-      if (returned_merge[b]) begin
-        merge_set[returned_merge_word[b]*32 +: 32] = bank_read_data[b];
+      if (merge_data_valid[b]) begin
+        merge_set[merge_data_word[b]*32 +: 32] = merge_data[b];
       end
     end
   end
 
-  // A read of a word whose valid bit is clear returns 0.
+  // A read of a word whose valid bit is clear returns 0, and the read data
+  // is 0 outside the done pulse.
   always_ff @(posedge clk) begin
     if (rst) begin
       mem_done  <= 1'b0;
@@ -909,13 +1034,13 @@ module nc_scheduler
     else begin
       mem_done <= (bank_op[0] == OP_REG_WRITE) || (bank_op[1] == OP_REG_WRITE) ||
                   (|returned_register);
-      if (returned_register[0]) begin
-        mem_rdata <= register_valid_at_grant ? bank_read_data[0] : 32'd0;
+      if (returned_register[0] && register_valid_at_grant) begin
+        mem_rdata <= bank_read_data[0];
       end
-      else if (returned_register[1]) begin
-        mem_rdata <= register_valid_at_grant ? bank_read_data[1] : 32'd0;
+      else if (returned_register[1] && register_valid_at_grant) begin
+        mem_rdata <= bank_read_data[1];
       end
-      else if (bank_op[0] == OP_REG_WRITE || bank_op[1] == OP_REG_WRITE) begin
+      else begin
         mem_rdata <= '0;
       end
     end

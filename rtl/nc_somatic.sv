@@ -35,7 +35,7 @@ module nc_somatic (
   localparam int WORD_BITS   = 256;
   localparam int RECORD_BITS = 128;
   localparam int FIELD_BITS  = 104;
-  localparam int DELAY_TAPS  = 5;
+  localparam int DELAY_TAPS  = 7;
 
   // A record keeps 104 live bits: three 24-bit fields and {count, reset}.
   // Only these are registered, the unused bytes of the word are written as 0.
@@ -121,8 +121,29 @@ module nc_somatic (
   assign sequence_count_next  = start ? 7'd0 : sequence_count + 7'd1;
 
   // Word 2i is read in the read slot of counts 4i and 4i+1, word 2i+1 in that
-  // of counts 4i+2 and 4i+3.
+  // of counts 4i+2 and 4i+3, two cycles late to meet the later sums. The
+  // delay is even, so reads keep to read slots.
+  logic       read_wait_valid;
+  logic [5:0] read_wait_word;
+  logic       phase_read_valid;
+  logic [5:0] phase_read_word;
+
   assign phase_read_next = sequence_active_next && !next_write_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_wait_valid  <= 1'b0;
+      phase_read_valid <= 1'b0;
+    end else begin
+      read_wait_valid  <= phase_read_next;
+      phase_read_valid <= read_wait_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_wait_word  <= sequence_count_next[6:1];
+    phase_read_word <= read_wait_word;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -141,11 +162,11 @@ module nc_somatic (
     end
   end
 
-  // Readout taps: sums at 2, even word update at 3, odd word sums at 4,
-  // odd word update at 5
+  // Each tile takes the request a cycle after it leaves here, and the sums
+  // are registered on arrival. Readout taps: sums at 4, even word update at
+  // 5, odd word sums at 6, odd word update at 7.
   logic [DELAY_TAPS:1] readout_delay;
-  logic [4:0]          neuron_delay1;
-  logic [4:0]          neuron_delay2;
+  logic [4:1][4:0]     neuron_delay;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -156,39 +177,48 @@ module nc_somatic (
   end
 
   always_ff @(posedge clk) begin
-    neuron_delay1 <= readout_neuron;
-    neuron_delay2 <= neuron_delay1;
+    neuron_delay <= {neuron_delay[3:1], readout_neuron};
   end
 
   // ---------------------------------------------------------------------------
   // Tile sums
   // ---------------------------------------------------------------------------
 
+  logic [7:0][23:0]                      tile_sum;
   logic [4:0]                            sum_index;
   logic [MEMORIES-1:0][HALVES-1:0][23:0] sum_pair;
   logic [MEMORIES-1:0][HALVES-1:0][23:0] sum_hold;
 
   always_ff @(posedge clk) begin
-    if (readout_delay[2]) begin
-      sum_index <= neuron_delay2;
+    tile_sum <= readout_sum;
+  end
+
+  always_ff @(posedge clk) begin
+    if (readout_delay[4]) begin
+      sum_index <= neuron_delay[4];
     end
   end
 
   for (genvar m = 0; m < MEMORIES; m++) begin : g_sums
     for (genvar h = 0; h < HALVES; h++) begin : g_half
       always_ff @(posedge clk) begin
-        if (readout_delay[2]) begin
-          sum_pair[m][h] <= readout_sum[4*m + h];
-          sum_hold[m][h] <= readout_sum[4*m + 2 + h];
-        end else if (readout_delay[4]) begin
+        if (readout_delay[4]) begin
+          sum_pair[m][h] <= tile_sum[4*m + h];
+          sum_hold[m][h] <= tile_sum[4*m + 2 + h];
+        end else if (readout_delay[6]) begin
           sum_pair[m][h] <= sum_hold[m][h];
         end
       end
     end
   end
 
-  // Update settings, taken from the phase settings at the first sums so the
-  // tail of the previous phase keeps its own
+  // Update settings. They follow each readout, so the tail of one phase
+  // keeps its own when the next phase starts before it ends.
+  logic        readout_relu;
+  logic        readout_count_enable;
+  logic        readout_window_end;
+  logic [4:0]  readout_shift;
+  logic [23:0] readout_round_bias;
   logic        update_relu;
   logic        update_count_enable;
   logic        update_window_end;
@@ -196,12 +226,19 @@ module nc_somatic (
   logic [23:0] update_round_bias;
 
   always_ff @(posedge clk) begin
-    if (readout_delay[2]) begin
-      update_relu         <= phase_relu;
-      update_count_enable <= phase_count_enable;
-      update_window_end   <= phase_window_end;
-      update_shift        <= phase_shift;
-      update_round_bias   <= phase_round_bias;
+    if (readout_valid) begin
+      readout_relu         <= phase_relu;
+      readout_count_enable <= phase_count_enable;
+      readout_window_end   <= phase_window_end;
+      readout_shift        <= phase_shift;
+      readout_round_bias   <= phase_round_bias;
+    end
+    if (readout_delay[4]) begin
+      update_relu         <= readout_relu;
+      update_count_enable <= readout_count_enable;
+      update_window_end   <= readout_window_end;
+      update_shift        <= readout_shift;
+      update_round_bias   <= readout_round_bias;
     end
   end
 
@@ -213,8 +250,10 @@ module nc_somatic (
   logic [5:0]                                      update_word;
   logic                                            stage2_valid;
   logic                                            stage3_valid;
+  logic                                            stage4_valid;
   logic [5:0]                                      stage2_word;
   logic [5:0]                                      stage3_word;
+  logic [5:0]                                      stage4_word;
   logic [MEMORIES-1:0][WORD_BITS-1:0]              read_data;
   logic                                            phase_data_valid;
   logic [MEMORIES-1:0][HALVES-1:0][FIELD_BITS-1:0] state_record;
@@ -223,27 +262,34 @@ module nc_somatic (
   logic [MEMORIES-1:0][HALVES-1:0]                 event_activation;
   logic [MEMORIES-1:0][HALVES-1:0][7:0]            event_value;
 
-  assign update_load = readout_delay[3] || readout_delay[5];
-  assign update_word = {sum_index, readout_delay[5]};
+  assign update_load = readout_delay[5] || readout_delay[7];
+  assign update_word = {sum_index, readout_delay[7]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
     end else begin
       stage2_valid <= update_load;
       stage3_valid <= stage2_valid;
+      stage4_valid <= stage3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     stage2_word <= update_word;
     stage3_word <= stage2_word;
+    stage4_word <= stage3_word;
   end
+
+  // Register reads take their word through the same registers, since they
+  // never overlap the reads of a phase.
+  logic register_read_capture;
 
   for (genvar m = 0; m < MEMORIES; m++) begin : g_state
     always_ff @(posedge clk) begin
-      if (phase_data_valid) begin
+      if (phase_data_valid || register_read_capture) begin
         state_record[m] <= pack_word(read_data[m]);
       end
     end
@@ -286,9 +332,9 @@ module nc_somatic (
       second_half_valid <= 1'b0;
       out_valid         <= 2'b00;
     end else begin
-      second_half_valid <= stage3_valid;
+      second_half_valid <= stage4_valid;
       for (int m = 0; m < MEMORIES; m++) begin
-        if (stage3_valid) begin
+        if (stage4_valid) begin
           out_valid[m] <= event_valid[m][0];
         end else if (second_half_valid) begin
           out_valid[m] <= second_valid[m];
@@ -301,12 +347,12 @@ module nc_somatic (
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < MEMORIES; m++) begin
-      if (stage3_valid) begin
-        out_position[m]      <= {stage3_word[0], 1'b0, stage3_word[5:1]};
+      if (stage4_valid) begin
+        out_position[m]      <= {stage4_word[0], 1'b0, stage4_word[5:1]};
         out_activation[m]    <= event_activation[m][0];
         out_value[m]         <= event_value[m][0];
         second_valid[m]      <= event_valid[m][1];
-        second_position[m]   <= {stage3_word[0], stage3_word[5:1]};
+        second_position[m]   <= {stage4_word[0], stage4_word[5:1]};
         second_activation[m] <= event_activation[m][1];
         second_value[m]      <= event_value[m][1];
       end else if (second_half_valid) begin
@@ -330,9 +376,9 @@ module nc_somatic (
   logic [5:0] write_pending_word;
   logic [5:0] phase_write_word;
 
-  assign write_ready      = stage3_valid || write_pending;
+  assign write_ready      = stage4_valid || write_pending;
   assign phase_write_next = write_ready && next_write_slot;
-  assign phase_write_word = stage3_valid ? stage3_word : write_pending_word;
+  assign phase_write_word = stage4_valid ? stage4_word : write_pending_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -343,8 +389,8 @@ module nc_somatic (
   end
 
   always_ff @(posedge clk) begin
-    if (stage3_valid) begin
-      write_pending_word <= stage3_word;
+    if (stage4_valid) begin
+      write_pending_word <= stage4_word;
     end
   end
 
@@ -355,10 +401,13 @@ module nc_somatic (
   logic busy_next;
 
   assign busy_next = sequence_active_next
+                  || read_wait_valid
+                  || phase_read_valid
                   || (|readout_delay[DELAY_TAPS-1:1])
                   || readout_valid
                   || update_load
                   || stage2_valid
+                  || stage3_valid
                   || (write_ready && !next_write_slot)
                   || phase_write_next;
 
@@ -407,6 +456,35 @@ module nc_somatic (
   end
 
   // ---------------------------------------------------------------------------
+  // Register bus input
+  // ---------------------------------------------------------------------------
+
+  // The bus comes from the register port, so it is taken into local
+  // registers first. The request is masked from its done pulse until the
+  // port has dropped it.
+  logic        bus_req;
+  logic        bus_served;
+  logic        bus_we;
+  logic [9:0]  bus_addr;
+  logic [31:0] bus_wdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_req    <= 1'b0;
+      bus_served <= 1'b0;
+    end else begin
+      bus_req    <= mem_req && !mem_done && !bus_served;
+      bus_served <= mem_req && (bus_served || mem_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_we    <= mem_we;
+    bus_addr  <= mem_addr[9:0];
+    bus_wdata <= mem_wdata;
+  end
+
+  // ---------------------------------------------------------------------------
   // Register access and staging
   // ---------------------------------------------------------------------------
 
@@ -416,9 +494,9 @@ module nc_somatic (
   logic [2:0] access_subword;
   logic [6:0] access_location;
 
-  assign access_memory   = mem_addr[9];
-  assign access_word     = mem_addr[8:3];
-  assign access_subword  = mem_addr[2:0];
+  assign access_memory   = bus_addr[9];
+  assign access_word     = bus_addr[8:3];
+  assign access_subword  = bus_addr[2:0];
   assign access_location = {access_memory, access_word};
 
   logic             register_accept;
@@ -433,17 +511,17 @@ module nc_somatic (
   logic [7:0]       staging_count;
 
   // Sub-words 0..6 stage, sub-word 7 commits
-  assign register_accept    = mem_req && !register_active && !busy && !clear_pending && next_write_slot;
-  assign register_read_go   = register_accept && !mem_we;
-  assign staging_write      = register_accept && mem_we && (access_subword != 3'd7);
+  assign register_accept    = bus_req && !register_active && !busy && !clear_pending && next_write_slot;
+  assign register_read_go   = register_accept && !bus_we;
+  assign staging_write      = register_accept && bus_we && (access_subword != 3'd7);
   assign staging_same_word  = (staging_location == access_location);
   assign staging_complete   = staging_same_word && (&staging_valid);
-  assign register_commit_go = register_accept && mem_we && (access_subword == 3'd7) && staging_complete;
+  assign register_commit_go = register_accept && bus_we && (access_subword == 3'd7) && staging_complete;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       staging_valid <= 7'd0;
-    end else if (register_accept && mem_we) begin
+    end else if (register_accept && bus_we) begin
       if (access_subword == 3'd7) begin
         if (staging_complete || !staging_same_word) begin
           staging_valid <= 7'd0;
@@ -459,20 +537,20 @@ module nc_somatic (
 
   // Bits 31:24 of every field except the count are not stored
   always_ff @(posedge clk) begin
-    if (register_accept && mem_we) begin
+    if (register_accept && bus_we) begin
       staging_location <= access_location;
     end
     if (staging_write) begin
-      staging_field[access_subword] <= mem_wdata[23:0];
+      staging_field[access_subword] <= bus_wdata[23:0];
     end
     if (staging_write && access_subword == 3'd3) begin
-      staging_count <= mem_wdata[31:24];
+      staging_count <= bus_wdata[31:24];
     end
   end
 
   logic [HALVES*FIELD_BITS-1:0] commit_record;
 
-  assign commit_record = {mem_wdata,
+  assign commit_record = {bus_wdata,
                           staging_field[6],
                           staging_field[5],
                           staging_field[4],
@@ -482,9 +560,9 @@ module nc_somatic (
                           staging_field[1],
                           staging_field[0]};
 
-  // Sequence: accept, memory cycle, data cycle, done
+  // Sequence: accept, memory cycle, data cycle, result, done
   logic       register_read_op;
-  logic       register_read_capture;
+  logic       register_read_result;
   logic       register_write_op;
   logic       register_read_memory;
   logic [2:0] register_read_subword;
@@ -494,6 +572,7 @@ module nc_somatic (
       register_active       <= 1'b0;
       register_read_op      <= 1'b0;
       register_read_capture <= 1'b0;
+      register_read_result  <= 1'b0;
       register_write_op     <= 1'b0;
       mem_done              <= 1'b0;
       staging_error         <= 1'b0;
@@ -505,11 +584,12 @@ module nc_somatic (
       end
       register_read_op      <= register_read_go;
       register_read_capture <= register_read_op;
+      register_read_result  <= register_read_capture;
       register_write_op     <= register_commit_go;
-      mem_done              <= (register_accept && mem_we && !register_commit_go)
+      mem_done              <= (register_accept && bus_we && !register_commit_go)
                             || register_write_op
-                            || register_read_capture;
-      staging_error         <= register_accept && mem_we && (access_subword == 3'd7) && !staging_complete;
+                            || register_read_result;
+      staging_error         <= register_accept && bus_we && (access_subword == 3'd7) && !staging_complete;
     end
   end
 
@@ -520,20 +600,21 @@ module nc_somatic (
     end
   end
 
-  logic [RECORD_BITS-1:0] read_record;
-  logic [31:0]            read_field;
+  logic [FIELD_BITS-1:0] read_record;
 
-  assign read_record = register_read_subword[2] ? read_data[register_read_memory][255:128]
-                                                : read_data[register_read_memory][127:0];
-  assign read_field  = read_record[32*register_read_subword[1:0] +: 32];
+  assign read_record = state_record[register_read_memory][register_read_subword[2]];
 
+  // The read data is 0 outside the done pulse
   always_ff @(posedge clk) begin
-    if (register_read_capture) begin
-      if (register_read_subword[1:0] == 2'd3) begin
-        mem_rdata <= read_field;
-      end else begin
-        mem_rdata <= {8'd0, read_field[23:0]};
-      end
+    if (rst || !register_read_result) begin
+      mem_rdata <= '0;
+    end else begin
+      case (register_read_subword[1:0])
+        2'd0:    mem_rdata <= {8'd0, read_record[23:0]};
+        2'd1:    mem_rdata <= {8'd0, read_record[47:24]};
+        2'd2:    mem_rdata <= {8'd0, read_record[71:48]};
+        default: mem_rdata <= read_record[103:72];
+      endcase
     end
   end
 
@@ -554,7 +635,7 @@ module nc_somatic (
       phase_read_op    <= 1'b0;
       phase_data_valid <= 1'b0;
     end else begin
-      phase_read_op    <= phase_read_next;
+      phase_read_op    <= phase_read_valid;
       phase_data_valid <= phase_read_op;
     end
   end
@@ -569,7 +650,7 @@ module nc_somatic (
         memory_enable[m] <= 1'b0;
         memory_write[m]  <= 1'b0;
       end else begin
-        memory_enable[m] <= phase_read_next
+        memory_enable[m] <= phase_read_valid
                          || phase_write_next
                          || clear_go
                          || ((register_read_go || register_commit_go) && register_target);
@@ -580,8 +661,8 @@ module nc_somatic (
     end
 
     always_ff @(posedge clk) begin
-      if (phase_read_next) begin
-        memory_address[m] <= sequence_count_next[6:1];
+      if (phase_read_valid) begin
+        memory_address[m] <= phase_read_word;
       end else if (phase_write_next) begin
         memory_address[m] <= phase_write_word;
       end else if (clear_go) begin
@@ -592,7 +673,7 @@ module nc_somatic (
     end
 
     always_ff @(posedge clk) begin
-      if (stage3_valid) begin
+      if (stage4_valid) begin
         memory_write_record[m] <= {updated_record[m][1], updated_record[m][0]};
       end else if (clear_go) begin
         memory_write_record[m] <= '0;

@@ -238,8 +238,15 @@ module nc_timestep
     end
   end
 
-  logic [7:0] phase_index;
-  logic [7:0] window_mask;
+  // The converter files outputs under somatic_parity, and a phase can start
+  // while the one before still sends its last outputs (up to s+137 for a
+  // phase started at s), so the parity changes with the first outputs of
+  // the new phase, which leave the somatic unit at s+10.
+  localparam int OUTPUT_LAG = 10;
+
+  logic [7:0]          phase_index;
+  logic [7:0]          window_mask;
+  logic [OUTPUT_LAG:0] parity_line;
 
   assign phase_index = pending_index + 8'd1;
   assign window_mask = ~(8'hFF << ctrl_count_k);
@@ -247,15 +254,16 @@ module nc_timestep
   always_ff @(posedge clk) begin
     if (rst) begin
       somatic_start    <= 1'b0;
-      somatic_parity   <= 1'b0;
+      parity_line      <= '0;
       count_window_end <= 1'b0;
       since_somatic    <= 8'hFF;
     end
     else begin
       somatic_start <= somatic_go;
+      parity_line   <= {parity_line[OUTPUT_LAG-1:0], parity_line[0]};
 
       if (somatic_go) begin
-        somatic_parity   <= pending_index[0];
+        parity_line[0]   <= pending_index[0];
         count_window_end <= ((phase_index & window_mask) == 8'd0);
         since_somatic    <= '0;
       end
@@ -264,6 +272,8 @@ module nc_timestep
       end
     end
   end
+
+  assign somatic_parity = parity_line[OUTPUT_LAG];
 
   // ---------------------------------------------------------------------------
   // Throughput counters
