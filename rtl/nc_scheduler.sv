@@ -1015,11 +1015,14 @@ module nc_scheduler
 
   assign merge_in_flight = {|merge_data_valid, |returned_merge, (bank_op[1] == OP_MERGE) || (bank_op[0] == OP_MERGE)};
 
+  // Constant part-selects, one for each word of the map
   always_comb begin
     merge_set = '0;
     for (int b = 0; b < 2; b++) begin
-      if (merge_data_valid[b]) begin
-        merge_set[merge_data_word[b]*32 +: 32] = merge_data[b];
+      for (int w = 0; w < AXONS / 32; w++) begin
+        if (merge_data_valid[b] && merge_data_word[b] == 3'(w)) begin
+          merge_set[w*32 +: 32] = merge_data[b];
+        end
       end
     end
   end
