@@ -72,7 +72,7 @@
       "+test=reset_cfg +cfg_period_ns=1.0",
       "+test=late +cfg_period_ns=1.0",
       "+test=mode +cfg_period_ns=1.0",
-      "+test=workload +cfg_period_ns=1.0",
+      "+test=workload +cfg_period_ns=5.0",
       "+test=tiles +cfg_period_ns=1.0"
     ]
   },

@@ -66,9 +66,11 @@ S6     lane              24-bit accumulate, one-cycle loop
 
 A sum cannot overflow within a timestep, since each axon contributes at most
 once and 256 x 128 x 255 is below 2^23, so the accumulator does not saturate.
-The readout returns one neuron's sum per request and clears it. Each lane has
-its own clock gate, which opens for an event in the lane's stages, for that
-lane's readout and clear, and for reset.
+The readout returns one neuron's sum per request and clears it. The sum
+appears on readout_sum two cycles after the request, and readout_sum holds it
+until the next request returns, reading 0 after reset. Each lane has its own
+clock gate, which opens for an event in the lane's stages, for that lane's
+readout and clear, and for reset.
 
 2.2 Weight Feeders
 ------------------

@@ -95,3 +95,60 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after placement"
+
+# ---------------------------------------------------------------------------
+# Crossings between cfg_clk and clk
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport_cfg.cfg_req", "u_regport_core.core_ack", "u_regport_core.core_busy"]
+reason = "register port handshake levels, each through a two-stage synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.meta"]
+modes  = ["func"]
+reason = "asynchronous core reset pin into its two-stage reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_reset.meta"]
+modes  = ["func"]
+reason = "asynchronous register port reset pin into its two-stage reset synchronizer on cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport_cfg.cfg_addr", "u_regport_cfg.cfg_wdata", "u_regport_cfg.cfg_we"]
+reason = "request fields held by the cfg_clk side from before the request level rises until the acknowledge returns, and loaded on clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport_core.core_rdata"]
+reason = "read data held by the core side from before its acknowledge rises, and loaded on cfg_clk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_15"]
+reason = "scan chain 15 passes from its cfg_clk flip-flops through the lockup latch into a tile segment on clk; the tile reads its scan input only while scan_en is high, when both clocks are the tester's shift clock"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_15"]
+reason = "lockup latch on cfg_clk between the cfg_clk flip-flops of scan chain 15 and its tile segment on clk"
+
+# ---------------------------------------------------------------------------
+# Coverage exclusions
+# ---------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "nc_regport_cfg"
+text   = ["default: begin"]
+reason = "the state register is loaded with listed codes only, from a synchronous reset to IDLE, so no input leads to the fourth code"
+
+[[coverage.exclude]]
+module = "nc_regport_core"
+text   = ["default: begin"]
+reason = "the state register is loaded with listed codes only, from a synchronous reset to IDLE, so no input leads to the unused codes"

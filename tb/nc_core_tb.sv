@@ -245,6 +245,8 @@ module nc_core_tb;
   int          flits_ignored     = 0;
   int          excess_samples    = 0;
   int          excess_max        = 0;
+  int          samples_pending   = 0;
+  bit          master_locked     = 1'b0;
 
   // Expected flits, keyed by {window, side, flit}
   int          expected_count [logic [53:0]];
@@ -392,38 +394,69 @@ module nc_core_tb;
     end
   endtask
 
-  task automatic master_wait_idle();
+  // The sequencer leaves its clk drive point while it waits on the master.
+  // The timestep sampler runs beside the sequencer and must not move it.
+  task automatic master_wait_idle(input bit from_sequencer);
     if (master_done_count != command_count) begin
       wait (master_done_count == command_count);
-      at_clk_point = 1'b0;
+      if (from_sequencer) begin
+        at_clk_point = 1'b0;
+      end
     end
   endtask
 
-  task automatic master_issue(input logic we, input logic [15:0] addr, input logic [31:0] data);
-    master_wait_idle();
+  // One access at a time between the sequencer and the sampler
+  task automatic master_acquire(input bit from_sequencer);
+    while (master_locked) begin
+      wait (!master_locked);
+      if (from_sequencer) begin
+        at_clk_point = 1'b0;
+      end
+    end
+    master_locked = 1'b1;
+  endtask
+
+  task automatic master_issue(input logic we, input logic [15:0] addr, input logic [31:0] data,
+                              input bit from_sequencer);
+    master_wait_idle(from_sequencer);
     command_we           = we;
     command_addr         = addr;
     command_wdata        = data;
-    command_at_reset_end = req_at_reset_end;
-    req_at_reset_end     = 1'b0;
+    command_at_reset_end = req_at_reset_end && from_sequencer;
     command_count        = command_count + 1;
     register_accesses    = register_accesses + 1;
+    if (from_sequencer) begin
+      req_at_reset_end = 1'b0;
+    end
   endtask
 
   task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
     activity = $sformatf("register write 0x%04h = 0x%08h", addr, data);
-    master_issue(1'b1, addr, data);
-    master_wait_idle();
+    master_acquire(1'b1);
+    master_issue(1'b1, addr, data, 1'b1);
+    master_wait_idle(1'b1);
+    master_locked = 1'b0;
   endtask
 
-  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
-    activity = $sformatf("register read 0x%04h", addr);
-    master_issue(1'b0, addr, '0);
-    master_wait_idle();
+  task automatic reg_write_async(input logic [15:0] addr, input logic [31:0] data);
+    activity = $sformatf("asynchronous write 0x%04h = 0x%08h", addr, data);
+    master_acquire(1'b1);
+    master_issue(1'b1, addr, data, 1'b1);
+    master_locked = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data, input bit from_sequencer);
+    if (from_sequencer) begin
+      activity = $sformatf("register read 0x%04h", addr);
+    end
+    master_acquire(from_sequencer);
+    master_issue(1'b0, addr, '0, from_sequencer);
+    master_wait_idle(from_sequencer);
     if (master_aborted) begin
       fail($sformatf("register read 0x%04h was cut off by cfg_rst_n", addr));
     end
-    data = master_read_data;
+    data          = master_read_data;
+    master_locked = 1'b0;
   endtask
 
   task automatic pulse_tick();
@@ -488,22 +521,38 @@ module nc_core_tb;
     $display("LATENCY %s -> %s %0d cycles", side_name(probe_in_side), side_name(probe_out_side), measured);
   endtask
 
+  // The reads run in their own process, so a slow cfg_clk does not delay
+  // the next TICK_AT and inflate the very figure being measured.
   task automatic sample_timestep();
-    logic [31:0] cycles_word;
-    logic [31:0] events_word;
-    int          allowed;
-    int          excess;
+    samples_pending = samples_pending + 1;
+    fork
+      begin
+        logic [31:0] cycles_word;
+        logic [31:0] events_word;
+        int          allowed;
+        int          excess;
 
-    reg_read(ADDR_TS_CYCLES, cycles_word);
-    reg_read(ADDR_TS_EVENTS, events_word);
-    allowed = int'(events_word[15:0]) * 256 / (8 * LANES) + 128;
-    excess  = int'(cycles_word[15:0]) - allowed;
-    if (excess_samples == 0 || excess > excess_max) begin
-      excess_max = excess;
+        reg_read(ADDR_TS_CYCLES, cycles_word, 1'b0);
+        reg_read(ADDR_TS_EVENTS, events_word, 1'b0);
+        allowed = int'(events_word[15:0]) * 256 / (8 * LANES) + 128;
+        excess  = int'(cycles_word[15:0]) - allowed;
+        if (excess_samples == 0 || excess > excess_max) begin
+          excess_max = excess;
+        end
+        excess_samples  = excess_samples + 1;
+        samples_pending = samples_pending - 1;
+        $display("SAMPLE_TS cycles %0d events %0d allowed %0d excess %0d",
+                 cycles_word[15:0], events_word[15:0], allowed, excess);
+      end
+    join_none
+  endtask
+
+  task automatic wait_samples();
+    activity = "waiting for timestep samples";
+    if (samples_pending > 0) begin
+      wait (samples_pending == 0);
+      at_clk_point = 1'b0;
     end
-    excess_samples = excess_samples + 1;
-    $display("SAMPLE_TS cycles %0d events %0d allowed %0d excess %0d",
-             cycles_word[15:0], events_word[15:0], allowed, excess);
   endtask
 
   task automatic final_check();
@@ -657,7 +706,8 @@ module nc_core_tb;
 
       case (opcode)
         OP_END: begin
-          master_wait_idle();
+          wait_samples();
+          master_wait_idle(1'b1);
           drain();
           activity = "final cycles";
           repeat (END_CYCLES) clk_step();
@@ -679,7 +729,7 @@ module nc_core_tb;
         end
 
         OP_READ: begin
-          reg_read(step_word[47:32], read_value);
+          reg_read(step_word[47:32], read_value, 1'b1);
           if (read_value != step_word[31:0]) begin
             fail($sformatf("READ 0x%04h returned 0x%08h, expected 0x%08h",
                            step_word[47:32], read_value, step_word[31:0]));
@@ -687,7 +737,7 @@ module nc_core_tb;
         end
 
         OP_READX: begin
-          reg_read(step_word[47:32], read_value);
+          reg_read(step_word[47:32], read_value, 1'b1);
           $display("READX 0x%04h = 0x%08h", step_word[47:32], read_value);
         end
 
@@ -758,8 +808,7 @@ module nc_core_tb;
         end
 
         OP_WRITE_ASYNC: begin
-          activity = $sformatf("asynchronous write 0x%04h = 0x%08h", step_word[47:32], step_word[31:0]);
-          master_issue(1'b1, step_word[47:32], step_word[31:0]);
+          reg_write_async(step_word[47:32], step_word[31:0]);
         end
 
         OP_REQ_AT_RESET_END: begin
@@ -767,6 +816,7 @@ module nc_core_tb;
         end
 
         OP_FIGURE: begin
+          wait_samples();
           if (excess_samples == 0) begin
             fail("FIGURE requested with no SAMPLE_TS taken");
           end
@@ -778,7 +828,7 @@ module nc_core_tb;
           logic [31:0] value;
           mask  = step_word[31:0];
           value = stim[step_index + 1][31:0];
-          reg_read(ADDR_STATUS, read_value);
+          reg_read(ADDR_STATUS, read_value, 1'b1);
           if ((read_value & mask) != value) begin
             fail($sformatf("STATUS 0x%08h, masked with 0x%08h gives 0x%08h, expected 0x%08h",
                            read_value, mask, read_value & mask, value));

@@ -64,6 +64,8 @@ module nc_tile_tb;
   bit           due_at      [HISTORY];
   int           due_value   [HISTORY];
   logic [4:0]   due_neuron  [HISTORY];
+  int           held_value       = 0;
+  bit           held_known       = 1'b0;
   int           last_event_cycle = -100;
   int           events_sent      = 0;
   int           readouts_checked = 0;
@@ -82,7 +84,9 @@ module nc_tile_tb;
 
   // Model state after edge e: a readout requested in cycle r clears its
   // neuron at edge r+1, the event of cycle c lands at edge c+5, and the
-  // readout of cycle r samples the sums as of edge r.
+  // readout of cycle r samples the sums as of edge r. readout_sum is checked
+  // in every cycle, since it must hold its value until the next readout
+  // returns and read 0 from the second edge after rst_n falls.
   function automatic void model_edge(input int edge_number);
     int current;
     int previous;
@@ -119,6 +123,17 @@ module nc_tile_tb;
                        $signed(readout_sum), readout_sum, due_value[current], 24'(due_value[current])));
       end
       readouts_checked = readouts_checked + 1;
+      held_value       = due_value[current];
+      held_known       = 1'b1;
+    end else if (edge_number > 2 && reset_at[slot(edge_number - 2)]) begin
+      held_value = 0;
+      held_known = 1'b1;
+    end
+
+    // Held value between readouts
+    if (held_known && readout_sum !== 24'(held_value)) begin
+      fail($sformatf("readout_sum changed to 0x%06h with no readout due, holding 0x%06h",
+                     readout_sum, 24'(held_value)));
     end
   endfunction
 

@@ -15,7 +15,7 @@ from model.acrylic_model import (  # noqa: E402
     ADDR_COMMAND, ADDR_CTRL, ADDR_FLIT_ERRORS, ADDR_INPUT_MODE, ADDR_STATUS,
     ADDR_TIMESTEP, ADDR_TS_CYCLES, ADDR_TS_EVENTS, AXONS, EAST, LOCAL, NEURONS,
     NORTH, SIDE_NAMES, SOUTH, STATUS_FLIT_ERROR, STATUS_KIND_ERROR,
-    STATUS_LATE_TICK, STATUS_OVERRUN, STATUS_STAGING_ERROR,
+    STATUS_LATE_TICK, STATUS_OUTPUT_LATE, STATUS_OVERRUN, STATUS_STAGING_ERROR,
     STATUS_STICKY, WEST, WINDOW_BANK, WINDOW_ROUTE, Core, KIND_ACTIVATION,
     KIND_SPIKE, neuron_location, pack_flit, pack_route, route_step, unpack_flit,
     state_address, unpack_route, weight_address,
@@ -137,6 +137,8 @@ class Case:
         self.held_sides = set()
         self.ignore_rx = False
         self.lost = []
+        self.loose = set()
+        self.window_of = {}
 
     # -----------------------------------------------------------------------
     # Raw words
@@ -231,8 +233,9 @@ class Case:
         self.late = max(self.late, max(self.sender_free))
 
     def sample_ts(self):
+        """The bench reads the two counters beside the sequencer, so the
+        sample takes no time here."""
         self.emit(OP_SAMPLE_TS << 56, "SAMPLE_TS")
-        self.advance(2 * self.access[0], 2 * self.access[1])
 
     def figure(self):
         self.emit(OP_FIGURE << 56, "FIGURE")
@@ -241,8 +244,10 @@ class Case:
     # Flits
     # -----------------------------------------------------------------------
 
-    def flit(self, side, word, lost=False):
-        """Queue a flit on a link input. Lost flits are not modelled."""
+    def flit(self, side, word, lost=False, loose=False, window=None):
+        """Queue a flit on a link input. Lost flits are not modelled, a
+        loose pass-through flit is expected in any window, and a window
+        given here replaces the model's for a pass-through flit."""
         if self.tick_time is not None and not self.held_sides:
             assert self.early - self.tick_time >= FILING_GUARD, \
                 f"{self.name}: flit {self.early - self.tick_time} cycles after a tick"
@@ -255,6 +260,10 @@ class Case:
         if lost:
             self.lost.append(word)
             return
+        if loose:
+            self.loose.add(route_step(word))
+        if window is not None:
+            self.window_of[route_step(word)] = window
         self.model.inject(word)
 
     def filing_cycles(self, word):
@@ -292,6 +301,15 @@ class Case:
                     self.late + 2)
         period = ready - self.tick_time
         return -(-period // 10) * 10
+
+    def tick_now(self):
+        """A tick while CTRL.run is 0, at once, to close a window."""
+        assert not self.model.run
+        self.emit(OP_TICK << 56, f"TICK {self.tick_count + 1}")
+        self.tick_time = self.late
+        self.early = self.late
+        self.tick_count += 1
+        assert self.model.tick() is None
 
     def tick(self, period=None, overrun=False, held=False, short=False):
         """Emit a tick and step the model. Returns the timestep started."""
@@ -395,7 +413,9 @@ class Case:
     def expected(self):
         lines = []
         for window, side, word in self.model.sent:
-            lines.append(((ANY_WINDOW if self.any_window else window), side, word))
+            window = self.window_of.get((side, word), window)
+            loose = self.any_window or (side, word) in self.loose
+            lines.append(((ANY_WINDOW if loose else window), side, word))
         return sorted(lines)
 
     def stim_text(self):
@@ -543,6 +563,39 @@ def case_int8():
     case.read(ADDR_TIMESTEP)
     case.tick()
     case.settle()
+
+    # Output selection over the sixteen groups of 16 neurons. Axon 200 + g
+    # reaches one neuron of group g and axon 216 + g three of them, so each
+    # timestep outputs from a chosen set of groups: each group alone on both
+    # parities, each group with one to three members, then random sets. A
+    # group picked when empty sends a stale value through neuron 0's route.
+    members = {group: [16 * group + 4 + (group + step) % 12 for step in (0, 3, 7)]
+               for group in range(16)}
+    weights = {}
+    for group, neurons in members.items():
+        weights[(200 + group, neurons[0])] = 1
+        for neuron in neurons:
+            weights[(216 + group, neuron)] = 1
+    case.load_weights(weights)
+    case.route(0, 1, 0, axon=0)
+    for group, neurons in members.items():
+        for neuron in neurons:
+            dx, dy = offsets[neuron % len(offsets)]
+            case.route(neuron, dx, dy, axon=neuron)
+    case.ctrl(run=1, relu=1, shift=0)
+
+    patterns = [[(group, 200)] for group in range(16)] * 2
+    patterns += [[(group, 216)] for group in range(16)]
+    for count in (2, 2, 3, 5, 8, 16):
+        chosen = rng.sample(range(16), count)
+        patterns.append([(group, rng.choice((200, 216))) for group in chosen])
+    for pattern in patterns:
+        case.wait_until(case.tick_time + FILING_GUARD + 2)
+        for index, (group, base) in enumerate(pattern):
+            case.flit(sides[index % 4], activation(base + group, rng.randint(1, 255)))
+        case.tick()
+    case.tick()
+    case.settle()
     case.read(ADDR_FLIT_ERRORS)
     case.expect_status(STATUS_STICKY)
     case.end()
@@ -569,6 +622,7 @@ def case_spike():
         42: dict(potential=-8388600, leak=100, threshold=0),
         32: dict(threshold=0, count=0x5A, reset=-1),
         33: dict(threshold=-8388608, reset=0x123456 - (1 << 24), count=0xFF),
+        43: dict(threshold=(1 << 23) - 1),
     }
     case.load_state(records)
 
@@ -577,6 +631,14 @@ def case_spike():
     weights = {(axon, neuron): 10 for neuron, axon in taps.items()}
     weights[(17, 8)] = 60
     weights[(16, 9)] = -50
+
+    # Neuron 43 sums delayed spikes on every bit of a slot word, with a
+    # different weight for each. They stay on the first word of the slot:
+    # the netlist simulation of the mutation runs loses merged words 1 to 7,
+    # whose part-select starts below bit 0 of its source once lowered.
+    observed = [(index, 1 + (7 * index) % 50) for index in range(32)]
+    for index, (axon, _) in enumerate(observed):
+        weights[(axon, 43)] = index + 1
     case.load_weights(weights)
 
     case.route(0, 0, 1, axon=0, delay=0)
@@ -640,12 +702,17 @@ def case_spike():
             case.flit(SOUTH, spike(10, window - 59))
         if window == 64:
             case.flit(WEST, spike(13, 2))
+        if 3 <= window < 11:
+            for index in range(4 * (window - 3), 4 * (window - 2)):
+                axon, delay = observed[index]
+                case.flit((NORTH, EAST, SOUTH, WEST)[index % 4], spike(axon, delay))
         case.tick()
 
     case.settle()
     case.read(ADDR_TIMESTEP)
     for neuron in (6, 8, 9, 10, 42, 32, 33):
         case.read_record(neuron)
+    case.read_record(43, subs=(0,))
     case.read(ADDR_FLIT_ERRORS)
     case.expect_status(STATUS_STICKY)
     case.end()
@@ -703,6 +770,49 @@ def case_mesh():
     case.hold_credit(EAST, False)
     case.drain()
     case.wait(100)
+
+    # Round robin at each output: two long streams and a short probe from
+    # the input that a fixed priority would serve last. Served in turn, the
+    # probe leaves within about 20 cycles, well before the tick that closes
+    # its window, while a starved probe waits for both streams.
+    contests = (
+        ((EAST, SOUTH), WEST, lambda: through(0, rng.randint(1, 31))),
+        ((NORTH, SOUTH), WEST, lambda: through(rng.randint(1, 31), rng.randint(-32, 31))),
+        ((NORTH, EAST), WEST, lambda: through(0, rng.randint(-32, -1))),
+        ((NORTH, EAST), SOUTH, lambda: through(rng.randint(-32, -1), rng.randint(-32, 31))),
+    )
+    for streams, probe, make_flit in contests:
+        for index in range(64):
+            for side in streams:
+                case.flit(side, make_flit(), loose=True)
+        for index in range(6):
+            case.flit(probe, make_flit())
+        case.wait(40)
+        case.tick_now()
+        case.drain()
+        case.wait(100)
+
+    # First pick after an idle gap. A single flit from the lowest input sets
+    # the output's priority, then two flits that enter in the same cycle
+    # meet at an idle output. The lower input must win, and the tick falls
+    # between the two cycles in which they leave (entry + 3 and entry + 4,
+    # seen by the bench four steps after queueing). Each pair runs after an
+    # even and an odd gap, since an idle cycle can change a stale priority.
+    orders = (
+        (EAST, SOUTH, WEST, lambda: through(0, rng.randint(1, 31))),
+        (NORTH, SOUTH, WEST, lambda: through(rng.randint(1, 31), rng.randint(-32, 31))),
+        (NORTH, EAST, WEST, lambda: through(0, rng.randint(-32, -1))),
+        (NORTH, EAST, SOUTH, lambda: through(rng.randint(-32, -1), rng.randint(-32, 31))),
+    )
+    for first, winner, loser, make_flit in orders:
+        for gap in (30, 31):
+            case.flit(first, make_flit())
+            case.wait(gap)
+            case.flit(winner, make_flit())
+            case.flit(loser, make_flit(), window=case.model.window + 1)
+            case.wait(4)
+            case.tick_now()
+            case.wait(40)
 
     # Local delivery: 64 ReLU neurons fed by axon 200, eight more by axon 201
     weights = {(200, neuron): 1 for neuron in range(64)}
@@ -847,6 +957,11 @@ def case_regs():
     for bank in (0, 1):
         for word in (0, 127, 255, 128):
             case.read(WINDOW_BANK + 256 * bank + word)
+
+    # A read leaves the word as it was
+    for bank in (0, 1):
+        for word in (0, 127):
+            case.read(WINDOW_BANK + 256 * bank + word)
     case.write(ADDR_INPUT_MODE, 0)
     for bank in (0, 1):
         for word in (0, 127, 255):
@@ -962,6 +1077,11 @@ def case_regs():
     case.tick()
     case.settle()
     case.read(ADDR_TIMESTEP)
+
+    # Unlisted addresses whose low bits name CTRL, TIMESTEP and TS_CYCLES,
+    # read while those hold nonzero values
+    for address in (0x0008, 0x00FD, 0x0806, 0x3FF8, 0x8005, 0xFFFE):
+        case.read(address)
     case.expect_status(STATUS_STICKY)
     case.end()
     return case
@@ -1139,8 +1259,14 @@ def case_late():
     for neuron in neurons:
         for axon in range(0, 256, 16):
             weights[(axon, neuron)] = rng.randint(-3, 5)
+
+    # Neuron n + 128 is updated in the same cycle as neuron n, so both
+    # output lanes of the somatic unit carry outputs at once
+    upper = [neuron + 128 for neuron in neurons]
+    for neuron in upper:
+        weights[(8, neuron)] = rng.randint(1, 5)
     case.load_weights(weights)
-    for neuron in neurons:
+    for neuron in list(neurons) + list(upper):
         case.route(neuron, rng.choice((-2, 2, 0)), rng.choice((-2, 2)), axon=neuron)
     case.ctrl(run=1, relu=1, shift=6)
 
@@ -1179,6 +1305,51 @@ def case_late():
     case.tick()
     case.tick()
     case.settle()
+    case.read(ADDR_TIMESTEP)
+
+    # Outputs held back by withheld credits. Neurons 64 to 95 all send east,
+    # more than the east credits and the router's local buffer hold, so the
+    # converter keeps outputs pending across ticks. The next outputs of the
+    # same parity overwrite them (output_late), and a tick held during a full
+    # issue leaves both parities released at once. Which outputs are
+    # overwritten depends on cycle timing, so the flits go unchecked here.
+    extra = range(64, 96)
+    case.load_weights({(8, neuron): 4 for neuron in extra})
+    for neuron in extra:
+        case.route(neuron, 1, 0, axon=neuron)
+    case.clear_status()
+    case.ignore(True)
+    sent_before = len(case.model.sent)
+    for side in (NORTH, EAST, SOUTH, WEST):
+        case.hold_credit(side, True)
+
+    for timestep in range(2):
+        case.wait_until(case.tick_time + FILING_GUARD + 5)
+        for index, axon in enumerate(range(0, 256, 16)):
+            case.flit((NORTH, EAST, SOUTH, WEST)[index % 4], activation(axon, rng.randint(1, 255)))
+        case.flit(WEST, activation(8, 200))
+        case.tick()
+    case.wait_until(case.tick_time + FILING_GUARD + 5)
+    full_frame()
+    case.tick()
+    case.wait(FILING_GUARD + 5)
+    for index, axon in enumerate(range(0, 256, 16)):
+        case.flit((NORTH, EAST, SOUTH, WEST)[index % 4], activation(axon, rng.randint(1, 255)))
+    case.tick(period=100, short=True, held=True)
+    case.somatic_done = case.tick_time + 256 + 2 * (PIPELINE + 128) + 50
+
+    case.settle()
+    for side in (NORTH, EAST, SOUTH, WEST):
+        case.hold_credit(side, False)
+    case.tick()
+    case.tick()
+    case.settle()
+    case.wait(500)
+    case.drain()
+    case.ignore(False)
+    del case.model.sent[sent_before:]
+    case.model.status |= STATUS_OUTPUT_LATE
+    case.expect_status(STATUS_STICKY)
     case.read(ADDR_TIMESTEP)
     case.end()
     return case
@@ -1273,6 +1444,19 @@ def case_mode():
     case.read(ADDR_TS_EVENTS)
     case.write(ADDR_FLIT_ERRORS, 0)
     case.read(ADDR_FLIT_ERRORS)
+
+    # Every word of both banks written and read back through the port, which
+    # sets and looks up each of the 512 valid bits, then cleared by a write
+    for bank in (0, 1):
+        for word in range(256):
+            case.write(WINDOW_BANK + 256 * bank + word, (word * 0x9E3779B1 + bank) & 0xFFFFFFFF)
+    for bank in (0, 1):
+        for word in range(256):
+            case.read(WINDOW_BANK + 256 * bank + word)
+    case.input_mode(spiking=False)
+    for bank in (0, 1):
+        for word in (0, 85, 170, 255):
+            case.read(WINDOW_BANK + 256 * bank + word)
     case.end()
     return case
 
@@ -1282,7 +1466,7 @@ def case_mode():
 # ---------------------------------------------------------------------------
 
 def case_workload():
-    case = new_case("workload", any_window=True)
+    case = new_case("workload", cfg_period_ns=5.0, any_window=True)
     rng = case.rng
     axons = range(8)
     positive = set(rng.sample(range(NEURONS), 184))
@@ -1352,7 +1536,8 @@ def case_tiles():
 
     def frame():
         for index, axon in enumerate(axons):
-            case.flit(sides[index % 4], activation(axon, rng.randint(1, 255)))
+            operand = rng.choice((255, 128, 127, 85, 170, rng.randint(1, 255)))
+            case.flit(sides[index % 4], activation(axon, operand))
 
     # ReLU read-out of every neuron
     case.ctrl(run=1, relu=1, shift=8)
@@ -1379,9 +1564,10 @@ def case_tiles():
     case.wait(50)
     frame()
     case.tick()
-    case.wait_until(case.tick_time + FILING_GUARD + 2)
-    frame()
-    case.tick()
+    for timestep in range(9):
+        case.wait_until(case.tick_time + FILING_GUARD + 2)
+        frame()
+        case.tick()
     case.tick()
     case.tick()
     case.settle()
