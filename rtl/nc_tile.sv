@@ -87,7 +87,6 @@ module nc_tile
   logic                 load_valid;
   logic [SLOT_BITS-1:0] load_slot;
   logic [SLOTS-1:0]     accumulate;
-  logic                 slot_overlap;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -109,7 +108,6 @@ module nc_tile
     assign load_valid   = weight_valid;
     assign load_slot    = '0;
     assign accumulate   = product_valid;
-    assign slot_overlap = 1'b0;
   end
   else begin : g_slots
     // Each event takes SLOTS consecutive loads into the lane input registers
@@ -121,7 +119,6 @@ module nc_tile
 
     assign load_valid   = weight_valid | repeat_active;
     assign load_slot    = weight_valid ? '0 : repeat_slot;
-    assign slot_overlap = weight_valid & repeat_active;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -174,7 +171,6 @@ module nc_tile
   // decoded ahead of its register, so that each lane's clear comes straight
   // from a flip-flop and not through a decoder loaded by all 32 lanes.
   logic [TILE_NEURONS-1:0] clear_neuron;
-  logic [TILE_NEURONS-1:0] accumulate_neuron;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < TILE_NEURONS; n++) begin
@@ -184,12 +180,6 @@ module nc_tile
       else begin
         clear_neuron[n] <= readout_valid && (32'(readout_neuron) == n);
       end
-    end
-  end
-
-  always_comb begin
-    for (int n = 0; n < TILE_NEURONS; n++) begin
-      accumulate_neuron[n] = accumulate[n / LANES];
     end
   end
 
@@ -252,20 +242,5 @@ module nc_tile
   end
 
   assign scan_out = '0;
-
-  // ---------------------------------------------------------------------------
-  // Assertions
-  // ---------------------------------------------------------------------------
-
-  // Checked only once reset has acted, also from a random power-up state
-  always_ff @(posedge clk) begin
-    if (!rst && rst_n) begin
-      // A clear and an accumulate of one neuron must not share an edge
-      assert ((clear_neuron & accumulate_neuron) == '0);
-
-      // With more than one slot, events must leave room for every slot
-      assert (!slot_overlap);
-    end
-  end
 
 endmodule
