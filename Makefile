@@ -64,13 +64,14 @@ BUILD        := build
 #   picture    LEVEL_DIR/final.png      flow/LEVEL/picture.tcl (OpenROAD)
 #   eco        LEVEL_DIR/eco.odb        timing repair round on final.odb, with
 #                                       eco.def, eco.v and eco.gds; on request only
-#   views      LEVEL_DIR/views/         abstract LEF, Liberty and SPEF, tile only
+#   views      LEVEL_DIR/views/         abstract LEF, Liberty and SPEF (and the
+#                                       core's SDC), one corner a session
 #
 # Targets are LEVEL-synth, LEVEL-floorplan, LEVEL-pdn, LEVEL-place,
 # LEVEL-cts, LEVEL-route, LEVEL-finish, LEVEL-gds, LEVEL-picture, LEVEL-eco,
 # LEVEL-check (plain timing of placed.def in each mode), LEVEL-early
 # (signoff --early on placed.def), LEVEL-signoff (a whole sign-off run),
-# LEVEL-clean, and tile-views.
+# LEVEL-clean, tile-views and core-views.
 #
 # A stage is redone when the content of its inputs changes, never for their
 # dates alone. Each output has a stamp beside it (STAGE.sha256) that lists the
@@ -112,6 +113,7 @@ TILE_MACRO_LIBS_FF :=
 TILE_MACRO_GDS     :=
 TILE_EMPTY_CELLS   :=
 TILE_BLACKBOXES    :=
+TILE_HELPERS       :=
 TILE_VIEWS         := $(BUILD)/nc_tile/views
 
 CORE_RTL           := rtl/nc_pkg.sv $(filter-out rtl/nc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -126,6 +128,8 @@ CORE_MACRO_LIBS_FF := $(TILE_VIEWS)/nc_tile_ff.lib $(foreach macro,$(CORE_MACROS
 CORE_MACRO_GDS     := $(BUILD)/nc_tile/final.gds
 CORE_EMPTY_CELLS   := fakeram*
 CORE_BLACKBOXES    := nc_tile
+CORE_HELPERS       := flow/core/scan_stitch.tcl
+CORE_VIEWS         := $(BUILD)/nc_core/views
 
 export PLATFORM_DIR TECH_LEF THREADS DONT_USE
 export HOOKS_DIR := tools/hooks
@@ -170,7 +174,7 @@ $(2)_TT        = CORNER=tt LIB_FILES="$$(call cell_libs,TT) $$($(3)_MACRO_LIBS_T
 $(2)_FF        = CORNER=ff LIB_FILES="$$(call cell_libs,FF) $$($(3)_MACRO_LIBS_FF)"
 $(2)_FAST      = FAST_LIB_FILES="$$(call cell_libs,FF) $$($(3)_MACRO_LIBS_FF)"
 $(2)_LAYOUT_IN = flow/$(1)/$$$$(notdir $$$$(basename $$$$@)).tcl $(wildcard flow/common/*.tcl) $(wildcard tools/hooks/*.tcl) \
-                 $$($(3)_SDC_ALL) tools/tools.mk $$($(3)_MACRO_LEFS) $$($(3)_MACRO_LIBS_SS)
+                 $$($(3)_HELPERS) $$($(3)_SDC_ALL) tools/tools.mk $$($(3)_MACRO_LEFS) $$($(3)_MACRO_LIBS_SS)
 
 # Synthesis
 $$($(2)_DIR)/synth.sha256: $$($(3)_RTL) $$($(3)_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk $$($(3)_MACRO_LIBS_SS) FORCE
@@ -323,10 +327,38 @@ $(TILE_VIEWS)/nc_tile_tt.lib $(BUILD)/nc_tile/$(TILE_LAYOUT)_tt.spef &: $(TILE_V
 $(TILE_VIEWS)/nc_tile_ff.lib $(BUILD)/nc_tile/$(TILE_LAYOUT)_ff.spef &: $(TILE_VIEWS)/views.sha256
 	$(call tile_view,FF,ff,0)
 
-.PHONY: tile-views tile core all clean
+# ---------------------------------------------------------------------------
+# Core views for the chip, one corner a session
+# ---------------------------------------------------------------------------
+
+CORE_DB      := $(BUILD)/nc_core/final.odb
+CORE_VIEW_IN := $(CORE_DB) flow/core/views.tcl $(wildcard flow/common/*.tcl) $(wildcard tools/hooks/*.tcl) \
+                $(CORE_SDC_ALL) tools/tools.mk $(CORE_MACRO_LEFS) $(CORE_MACRO_LIBS_SS) $(CORE_MACRO_LIBS_TT) \
+                $(CORE_MACRO_LIBS_FF)
+
+$(CORE_VIEWS)/views.sha256: $(CORE_VIEW_IN) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(nc_core_ENV) $(DONT_USE) $(THREADS))
+
+# $(call core_view,SS|TT|FF,ss|tt|ff,WRITE_LEF)
+core_view = $(nc_core_ENV) $(nc_core_$(1)) SDC_FILE=constraints/nc_core_views.sdc INPUT_DB=$(CORE_DB) \
+            VIEWS_DIR=$(CORE_VIEWS) WRITE_LEF=$(3) SPEF_FILE=$(BUILD)/nc_core/final_$(2).spef \
+            $(call pnr_run,$(CORE_VIEWS)/views_$(2).log,flow/core/views.tcl)
+
+$(CORE_VIEWS)/nc_core.lef $(CORE_VIEWS)/nc_core.sdc $(CORE_VIEWS)/nc_core_ss.lib $(BUILD)/nc_core/final_ss.spef &: $(CORE_VIEWS)/views.sha256
+	$(call core_view,SS,ss,1)
+
+$(CORE_VIEWS)/nc_core_tt.lib $(BUILD)/nc_core/final_tt.spef &: $(CORE_VIEWS)/views.sha256
+	$(call core_view,TT,tt,0)
+
+$(CORE_VIEWS)/nc_core_ff.lib $(BUILD)/nc_core/final_ff.spef &: $(CORE_VIEWS)/views.sha256
+	$(call core_view,FF,ff,0)
+
+.PHONY: tile-views core-views tile core all clean
+core-views: $(CORE_VIEWS)/nc_core.lef $(CORE_VIEWS)/nc_core.sdc \
+            $(foreach corner,ss tt ff,$(CORE_VIEWS)/nc_core_$(corner).lib $(BUILD)/nc_core/final_$(corner).spef)
 tile-views: $(TILE_VIEWS)/nc_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/nc_tile_$(corner).lib $(BUILD)/nc_tile/$(TILE_LAYOUT)_$(corner).spef)
 tile: tile-gds tile-picture tile-views
-core: core-place
+core: core-gds core-picture core-views
 all: tile core
 
 clean: tile-clean core-clean
@@ -335,7 +367,7 @@ clean: tile-clean core-clean
 # Tests and continuous integration
 # ---------------------------------------------------------------------------
 # test      model unit tests, generated cases up to date, and the sign-off
-#           command's lock, design and bench checks at both levels
+#           command's lock, design, bench and coverage checks at both levels
 # mutants   the sign-off command's mutant draw at both levels
 # ci-flow   both levels at full size through detailed routing, each placed
 #           layout held to the floorplan check and to the early sign-off
@@ -346,8 +378,8 @@ CI_OUT := $(BUILD)/signoff
 .PHONY: test mutants ci-flow
 test:
 	python3 -m pytest -q tests
-	$(SIGNOFF) run signoff/nc_tile.toml --only lock,design,bench --out $(CI_OUT)/ci_tile_bench -j 4
-	$(SIGNOFF) run signoff/nc_core.toml --only lock,design,bench --out $(CI_OUT)/ci_core_bench -j 4
+	$(SIGNOFF) run signoff/nc_tile.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci_tile_bench -j 4
+	$(SIGNOFF) run signoff/nc_core.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci_core_bench -j 8
 
 mutants:
 	$(SIGNOFF) run signoff/nc_tile.toml --only mutants --out $(CI_OUT)/ci_tile_mutants -j 4
@@ -417,3 +449,16 @@ check-scan:
 	  --work $(CHECKS)/scan/nc_core
 
 checks: check-utilization check-abutment check-boundary check-scan check-flat check-clock
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level
+# ---------------------------------------------------------------------------
+# Both levels from their sources to GDS and views, the whole sign-off run of
+# each (the tile first, since the core's levels check reads its report), and
+# the project's own checks.
+
+.PHONY: signoff
+signoff: tile core
+	$(MAKE) tile-signoff
+	$(MAKE) core-signoff
+	$(MAKE) checks

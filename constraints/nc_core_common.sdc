@@ -2,7 +2,8 @@
 # nc_core_common.sdc    Core clocks, derates and port budgets for both modes
 # ---------------------------------------------------------------------------
 # Units are ps and fF, as the standard-cell Liberty is read first. The mode
-# file sets clk_period and scan_share before sourcing this one.
+# file sets clk_period and scan_share before sourcing this one, and the
+# views file sets hand_off_views.
 
 # ---------------------------------------------------------------------------
 # Clocks
@@ -37,11 +38,15 @@ set_timing_derate -late  1.10 -cell_delay $typical_only
 # ---------------------------------------------------------------------------
 
 # A neighbour's port buffer drives each input, and each output sees one
-# input buffer of the neighbour and the short abutment wire.
+# input buffer of the neighbour and the short abutment wire. The hand-off
+# views leave the driver out, since a timing model would count it into
+# every arc of the core.
 set port_driver BUFx4_ASAP7_75t_L
 set port_load   3.0
 
-set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+if {![info exists hand_off_views]} {
+  set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
 set_load $port_load [all_outputs]
 
 source /opt/signoff/sdc.tcl

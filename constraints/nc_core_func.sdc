@@ -9,8 +9,12 @@ set clk_period 666.0
 set scan_share 0.2
 
 # Scan shift is off in functional operation. This is set ahead of the port
-# budgets, which measure the clock arrival through the clock gates.
-set_case_analysis 0 [get_ports scan_en]
+# budgets, which measure the clock arrival through the clock gates. The
+# hand-off views serve both modes and leave scan_en free.
+if {![info exists hand_off_views]} {
+  # Functional mode holds the scan enable off
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 source [file join [file dirname [file normalize [info script]]] nc_core_common.sdc]
 
@@ -25,3 +29,15 @@ source [file join [file dirname [file normalize [info script]]] nc_core_common.s
 # it carries no function in this mode.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_in*] -to $config_registers
 set_false_path -hold -from [get_ports scan_in*] -to $config_registers
+
+# The lockup latch of that chain is clocked by cfg_clk and feeds the tile's
+# scan input, which the tile times on clk. It is absent from the netlist
+# until the chains are stitched.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set tile_scan_inputs [get_pins u_tile*/scan_in*]
+  # Latch to tile, bounded to one clk period like the register port crossings
+  set_max_delay $clk_period -ignore_clock_latency -from $lockup_latches -to $tile_scan_inputs
+  # No hold check between the unrelated clocks of functional mode
+  set_false_path -hold -from $lockup_latches -to $tile_scan_inputs
+}

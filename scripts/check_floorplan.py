@@ -625,6 +625,8 @@ def check_layers(report, level, flow_dir, macros, design):
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 PASS_CELL = re.compile(r"^(BUF|INV|HB\d|CKINV)")
 LATCH = re.compile(r"^DLL|^DHL")
+# First stage of a two-flop synchronizer (nc_sync2, nc_reset_sync)
+SYNCHRONIZER_FIRST = re.compile(r"(^|[./])meta(\$|$)")
 
 
 def check_scan(report, level, design, macros):
@@ -667,6 +669,7 @@ def check_scan(report, level, design, macros):
         clocks = []
         tiles = 0
         end = None
+        last_stage = None
         while net is not None:
             targets, latched = scan_targets(design, macros, sinks, net_of, net)
             if latched:
@@ -686,6 +689,7 @@ def check_scan(report, level, design, macros):
             if SCAN_FLOP.match(master):
                 count += 1
                 clocks.append(clock_of[instance])
+                last_stage = instance
                 net = net_of.get((instance, "QN")) or net_of.get((instance, "Q"))
             else:
                 base, bit = bus_bits(pin)
@@ -693,9 +697,12 @@ def check_scan(report, level, design, macros):
                 seen.discard(instance)
                 tiles += 1
                 clocks.append("latch")
+                last_stage = None
                 net = net_of.get((instance, "scan_out[%d]" % bit))
         if end != "scan_out[%d]" % index:
             problems.append("chain %d ends at %s" % (index, end))
+        elif last_stage is not None and SYNCHRONIZER_FIRST.search(last_stage.replace("\\", "")):
+            problems.append("chain %d ends on the synchronizer stage %s" % (index, last_stage))
         switches = [i for i in range(1, len(clocks))
                     if clocks[i] != clocks[i - 1] and "latch" not in (clocks[i], clocks[i - 1])]
         if switches:

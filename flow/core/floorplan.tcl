@@ -187,33 +187,45 @@ foreach row [$block getRows] {
 # Macro placement
 # ---------------------------------------------------------------------------
 # A macro whose M4 pins would fall between M4 tracks moves down by the
-# remainder, so the router meets every SRAM and tile pin on a track.
+# remainder, and one whose M5 pins would fall between M5 tracks moves left by
+# the remainder, so the router meets every SRAM and tile pin on a track.
 
 set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
 lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
 
-proc place_on_tracks {inst x y orient} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+# Offset of the first signal pin on a layer from that layer's tracks
+proc track_offset {inst layer origin step axis} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
       continue
     }
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] ne "M4"} {
+        if {[[$box getTechLayer] getName] ne $layer} {
           continue
         }
-        set shape  [$iterm getBBox]
-        set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
-        set offset [expr {($centre - $::m4_origin) % $::m4_step}]
-        lassign [$inst getLocation] left bottom
-        $inst setPlacementStatus PLACED
-        $inst setLocation $left [expr {$bottom - $offset}]
-        $inst setPlacementStatus FIRM
-        return
+        set shape [$iterm getBBox]
+        if {$axis eq "y"} {
+          set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        } else {
+          set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        }
+        return [expr {($centre - $origin) % $step}]
       }
     }
   }
+  return 0
+}
+
+proc place_on_tracks {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set down [track_offset $inst M4 $::m4_origin $::m4_step y]
+  set left [track_offset $inst M5 $::m5_origin $::m5_step x]
+  lassign [$inst getLocation] x_dbu y_dbu
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x_dbu - $left}] [expr {$y_dbu - $down}]
   $inst setPlacementStatus FIRM
 }
 
@@ -260,7 +272,10 @@ foreach tile $tiles {
 
 # Hub: state SRAMs at the base with their pins facing each other across the
 # somatic datapath. Above them the two scheduler banks face each other across
-# the scheduler, and the routing table faces west to the converter and router.
+# the scheduler, and the routing table follows one channel east of them,
+# facing west to the converter. It stands clear of the hub's east edge: flush
+# there, it closed M1 to M4 along the east side above the state SRAM, and the
+# wires between the router and the east slices left shorts at its corner.
 set hub_left   [lindex $column_left 1]
 set hub_bottom [lindex $row_bottom 1]
 set hub_right  [expr {$hub_left + $slice_width}]
@@ -271,7 +286,7 @@ place_on_tracks [lindex $state_srams 0] $hub_left $hub_bottom MY
 place_on_tracks [lindex $state_srams 1] [expr {$hub_right - $state_width}] $hub_bottom R0
 place_on_tracks [lindex $bank_srams 0] $hub_left [expr {$hub_top - $bank_height}] MY
 place_on_tracks [lindex $bank_srams 1] [expr {$hub_left + $bank_width + $bank_channel}] [expr {$hub_top - $bank_height}] R0
-place_on_tracks $route_sram [expr {$hub_right - $bank_width}] [expr {$hub_top - $bank_height}] R0
+place_on_tracks $route_sram [expr {$hub_left + 2 * ($bank_width + $bank_channel)}] [expr {$hub_top - $bank_height}] R0
 
 puts [format "outline: %.3f x %.3f um, slice %.3f x %.3f um, hub %.3f x %.3f um" \
   $die_width $die_height $slice_width $slice_height $slice_width $hub_height]

@@ -18,7 +18,28 @@ set density 0.75
 
 # First placement, for the scan order
 global_placement -density $density
-source flow/common/scan_stitch.tcl
+source flow/core/scan_stitch.tcl
+
+# The lockup latch is new, so its exceptions are read again
+read_sdc $::env(SDC_FILE)
+
+# Every input that reaches logic other than a buffer gets a port buffer.
+# Synthesis leaves the reset pins straight on their synchronizers' first
+# stages, which sign-off counts as an unbuffered port.
+set port_buffer BUFx2_ASAP7_75t_L
+foreach port [all_inputs -no_clocks] {
+  set net [[[ord::get_db_block] findBTerm [get_name $port]] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set name [get_name $port]
+      insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name ${name}_port -net_name ${name}_buffered
+      break
+    }
+  }
+}
 
 # Timing-driven placement with the chains in
 global_placement -density $density -timing_driven -incremental
