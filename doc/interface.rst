@@ -138,8 +138,9 @@ request only while the returned acknowledge and busy are both low. The busy
 synchronizer resets to 1, so after cfg_rst_n no request is forwarded before
 the core's true busy level has crossed.
 
-An access takes about 5 cfg_clk cycles and 6 clk cycles in the handshake, plus
-the wait for a free memory cycle (section 4.4).
+An access crosses the synchronizers twice in each direction, so its length
+is set mostly by the two clock periods, plus the wait for a free memory cycle
+(section 4.4).
 
 4.2 Register Map
 ----------------
