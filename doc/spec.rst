@@ -207,6 +207,25 @@ cores keep rows and straps aligned.
 The tiles route M1 to M5 with supply pins on M5. The core routes M1 to M7. M8
 and M9 carry only power, and the core's supply pins are its M9 straps.
 
+The sizes that the flow derives are given in this table, as the floorplan
+check measured them on the placed layouts of commit bc2a4ee.
+
+=============================  ====================================================
+Item                           Size
+=============================  ====================================================
+Tile                           42.336 x 84.000 um, as tall as a weight SRAM; 2,288
+                               um2 of cells after the scan swap, 69.1% of its core
+Slice                          weight SRAM, feeder channel, tile, feeder channel,
+                               weight SRAM
+Hub                            the two state SRAMs side by side at its base, the
+                               three 256 x 32 SRAMs above, logic around them
+South strip                    30 um high, keep-out of 30 x 30 um at its west end
+Core                           302.400 x 297.000 um, a multiple of the 5.4 um M8
+                               and M9 strap pitch; (10,932 + 8 x 2,288 + 26,637)
+                               / 89,813 um2 = 62.2% at placement
+Channels between slices        6.72 to 9.53 um (limit 12)
+=============================  ====================================================
+
 7 Budgets
 =========
 
