@@ -6,3 +6,4 @@ nc_core_place_1,core,place,-188.0,-25200.0,-4.0,,,,2026-12-21,b68a129
 nc_core_place_2,core,place,-42.6,-6000.0,,,,,2026-12-21,2cb91c9
 nc_core_signoff_1,core,signoff,-89.1,-1813.0,11.3,0,20,13868.0,2026-12-21,b68a129
 nc_core_route_1,core,route,-120.9,-24339.0,2.9,0,0,12714.1,2026-12-21,879514f
+nc_tile_signoff_4,tile,signoff,20.3,0.0,10.7,0,0,2421.9,2026-12-21,bc2a4ee
