@@ -81,10 +81,8 @@ gds    = "build/nc_tile/final.gds"
 lib    = { slow = "build/nc_tile/views/nc_tile_ss.lib", typical = "build/nc_tile/views/nc_tile_tt.lib", fast = "build/nc_tile/views/nc_tile_ff.lib" }
 report = "build/signoff/nc_tile/report.json"
 
-# The workload run of the bench drives cfg_clk at 1 ns; power is read with
-# cfg_clk at its signed-off 5 ns
+# The workload run drives cfg_clk at its signed-off 5 ns
 [power]
-workload = "test=workload +cfg_period_ns=5.0"
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram7_256x32 = 1.5
 macro_mw.fakeram7_64x256 = 1.5
