@@ -55,10 +55,12 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -max
 # ---------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ---------------------------------------------------------------------------
-# Each SRAM gets a buffer of its own beside the leaf driver nearest its
-# clock pin, fed from the same net as that driver. The SRAM then arrives
-# with the leaf's registers, and its large pin adds no load to the leaf. A
-# leaf net is a clock net that reaches scan flip-flops of the SRAM's clock.
+# Each SRAM gets a buffer of its own at its clock pin, fed from the same net
+# as the leaf driver nearest that pin. The SRAM then arrives with the leaf's
+# registers, and its large pin adds no load to the leaf. Beside the leaf
+# driver instead, the buffer drove the whole way to the pin, and the SRAMs
+# came up to 90 ps after the registers that take their read data. A leaf
+# net is a clock net that reaches scan flip-flops of the SRAM's clock.
 
 set clock_of {}
 foreach clock [all_clocks] {
@@ -115,10 +117,9 @@ foreach item $sram_clocks {
   $sram_net setSigType CLOCK
   [$buffer findITerm Y] connect $sram_net
   $pin connect $sram_net
-  lassign [$driver getLocation] x y
-  $buffer setLocation $x $y
+  $buffer setLocation $px $py
   $buffer setPlacementStatus PLACED
-  puts "clock tree: $sram beside [$driver getName]"
+  puts "clock tree: $sram from the net of [$driver getName]"
 }
 detailed_placement
 

@@ -44,17 +44,69 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #   layer  width  spacing  pitch
 #   M5     0.120  0.072    5.4
 #   M6     0.288  0.096    5.4
-#   M7     0.544  0.544   10.8
+#   M7     0.544  0.544    5.4
 #   M8     1.600  1.000    5.4
 #   M9     1.600  1.000    5.4
+
+# The M6 straps take the offset that brings a strap of each net as close to
+# the middle of every tile's supply straps as the 5.4 um pitch allows. The
+# drop analysis feeds a tile at the middle of each of its M5 straps. At an
+# offset of 0.513 um the 0.12 um tile straps carried that current up to
+# 1.25 um to the nearest M6 strap, and the drop reached 2.4% against the
+# core's 2.0%. Each tile's current then runs along one M6 strap to the M7
+# straps, so these repeat every 5.4 um too: at 10.8 um the drop was still
+# 2.27%.
+set m6_pitch 5.4
+set m6_pair  [expr {0.288 + 0.096}]
+
+set middles {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend middles [list $type [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+  }
+}
+
+proc strap_distance {y centre pitch} {
+  set remainder [expr {fmod($y - $centre, $pitch)}]
+  if {$remainder < 0} {
+    set remainder [expr {$remainder + $pitch}]
+  }
+  return [expr {min($remainder, $pitch - $remainder)}]
+}
+
+# The first strap of a pair is VSS, the second VDD
+set m6_offset 0.513
+set best_distance 1e9
+for {set step 0} {$step < 5400} {incr step} {
+  set offset [expr {$step / 1000.0}]
+  set worst 0.0
+  foreach middle $middles {
+    lassign $middle type y
+    set centre [expr {$type eq "GROUND" ? $offset : $offset + $m6_pair}]
+    set worst [expr {max($worst, [strap_distance $y $centre $m6_pitch])}]
+  }
+  if {$worst < $best_distance - 1e-9} {
+    set best_distance $worst
+    set m6_offset $offset
+  }
+}
+puts [format "grid: M6 offset %.3f um, tile strap middles at most %.3f um from an M6 strap" $m6_offset $best_distance]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.700
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 2.700
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 5.4  -offset 0.600 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 5.4  -offset 0.600 -extend_to_boundary
 

@@ -25,7 +25,10 @@ read_sdc $::env(SDC_FILE)
 
 # Every input that reaches logic other than a buffer gets a port buffer.
 # Synthesis leaves the reset pins straight on their synchronizers' first
-# stages, which sign-off counts as an unbuffered port.
+# stages, which sign-off counts as an unbuffered port. The buffers are kept
+# from later repairs, which otherwise took out those on the reset pins and
+# on scan_in[15]. Their names carry no port name, whose brackets would keep
+# the extracted wires from matching the netlist.
 set port_buffer BUFx2_ASAP7_75t_L
 foreach port [all_inputs -no_clocks] {
   set net [[[ord::get_db_block] findBTerm [get_name $port]] getNet]
@@ -34,12 +37,12 @@ foreach port [all_inputs -no_clocks] {
   }
   foreach iterm [$net getITerms] {
     if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set name [get_name $port]
-      insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name ${name}_port -net_name ${name}_buffered
+      insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_buffered
       break
     }
   }
 }
+set_dont_touch [get_cells port_buffer*]
 
 # Timing-driven placement with the chains in
 global_placement -density $density -timing_driven -incremental

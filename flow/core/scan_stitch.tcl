@@ -260,7 +260,6 @@ dict set chains $cfg_chain [list cfg_clk [concat $cfg_stages [list latch $cfg_se
 # Stitch
 # ---------------------------------------------------------------------------
 
-set summary {}
 dict for {chain content} $chains {
   lassign $content clock stages
   set previous [net_of [$block findBTerm "scan_in\[$chain\]"] "scan_in\[$chain\]"]
