@@ -2,6 +2,9 @@
 # Makefile    Implementation flow for nc_tile and nc_core
 # ---------------------------------------------------------------------------
 
+# The tool layer reads THREADS as it is included
+THREADS      ?= 4
+
 include tools/tools.mk
 include tools/equiv.mk
 
@@ -11,11 +14,11 @@ SHELL        := /bin/bash
 .SECONDEXPANSION:
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS      ?= 4
 OPENROAD     ?= openroad
 KLAYOUT      ?= klayout
 SIGNOFF      ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 BUILD        := build
 
 # ---------------------------------------------------------------------------
@@ -288,7 +291,7 @@ $(1)-early: $$($(2)_DIR)/placed.def
 
 # Every check on the finished layout
 $(1)-signoff: $$($(2)_DIR)/final.gds
-	$(SIGNOFF) run signoff/$(2).toml -j $(SIGNOFF_JOBS) --out $$($(2)_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/$(2).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $$($(2)_SIGNOFF_OUT)
 
 $(1)-clean:
 	rm -rf $$($(2)_DIR)
@@ -359,6 +362,10 @@ core-views: $(CORE_VIEWS)/nc_core.lef $(CORE_VIEWS)/nc_core.sdc \
 tile-views: $(TILE_VIEWS)/nc_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/nc_tile_$(corner).lib $(BUILD)/nc_tile/$(TILE_LAYOUT)_$(corner).spef)
 tile: tile-gds tile-picture tile-views
 core: core-gds core-picture core-views
+
+# The README's small picture of the routed core (ImageMagick)
+doc/core_layout.png: $(BUILD)/nc_core/final.png
+	convert $< -resize 480x480 -colors 64 $@
 all: tile core
 
 clean: tile-clean core-clean
@@ -428,13 +435,13 @@ check-utilization: $(BUILD)/nc_tile/floorplan.odb $(BUILD)/nc_core/floorplan.odb
 	python3 scripts/utilization.py $(BUILD)/nc_core/placed.def --tile-def $(BUILD)/nc_tile/placed.def \
 	  --lef $(TILE_VIEWS)/nc_tile.lef
 
-# Tile views against the routed tile, every corner
+# Views of both levels against their routed netlists, every corner
 check-boundary:
-	for corner in $(CORNERS); do \
-	  for side in netlist view; do LEVEL=nc_tile CORNER=$$corner SIDE=$$side $(STA) -exit scripts/boundary_models.tcl \
+	for level in nc_tile nc_core; do for corner in $(CORNERS); do \
+	  for side in netlist view; do LEVEL=$$level CORNER=$$corner SIDE=$$side $(STA) -exit scripts/boundary_models.tcl \
 	    | grep boundary_models || exit 1; done; \
-	  python3 scripts/boundary_compare.py --level nc_tile --corner $$corner || exit 1; \
-	done
+	  python3 scripts/boundary_compare.py --level $$level --corner $$corner || exit 1; \
+	done; done
 
 check-abutment: $(BUILD)/nc_core/placed.def
 	python3 scripts/abutment.py

@@ -44,7 +44,9 @@ if {$side eq "netlist" && $level eq "nc_core"} {
   set flat_load_only 1
   set flat_without_constraints 1
   set ::env(CORNER) $corner
+  set boundary_level $level
   source [file join [file dirname [file normalize [info script]]] flat_timing.tcl]
+  set level $boundary_level
   set routed $all_routed
   set data "core and tiles as flat timing reads them"
 } else {
@@ -125,12 +127,39 @@ if {$side eq "netlist" && $level eq "nc_core"} {
 # its clock to output arcs nominal for the level above to derate.
 
 create_clock -name clk -period $period [get_ports clk]
+set port_period {}
+set data_inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_name $port}] clk]
+set clk_inputs $data_inputs
+set clk_outputs [lmap port [all_outputs] {get_name $port}]
+
+# The core's register port is timed against cfg_clk, and the scan inputs
+# against both clocks. The two clocks are asynchronous, so no path between
+# them is compared. The reset pins are asynchronous and enter through
+# synchronizers: their constraints bound only the wire delay, so the views
+# carry a setup arc for each and no hold arc, and only setup is compared.
+if {$level eq "nc_core"} {
+  set cfg_period 5000.0
+  create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+  set_clock_groups -asynchronous -group [get_clocks clk] -group [get_clocks cfg_clk]
+  set data_inputs [lsearch -all -inline -not -exact $data_inputs cfg_clk]
+  set cfg_inputs  [lsearch -all -inline -regexp $data_inputs {^reg_}]
+  set cfg_outputs [lsearch -all -inline -regexp $clk_outputs {^reg_}]
+  set both_inputs [lsearch -all -inline -regexp $data_inputs {^scan_(en|in)}]
+  set clk_inputs  [lsearch -all -inline -not -regexp $data_inputs {^(reg_|rst_n$|cfg_rst_n$)}]
+  set clk_outputs [lsearch -all -inline -not -regexp $clk_outputs {^reg_}]
+  set_input_delay 0 -clock cfg_clk [get_ports [concat $cfg_inputs $both_inputs]]
+  set_output_delay 0 -clock cfg_clk [get_ports $cfg_outputs]
+  set_input_delay 0 -max -clock cfg_clk [get_ports cfg_rst_n]
+  set_input_delay 0 -max -clock clk [get_ports rst_n]
+  foreach name [concat $cfg_inputs $cfg_outputs cfg_rst_n] {
+    dict set port_period $name $cfg_period
+  }
+}
 if {$routed} {
   set_propagated_clock [all_clocks]
 }
-set data_inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_name $port}] clk]
-set_input_delay 0 -clock clk [get_ports $data_inputs]
-set_output_delay 0 -clock clk [all_outputs]
+set_input_delay 0 -clock clk -add_delay [get_ports $clk_inputs]
+set_output_delay 0 -clock clk [get_ports $clk_outputs]
 set_input_transition $input_slew [all_inputs]
 set_load $output_load [all_outputs]
 set_timing_derate -early 0.95 -cell_delay
@@ -153,6 +182,7 @@ set arcs 0
 foreach port [concat [get_ports $data_inputs] [all_outputs]] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
+  set arc_period [expr {[dict exists $port_period $name] ? [dict get $port_period $name] : $period}]
   foreach edge {rise fall} {
     set setup [get_property $port slack_max_$edge]
     set hold [get_property $port slack_min_$edge]
@@ -162,10 +192,10 @@ foreach port [concat [get_ports $data_inputs] [all_outputs]] {
       }
     }
     if {$direction eq "input"} {
-      set checks [list setup_$edge [expr {abs($setup) > 1e20 ? "none" : $period - $setup}] \
+      set checks [list setup_$edge [expr {abs($setup) > 1e20 ? "none" : $arc_period - $setup}] \
                        hold_$edge [expr {abs($hold) > 1e20 ? "none" : -$hold}]]
     } else {
-      set checks [list max_$edge [expr {abs($setup) > 1e20 ? "none" : $period - $setup}] \
+      set checks [list max_$edge [expr {abs($setup) > 1e20 ? "none" : $arc_period - $setup}] \
                        min_$edge [expr {abs($hold) > 1e20 ? "none" : $hold}]]
     }
     foreach {check value} $checks {
