@@ -11,12 +11,13 @@ nc_core Sign-off, Run 3
 ========
 
 After the whole run 2, the layout was rebuilt from placement three times.
-After each of the first two, every check that reads the layout or the
-netlist was run again with ``--only`` (size, structure, crossings, equiv, rtl, gatesim, placement, grid,
-routing, antenna, power, ir, drc, lvs, parasitics, slack, corners, clocks,
-electrical, sdc, constrained, exceptions, macros, levels), each in an output
-folder of its own. The lock, design, bench, coverage and mutant checks read
-only the RTL and the bench, which did not change, and were not run again.
+After each of the first two, every check that reads the layout or the netlist
+was run again with ``--only`` (size, structure, crossings, equiv, rtl,
+gatesim, placement, grid, routing, antenna, power, ir, drc, lvs, parasitics,
+slack, corners, clocks, electrical, sdc, constrained, exceptions, macros,
+levels), each in an output folder of its own. The lock, design, bench,
+coverage and mutant checks read only the RTL and the bench, which did not
+change, and were not run again.
 Every rerun check passed but ir and levels::
 
     PASS  slack        36 of 37 items passed, 872 s

@@ -7,3 +7,9 @@ nc_core_place_2,core,place,-42.6,-6000.0,,,,,2026-12-21,2cb91c9
 nc_core_signoff_1,core,signoff,-89.1,-1813.0,11.3,0,20,13868.0,2026-12-21,b68a129
 nc_core_route_1,core,route,-120.9,-24339.0,2.9,0,0,12714.1,2026-12-21,879514f
 nc_tile_signoff_4,tile,signoff,20.3,0.0,10.7,0,0,2421.9,2026-12-21,bc2a4ee
+nc_core_signoff_2,core,signoff,-13.1,,13.8,0,0,13991.2,2026-12-21,879514f
+nc_core_signoff_3,core,signoff,39.1,0.0,8.6,0,0,14185.2,2026-12-21,5424b73-dirty
+nc_tile_signoff_5,tile,signoff,20.3,0.0,10.7,0,0,2421.9,2026-12-21,1897521
+nc_core_place_3,core,place,-34.8,-1396.7,,,,12762.2,2026-12-21,1897521
+nc_core_route_2,core,route,-115.4,-16785.3,4.0,0,0,,2026-12-21,1897521
+nc_core_signoff_4,core,signoff,12.3,0.0,8.9,0,0,14124.0,2026-12-21,1897521

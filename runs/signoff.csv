@@ -1,17 +1,18 @@
 name,figure,value
 nc_core,bench_timestep_excess_cycles,0
-nc_core,cell_area_um2,13991.2
+nc_core,cell_area_um2,14124.3
 nc_core,core_area_um2,89812.8
 nc_core,die_area_um2,89812.8
 nc_core,excepted_endpoints,352
 nc_core,exceptions,12
-nc_core,hold_slack_ns,0.013835
+nc_core,hold_slack_ns,0.008945
 nc_core,max_delays_ns,5.666
 nc_core,period_ns,0.666
-nc_core,setup_slack_ns,-0.013128
+nc_core,power_mw,330.916
+nc_core,setup_slack_ns,0.012319
 nc_core,synth_cells,60743
 nc_core,timed_endpoints,74422
-nc_core,wire_length_um,983217
+nc_core,wire_length_um,999872
 nc_tile,cell_area_um2,2421.93
 nc_tile,core_area_um2,3308.49
 nc_tile,die_area_um2,3556.22
