@@ -142,10 +142,15 @@ core derates. Timed without derates on both sides, the setup and hold arcs
 therefore differ by 9 to 30 ps. The comparison covers one transition and one
 load, not the whole table.
 
-LEVEL=nc_core times the core flat with its tiles against
-build/nc_core/views/nc_core_CORNER.lib. It has not run, because those views do
-not exist yet, and the register port would first need cfg_clk as a clock of
-its own in the script.
+LEVEL=nc_core times the core flat with its routed tiles against
+build/nc_core/views/nc_core_CORNER.lib. The register port is timed against a
+second clock on cfg_clk (5 ns), the scan inputs against both clocks, and the
+two clocks are asynchronous, so no path between them is compared. rst_n and
+cfg_rst_n are asynchronous and enter through synchronizers. Their constraints
+bound only the wire delay, so the views hold a setup arc for each and no hold
+arc, and only their setup is compared. Before that rule, the first run failed
+on exactly those four hold arcs, present in the netlist only. ``make
+check-boundary`` runs both levels at every corner.
 
 6 Abutment
 ==========
@@ -200,51 +205,46 @@ through, so it can't stand in for it here.
 8 Results
 =========
 
-The figures below were measured on the routed tile and the placed core, whose
-wires are estimated from placement and whose clocks are still ideal.
+The figures below were measured on one build of commit 1897521, in which both
+levels are routed and their views written (runs nc_tile_signoff_5 and
+nc_core_signoff_4), with ``make checks``.
 
 8.1 Measured Figures
 --------------------
 
-Flat timing gave the worst slacks in this table.
+Flat timing over the routed core and its routed tiles, with propagated clocks,
+gave the worst slacks in this table.
 
 ======  =====  ============  ============  =========================
 Corner  Mode   Setup (ps)    Hold (ps)     Result
 ======  =====  ============  ============  =========================
-SS      func   26.2          -3.7          fail, hold
-SS      shift  1767.8        -2.0          fail, hold
-FF      func   165.4         -9.1          fail, hold
-FF      shift  2056.6        -9.1          fail, hold
-TT      func   117.0         -2.8          reported
-TT      shift  1950.9        -2.8          reported
+SS      func   8.7           33.5          pass
+SS      shift  683.6         39.8          pass
+FF      func   165.4         10.2          pass
+FF      shift  1511.0        10.2          pass
+TT      func   110.2         20.6          reported
+TT      shift  1213.7        24.5          reported
 ======  =====  ============  ============  =========================
-
-The hold misses at SS are the router's input capture registers, fed from the
-mesh inputs with a minimum input delay of 0, and those at FF are the write data
-pins of the state SRAMs, which need 58 ps of hold. Both wait for the core's
-clock tree and hold repair.
 
 The other checks gave the results in this table.
 
 ================  ==============================================================  ======
 Check             Figures                                                         Result
 ================  ==============================================================  ======
-clock tree        not measured, the core has no clock tree yet                    fail
-utilization       tile 68.5% and core 61.3% at the floorplan, tile 73.2%          pass
-                  routed, core 65.5% placed, SLVT 4.6% (tile) and 24.6% (core)
-boundary models   1204 tile arcs at each of SS, TT and FF, worst difference       pass
-                  0.45 ps
-abutment          76 pairs on M6 east to west, 76 pairs on M7 north to south      pass
+clock tree        clk: insertion 430.4, 319.4 and 258.6 ps, skew 40.0, 33.0 and     pass
+                  32.0 ps at SS, TT and FF over 39,876 registers and 21 SRAMs;
+                  cfg_clk: insertion 113.5 ps and skew 15.8 ps at SS
+utilization       tile 68.5% and core 61.5% at the floorplan, tile 70.6% and      pass
+                  core 64.7% placed, SLVT 3.2% (tile) and 13.8% (core) placed
+boundary models   tile: 1204 arcs, worst difference 0.4, 0.2 and 0.2 ps at SS,   pass
+                  TT and FF; core: 1692 arcs, worst 8.6, 5.2 and 3.6 ps (hold
+                  of reg_req at SS and TT, setup of scan_en at FF)
+abutment          76 pairs on M6 east to west, 76 pairs on M7 north to south,     pass
+                  read from the core's LEF
 scan shift, tile  2 chains of 1494 flip-flops, not inverting                      pass
-scan shift, core  16 chains of 2394 or 2395 flip-flops (one of 1585 with a        pass
-                  lockup latch), 37,503 flip-flops, each with one tile segment
+scan shift, core  16 chains of 2557 or 2558 flip-flops (one of 1585 with a        pass
+                  lockup latch), 39,946 flip-flops, each with one tile segment
 ================  ==============================================================  ======
-
-Measured once on the placed core, the unbuffered clock net gave 33,042 ps of
-insertion and 25,116 ps of skew at SS in about eight minutes, which is why the
-clock tree script refuses placed data. The abutment check was also
-run on a LEF written from the placed core, with the same result as from its
-DEF. The core simulation took 10 s and the tile's 2 s.
 
 8.2 Failures on Bad Inputs
 --------------------------
