@@ -207,22 +207,22 @@ cores keep rows and straps aligned.
 The tiles route M1 to M5 with supply pins on M5. The core routes M1 to M7. M8
 and M9 carry only power, and the core's supply pins are its M9 straps.
 
-The sizes that the flow derives are given in this table, as the floorplan
-check measured them on the placed layouts of commit bc2a4ee.
+The sizes that the flow derives are given in this table, as the utilization
+and floorplan checks measured them on the layouts of commit 1897521.
 
 =============================  ====================================================
 Item                           Size
 =============================  ====================================================
-Tile                           42.336 x 84.000 um, as tall as a weight SRAM; 2,288
-                               um2 of cells after the scan swap, 69.1% of its core
+Tile                           42.336 x 84.000 um, as tall as a weight SRAM; 2,265
+                               um2 of cells at the floorplan, 68.5% of its core
 Slice                          weight SRAM, feeder channel, tile, feeder channel,
                                weight SRAM
 Hub                            the two state SRAMs side by side at its base, the
                                three 256 x 32 SRAMs above, logic around them
 South strip                    30 um high, keep-out of 30 x 30 um at its west end
 Core                           302.400 x 297.000 um, a multiple of the 5.4 um M8
-                               and M9 strap pitch; (10,932 + 8 x 2,288 + 26,637)
-                               / 89,813 um2 = 62.2% at placement
+                               and M9 strap pitch; (10,457 + 8 x 2,265 + 26,637)
+                               / 89,813 um2 = 61.5% at the floorplan
 Channels between slices        6.72 to 9.53 um (limit 12)
 =============================  ====================================================
 
@@ -269,6 +269,25 @@ readout_sum        out 50%    about 150 um to the hub registers
 The 3% budget of each rail is split 2.0% for the core and 1.0% for a tile,
 since their drops add. The SRAM power figures are 4 mW for each 256 x 128
 macro and 1.5 mW for each other.
+
+The core's grid is given in this table. Every strap layer repeats every 5.4
+um, the pitch of the outline. The M6 straps take the offset that brings a
+strap of each net nearest the middle of the tiles' M5 supply straps, where
+each tile draws its current, and the M7 straps carry it on to M8 and M9 at the
+same pitch. At twice that M7 pitch the drop was 2.27% (run nc_core_signoff_3),
+over the core's share.
+
+=====  ===========  ============  =========
+Layer  Width (um)   Spacing (um)  Direction
+=====  ===========  ============  =========
+M1     0.018        rails         rows
+M2     0.018        rails         rows
+M5     0.120        0.072         vertical
+M6     0.288        0.096         horizontal
+M7     0.544        0.544         vertical
+M8     1.600        1.000         horizontal
+M9     1.600        1.000         vertical
+=====  ===========  ============  =========
 
 7.5 Threshold Voltages
 ----------------------
