@@ -5,5 +5,8 @@
 # Wire estimates that foretell extraction
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# Timing, repair and reports aim at the sign-off reading
-set_signoff_aim
+# Sign-off times by the libraries' tables on extracted wires, with derates
+# and no crosstalk factor. The default aim adds a late share of 1.04 and a
+# coupling factor, which read the routed core 100 ps slower than sign-off,
+# so timing, repair and reports take the tables alone.
+set_signoff_aim -placed
