@@ -117,6 +117,7 @@ TILE_MACRO_GDS     :=
 TILE_EMPTY_CELLS   :=
 TILE_BLACKBOXES    :=
 TILE_HELPERS       :=
+TILE_FLOORPLAN_IN  :=
 TILE_VIEWS         := $(BUILD)/nc_tile/views
 
 CORE_RTL           := rtl/nc_pkg.sv $(filter-out rtl/nc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -132,6 +133,7 @@ CORE_MACRO_GDS     := $(BUILD)/nc_tile/final.gds
 CORE_EMPTY_CELLS   := fakeram*
 CORE_BLACKBOXES    := nc_tile
 CORE_HELPERS       := flow/core/scan_stitch.tcl
+CORE_FLOORPLAN_IN  := $(BUILD)/nc_tile/floorplan.def
 CORE_VIEWS         := $(BUILD)/nc_core/views
 
 export PLATFORM_DIR TECH_LEF THREADS DONT_USE
@@ -188,13 +190,17 @@ $$($(2)_DIR)/synth.v: $$($(2)_DIR)/synth.sha256
 	$$($(2)_ENV) $$($(2)_SS) RTL_FILES="$$($(3)_RTL)" BLACKBOXES="$$($(3)_BLACKBOXES)" OUTPUT=$$@ \
 	  $$(call synth_run,$$($(2)_DIR)/synth)
 
-# Floorplan, scan swap included
-$$($(2)_DIR)/floorplan.sha256: $$($(2)_DIR)/synth.v $$($(2)_LAYOUT_IN) FORCE
+# Floorplan, scan swap included. The core sizes its outline from the cell
+# area of the tile's floorplan.
+$$($(2)_DIR)/floorplan.sha256: $$($(2)_DIR)/synth.v $$($(2)_LAYOUT_IN) $$($(3)_FLOORPLAN_IN) FORCE
 	$$(call stamp,$(TOOL_VERSIONS) $$($(2)_ENV) $$($(2)_SS) $(DONT_USE) $(THREADS))
 
 $$($(2)_DIR)/floorplan.odb: $$($(2)_DIR)/floorplan.sha256
-	$$($(2)_ENV) $$($(2)_SS) OUTPUT_DB=$$@ OUTPUT_DEF=$$(@:.odb=.def) \
+	$$($(2)_ENV) $$($(2)_SS) OUTPUT_DB=$$@ OUTPUT_DEF=$$(@:.odb=.def) TILE_FLOORPLAN="$$($(3)_FLOORPLAN_IN)" \
 	  $$(call pnr_run,$$(@:.odb=.log),flow/$(1)/floorplan.tcl)
+
+$$($(2)_DIR)/floorplan.def: $$($(2)_DIR)/floorplan.odb
+	@test -f $$@
 
 # Power grid
 $$($(2)_DIR)/pdn.sha256: $$($(2)_DIR)/floorplan.odb $$($(2)_LAYOUT_IN) FORCE

@@ -85,16 +85,17 @@ set bank_height  [height_of [lindex $bank_srams 0]]
 #
 # The width gives 63% utilization, counted as top cells (scan flip-flops
 # included) plus the cells of every tile plus SRAM area over the core. A
-# tile's cells are taken as 69% of its outline, its own starting figure.
-# With the 38.45 um tile the width is rounded to the nearest step:
+# tile's cells are those of the tile's own floorplan, scan flip-flops
+# included and taps left out, read from its DEF. With the build of the
+# frozen RTL the width comes to the nearest strap step:
 #
-#   top 9,330 + tiles 8 x 2,230 + SRAM 26,640 = 53,800 um2
-#   width  = 53,800 / 0.63 / 297 = 287.5                    -> 286.2 um
+#   top 10,450 + tiles 8 x 2,265 + SRAM 26,637 = 55,210 um2
+#   width  = 55,210 / 0.63 / 297 = 295.1                    -> 297.0 um
 #
 # Both steps are the 5.4 um pitch of the M8 and M9 straps, which is also 100
 # sites and 20 rows, so abutted cores continue rows and straps. What the
 # macros leave of the width is shared by the six feeder channels and the two
-# channels between slice columns, 8.8 um each. The 8.9 um left of the height
+# channels between slice columns, 8.7 um each. The 8.9 um left of the height
 # goes 4.6 and 4.3 um below and above the hub. The west and east slices are
 # centred in the taller middle row, with 6.7 and 8.0 um channels. All are
 # within the 12 um limit.
@@ -106,7 +107,6 @@ set bank_height  [height_of [lindex $bank_srams 0]]
 source flow/common/scan_swap.tcl
 
 set utilization      0.63
-set tile_utilization 0.69
 set least_channel    4.0
 set channel_limit    12.0
 set hub_gap          1.08
@@ -126,7 +126,34 @@ foreach inst [$block getInsts] {
     set sram_area [expr {$sram_area + $area}]
   }
 }
-set tile_cells [expr {$tile_utilization * $tile_width * $tile_height}]
+# Cell area of the tile's floorplan: every core cell but the taps
+proc tile_cell_area {def_file} {
+  set file [open $def_file]
+  set text [read $file]
+  close $file
+  if {![regexp {\nCOMPONENTS (\d+) ;(.*?)\nEND COMPONENTS} $text -> count section]} {
+    error "no COMPONENTS section in $def_file"
+  }
+  set area  0.0
+  set found 0
+  foreach {line name master} [regexp -all -inline -line {^\s*-\s+(\S+)\s+(\S+)} $section] {
+    incr found
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+      error "no LEF gives master $master of $def_file"
+    }
+    if {[$cell getType] eq "CORE_WELLTAP" || [$cell getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set area [expr {$area + [microns [$cell getWidth]] * [microns [$cell getHeight]]}]
+  }
+  if {$found != $count} {
+    error "$def_file lists $count components, read $found"
+  }
+  return $area
+}
+
+set tile_cells [tile_cell_area $::env(TILE_FLOORPLAN)]
 set used_area  [expr {$top_area + [llength $tiles] * $tile_cells + $sram_area}]
 
 set slice_height  [expr {max($tile_height, $weight_height)}]

@@ -92,9 +92,16 @@ if {$drc_count > 0} {
   estimate_parasitics -global_routing
   slack_summary $reports/route_summary.txt [list $::env(CORNER) ff]
 } else {
+  # Extraction reaches the timer only through a SPEF file. Port delays follow
+  # the mean register arrival, so the constraints are read on these wires, and
+  # the wires once more after the loads that the constraints set.
+  set spef [file rootname $::env(OUTPUT_DB)].spef
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
+  read_spef $spef
 
   report_clock_skew -include_internal_latency > $reports/route_skew.rpt
   report_clock_latency -include_internal_latency > $reports/route_latency.rpt

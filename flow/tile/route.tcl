@@ -44,9 +44,16 @@ source flow/common/save.tcl
 # Reports on extracted wires
 # ---------------------------------------------------------------------------
 
+# Extraction reaches the timer only through a SPEF file. Port delays follow
+# the mean register arrival, so the constraints are read on these wires, and
+# the wires once more after the loads that the constraints set.
+set spef [file rootname $::env(OUTPUT_DB)].spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+read_spef $spef
 
 report_clock_skew > $reports/route_skew.rpt
 report_clock_latency > $reports/route_latency.rpt
