@@ -68,3 +68,9 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_timestep_excess_cycles"
 max    = 0
+
+# Outline at RTL freeze: top cells, tile cells and SRAM area at 63% of the
+# core (55,218 um2 / 0.63 = 87,648 um2), on the 5.4 um strap pitch
+[[goal]]
+figure = "die_area_um2"
+max    = 88300

@@ -30,3 +30,13 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+
+# Outline at RTL freeze: 2,265 um2 of cells at 69% of the core, with the
+# side and south margins and the 0.432 um width step (42.336 x 84 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 3560
