@@ -22,3 +22,7 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null | head -1; $(PNR) --vers
 # Scan shift simulation of a netlist, filled in by scripts/scan_shift.py
 SCAN_SIMULATOR := $(SIM) sim -nospecify --threads $(THREADS) -f {files} --top {top}
 export SCAN_SIMULATOR
+
+# Four-state run of a bench: $(call RESET_SIMULATOR,FILES,TOP), which exits
+# non-zero on $fatal, $error or a failed assertion
+RESET_SIMULATOR = $(SIM) sim --threads $(THREADS) --top $(2) $(1)
