@@ -356,6 +356,11 @@ core_view = $(nc_core_ENV) $(nc_core_$(1)) SDC_FILE=constraints/nc_core_views.sd
 $(CORE_VIEWS)/nc_core.lef $(CORE_VIEWS)/nc_core.sdc $(CORE_VIEWS)/nc_core_ss.lib $(BUILD)/nc_core/final_ss.spef &: $(CORE_VIEWS)/views.sha256
 	$(call core_view,SS,ss,1)
 
+$(CORE_VIEWS)/nc_core_shift.sdc: $(CORE_VIEWS)/views.sha256 $(BUILD)/nc_core/final_ss.spef
+	$(nc_core_ENV) $(nc_core_SS) SDC_FILE=constraints/nc_core_views_shift.sdc INPUT_DB=$(CORE_DB) \
+	  VIEWS_DIR=$(CORE_VIEWS) WRITE_LEF=0 WRITE_SDC=$@ SPEF_FILE=$(BUILD)/nc_core/final_ss.spef \
+	  $(call pnr_run,$(CORE_VIEWS)/views_shift.log,flow/core/views.tcl)
+
 $(CORE_VIEWS)/nc_core_tt.lib $(BUILD)/nc_core/final_tt.spef &: $(CORE_VIEWS)/views.sha256
 	$(call core_view,TT,tt,0)
 
@@ -363,7 +368,7 @@ $(CORE_VIEWS)/nc_core_ff.lib $(BUILD)/nc_core/final_ff.spef &: $(CORE_VIEWS)/vie
 	$(call core_view,FF,ff,0)
 
 .PHONY: tile-views core-views tile core all clean
-core-views: $(CORE_VIEWS)/nc_core.lef $(CORE_VIEWS)/nc_core.sdc \
+core-views: $(CORE_VIEWS)/nc_core.lef $(CORE_VIEWS)/nc_core.sdc $(CORE_VIEWS)/nc_core_shift.sdc \
             $(foreach corner,ss tt ff,$(CORE_VIEWS)/nc_core_$(corner).lib $(BUILD)/nc_core/final_$(corner).spef)
 tile-views: $(TILE_VIEWS)/nc_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/nc_tile_$(corner).lib $(BUILD)/nc_tile/$(TILE_LAYOUT)_$(corner).spef)
 tile: tile-gds tile-picture tile-views

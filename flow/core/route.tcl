@@ -41,6 +41,16 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+# Rerouting the repaired nets takes some of the register port's address and
+# data wires round the crowded corner north of the keep-out, up to 150 ps over
+# the crossings' one-period bound. A second round repairs setup on the new
+# routes, which keeps the hold repair.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair2.rpt
 check_placement
 
 estimate_parasitics -global_routing

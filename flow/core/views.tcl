@@ -12,6 +12,16 @@ set views  $::env(VIEWS_DIR)
 set corner $::env(CORNER)
 file mkdir $views
 
+# Scan shift constraints for the chip, on the wires that the slow corner's
+# session wrote, in a session of their own
+if {[info exists ::env(WRITE_SDC)]} {
+  read_spef $::env(SPEF_FILE)
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  write_sdc $::env(WRITE_SDC)
+  exit
+}
+
 # Extracted wires, kept for flat timing with the tiles
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(SPEF_FILE)
