@@ -390,18 +390,34 @@ clean: tile-clean core-clean
 # ci-flow   both levels at full size through detailed routing, each placed
 #           layout held to the floorplan check and to the early sign-off
 #           checks, and the routed slack and router markers to the open items
+#
+# Each level's bench and mutant runs can also be made alone (test-tile,
+# test-core, mutants-tile, mutants-core), so that CI runs them beside the
+# flow at fixed thread counts.
 
 CI_OUT := $(BUILD)/signoff
+TILE_JOBS ?= 2
+CORE_JOBS ?= 6
 
-.PHONY: test mutants ci-flow
-test:
+.PHONY: test test-model test-tile test-core mutants mutants-tile mutants-core ci-flow
+test: test-model test-tile test-core
+
+test-model:
 	python3 -m pytest -q tests
-	$(SIGNOFF) run signoff/nc_tile.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci_tile_bench -j 4
-	$(SIGNOFF) run signoff/nc_core.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci_core_bench -j 8
 
-mutants:
-	$(SIGNOFF) run signoff/nc_tile.toml --only mutants --out $(CI_OUT)/ci_tile_mutants -j 4
-	$(SIGNOFF) run signoff/nc_core.toml --only mutants --out $(CI_OUT)/ci_core_mutants -j 8
+test-tile:
+	$(SIGNOFF) run signoff/nc_tile.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci_tile_bench -j $(TILE_JOBS)
+
+test-core:
+	$(SIGNOFF) run signoff/nc_core.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci_core_bench -j $(CORE_JOBS)
+
+mutants: mutants-tile mutants-core
+
+mutants-tile:
+	$(SIGNOFF) run signoff/nc_tile.toml --only mutants --out $(CI_OUT)/ci_tile_mutants -j $(TILE_JOBS)
+
+mutants-core:
+	$(SIGNOFF) run signoff/nc_core.toml --only mutants --out $(CI_OUT)/ci_core_mutants -j $(CORE_JOBS)
 
 ci-flow: tile core-route
 	python3 scripts/check_floorplan.py --level tile
