@@ -482,17 +482,98 @@ check-scan:
 	python3 scripts/scan_shift.py --top nc_core --netlist $$core --netlist $(BUILD)/nc_tile/final.v $(CORE_MODELS) \
 	  --work $(CHECKS)/scan/nc_core
 
-checks: check-utilization check-abutment check-boundary check-scan check-flat check-clock
+# Four-state outputs after reset, in the simulator on the RTL. RESET_RTL can
+# name a changed copy of the sources, and RESET_OUT another folder.
+RESET_RTL ?= $(CORE_RTL)
+RESET_OUT ?= $(CHECKS)/reset
+
+.PHONY: check-reset
+check-reset:
+	@mkdir -p $(RESET_OUT)
+	status=0; timeout 600 $(call RESET_SIMULATOR,$(RESET_RTL) $(wildcard tb/memories/*.v) tb/cells/icg_model.v \
+	  tb/nc_core_xcheck_tb.sv,nc_core_xcheck_tb) > $(RESET_OUT)/simulation.log 2>&1 || status=$$?; \
+	grep -E "^  |^xcheck|^BENCH" $(RESET_OUT)/simulation.log || true; \
+	if [ $$status -ne 0 ] || ! grep -qx "BENCH PASS" $(RESET_OUT)/simulation.log; then \
+	  echo "check-reset: FAIL: simulator exit $$status, log in $(RESET_OUT)/simulation.log"; exit 1; fi
+	@echo "check-reset: PASS"
+
+checks: check-utilization check-abutment check-boundary check-scan check-flat check-clock check-reset
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level
 # ---------------------------------------------------------------------------
 # Both levels from their sources to GDS and views, the whole sign-off run of
-# each (the tile first, since the core's levels check reads its report), and
-# the project's own checks.
+# each (the tile first, since the core's levels check reads its report), the
+# project's own checks, and the summary of the exit criteria. Every step runs
+# even when one before it fails, so that the summary sees every result, and
+# the result files of an earlier run are removed first.
 
 .PHONY: signoff
 signoff: tile core
-	$(MAKE) tile-signoff
-	$(MAKE) core-signoff
-	$(MAKE) checks
+	rm -f $(CHECKS)/abutment.json $(CHECKS)/boundary/*_result.json
+	status=0; \
+	$(MAKE) tile-signoff || status=1; \
+	$(MAKE) core-signoff || status=1; \
+	$(MAKE) -k checks || status=1; \
+	python3 scripts/exit_criteria.py || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Hand-off to chip integration
+# ---------------------------------------------------------------------------
+# The routed core of the current build, collected into build/handoff/ with a
+# manifest. Nothing here builds a layout: a file that the build lacks stops
+# the target. The pin order is written again from the LEF and must equal the
+# committed doc/pin_order.rst, which make pin-order renews.
+
+HANDOFF           := $(BUILD)/handoff
+HANDOFF_LEF       ?= $(CORE_VIEWS)/nc_core.lef
+HANDOFF_SHIFT_SDC ?= $(CORE_VIEWS)/nc_core_shift.sdc
+HANDOFF_RUN       ?= unnamed build
+
+# Name in the hand-off, then source
+HANDOFF_FILES := \
+  nc_core.gds:$(BUILD)/nc_core/final.gds \
+  nc_core.lef:$(HANDOFF_LEF) \
+  nc_core_ss.lib:$(CORE_VIEWS)/nc_core_ss.lib \
+  nc_core_tt.lib:$(CORE_VIEWS)/nc_core_tt.lib \
+  nc_core_ff.lib:$(CORE_VIEWS)/nc_core_ff.lib \
+  nc_core_func.sdc:$(CORE_VIEWS)/nc_core.sdc \
+  nc_core_shift.sdc:$(HANDOFF_SHIFT_SDC) \
+  nc_core.v:$(BUILD)/nc_core/final.v \
+  nc_tile.v:$(BUILD)/nc_tile/final.v \
+  nc_core_ss.spef:$(BUILD)/nc_core/final_ss.spef \
+  nc_core_tt.spef:$(BUILD)/nc_core/final_tt.spef \
+  nc_core_ff.spef:$(BUILD)/nc_core/final_ff.spef \
+  nc_tile_ss.spef:$(BUILD)/nc_tile/$(TILE_LAYOUT)_ss.spef \
+  nc_tile_tt.spef:$(BUILD)/nc_tile/$(TILE_LAYOUT)_tt.spef \
+  nc_tile_ff.spef:$(BUILD)/nc_tile/$(TILE_LAYOUT)_ff.spef \
+  model/__init__.py:model/__init__.py \
+  model/acrylic_model.py:model/acrylic_model.py \
+  integration.rst:doc/integration.rst \
+  interface.rst:doc/interface.rst
+
+.PHONY: handoff pin-order
+handoff:
+	@missing=0; for entry in $(HANDOFF_FILES) doc/pin_order.rst; do source=$${entry#*:}; \
+	  test -f $$source || { echo "handoff: missing $$source"; missing=1; }; done; \
+	if [ $$missing -ne 0 ]; then echo "handoff: FAIL: the build lacks the files above, and make handoff builds none"; exit 1; fi
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/model
+	python3 scripts/pin_order.py --lef $(HANDOFF_LEF) --out $(HANDOFF)/pin_order.rst
+	@diff -u doc/pin_order.rst $(HANDOFF)/pin_order.rst > $(HANDOFF)/pin_order.diff || { \
+	  echo "handoff: FAIL: doc/pin_order.rst differs from the pins of $(HANDOFF_LEF) ($(HANDOFF)/pin_order.diff)"; \
+	  echo "handoff: make pin-order writes it again, to be committed with the layout"; exit 1; }
+	rm -f $(HANDOFF)/pin_order.diff
+	for entry in $(HANDOFF_FILES); do cp $${entry#*:} $(HANDOFF)/$${entry%%:*}; done
+	@{ echo "# Acrylic-NC core hand-off, written by make handoff"; \
+	  echo "# run $(HANDOFF_RUN)"; \
+	  echo "# commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . || echo ', with uncommitted changes')"; \
+	  echo "# file, sha256, source"; \
+	  for entry in $(HANDOFF_FILES) "pin_order.rst:scripts/pin_order.py on $(HANDOFF_LEF)"; do \
+	    printf '%-24s %s  %s\n' "$${entry%%:*}" "$$(sha256sum < $(HANDOFF)/$${entry%%:*} | cut -d' ' -f1)" "$${entry#*:}"; \
+	  done; } > $(HANDOFF)/MANIFEST
+	@echo "handoff: $$(grep -vc '^#' $(HANDOFF)/MANIFEST) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
+
+pin-order:
+	python3 scripts/pin_order.py --lef $(HANDOFF_LEF) --out doc/pin_order.rst

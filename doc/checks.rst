@@ -314,3 +314,92 @@ fails the check unless signoff/pending lists its key, which is
 fails. Given a summary with -3.0 ps of setup slack and a report with one short,
 the check failed with both misses (build/checks/bad_flow).
 
+10 Four-State Reset
+===================
+
+tb/nc_core_xcheck_tb.sv holds the core's RTL between idle neighbours on all
+four links and an idle register master, with scan_en at 0. It starts both
+clocks with both resets low, releases rst_n after 16 clk cycles and cfg_rst_n
+after 8 cfg_clk cycles, and then samples the outputs on every edge of both
+clocks for 200 clk cycles. Every link valid and credit, reg_ack and scan_out
+must be known, and each link flit and reg_rdata must be known while its valid
+or reg_ack is high. The simulator starts every register unknown, so an output
+that depends on a register that no reset reaches is seen as x.
+
+``make check-reset`` runs the bench in the simulator on the RTL, with the SRAM
+models of tb/memories and the clock gate model of tb/cells. The simulator
+command comes from the tool settings in tools/ as RESET_SIMULATOR. The check
+passes when the simulator exits with 0 within 600 s and the log
+(build/checks/reset/simulation.log) ends the run with BENCH PASS. RESET_RTL
+names another set of sources and RESET_OUT another folder. On the committed
+RTL it passed in under a second::
+
+    xcheck: 448 output samples known over 200 cycles after reset
+    BENCH PASS
+    check-reset: PASS
+
+It failed on a copy of the register port's cfg_clk side whose reset gives
+reg_ack the value x::
+
+    B=build/checks/reset/bad; mkdir -p $B/rtl
+    sed "75s/reg_ack <= 1'b0;/reg_ack <= 1'bx;/" rtl/nc_regport_cfg.sv > $B/rtl/nc_regport_cfg.sv
+    make check-reset RESET_OUT=$B \
+        RESET_RTL="rtl/nc_pkg.sv $(ls rtl/*.sv | grep -v 'nc_pkg\|nc_regport_cfg' | tr '\n' ' ') $B/rtl/nc_regport_cfg.sv"
+      reg_ack is x at 38000 ps
+    BENCH FAIL 448 unknown output samples in 200 cycles after reset
+    check-reset: FAIL: simulator exit 1, log in build/checks/reset/bad/simulation.log
+
+With no RESET_SIMULATOR in the tool settings the target has no command to
+run, and it failed with the exit code 125 of timeout.
+
+11 Exit Criteria
+================
+
+exit_criteria.py prints the four exit criteria of the core as the last step
+of ``make signoff``, each with its figure and PASS or FAIL, and exits with 1
+when any of them fails. It judges nothing that the sign-off command or the
+checks above judge. It reads their verdicts and figures, and a missing or
+unreadable input fails its criterion. The inputs are given in this table.
+
+=============================  ================================================  ==========================================
+Criterion                      Input                                             Met when
+=============================  ================================================  ==========================================
+1 Sign-off, tile and core      build/signoff/nc_tile/report.json and             both verdicts are PASS (the setup and hold
+                               build/signoff/nc_core/report.json                 slack are shown)
+2 Views against routed timing  build/checks/boundary/LEVEL_CORNER_result.json,   every result passes, with its worst
+                               both levels at SS, TT and FF                      difference at most 10 ps
+3 Link pins of abutted cores   build/checks/abutment.json                        read from the LEF, every facing link pin
+                                                                                 meets its partner on both axes
+4 Workload throughput          FIGURE timestep_excess_cycles in the workload     an excess of 0 cycles or less, BENCH PASS
+                               run's log under build/signoff/nc_core/bench/,     in the same log, and LANES = 32
+                               and LANES in rtl/nc_pkg.sv
+=============================  ================================================  ==========================================
+
+boundary_compare.py and abutment.py write these result files (JSON) with
+their verdict and figures. Each writes a failed result as it starts, so a run
+that stops early never leaves an earlier pass behind, and ``make signoff``
+removes the result files before it runs the checks. The checks run with
+``make -k`` there, so the summary also follows a failed check. On the results
+of the build of section 8 it printed::
+
+    Exit criteria of nc_core
+      1  Sign-off, tile and core      PASS  nc_tile PASS (setup +20.2 ps, hold +10.7 ps); nc_core PASS (setup +12.3 ps, hold +8.9 ps)
+      2  Views against routed timing  PASS  nc_tile 0.5, 0.2, 0.2 ps; nc_core 8.6, 5.2, 3.6 ps at SS, TT, FF (limit 10 ps)
+      3  Link pins of abutted cores   PASS  76 of 76 pairs east-west, 76 of 76 pairs north-south
+      4  Workload throughput          PASS  excess 0 cycles (limit 0) at LANES = 32
+    exit_criteria: PASS: 4 of 4 criteria met
+
+It failed every criterion on copies of those results in which the core's
+verdict reads OPEN, the workload run prints an excess of 3 cycles, one TT arc
+of the core's view is 19 ps late (compared again by boundary_compare.py) and
+the abutment result is missing::
+
+      1  Sign-off, tile and core      FAIL  nc_tile PASS (setup +20.2 ps, hold +10.7 ps); nc_core OPEN (setup +12.3 ps, hold +8.9 ps)
+      2  Views against routed timing  FAIL  nc_tile 0.5, 0.2, 0.2 ps; nc_core 8.6, 19.1 FAIL, 3.6 ps at SS, TT, FF (limit 10 ps)
+      3  Link pins of abutted cores   FAIL  missing .../checks/abutment.json
+      4  Workload throughput          FAIL  excess 3 cycles (limit 0) at LANES = 32
+    exit_criteria: FAIL: 4 of 4 criteria not met
+
+An excess printed as ``none`` failed as no whole number of cycles, and a copy
+of nc_pkg.sv with LANES = 16 failed the fourth criterion as not the final lane
+count.

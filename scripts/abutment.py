@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -15,7 +16,20 @@ AXES = {
 }
 
 
-def fail(message):
+# Result file for the exit criteria, set from --result
+result_path = None
+
+
+def write_result(verdict, message, **figures):
+    if result_path:
+        os.makedirs(os.path.dirname(result_path) or ".", exist_ok=True)
+        with open(result_path, "w") as handle:
+            json.dump({"check": "abutment", "verdict": verdict, "message": message, **figures}, handle, indent=2)
+            handle.write("\n")
+
+
+def fail(message, **figures):
+    write_result("FAIL", message, **figures)
     print(f"abutment: FAIL: {message}")
     sys.exit(1)
 
@@ -208,7 +222,7 @@ def check_axis(axis, width, height, pins):
               f"{min(offsets):.3f} to {max(offsets):.3f} um along the edge")
     for problem in problems:
         print(f"  MISS {problem}")
-    return len(problems)
+    return {"facing": len(facing), "pairs": pair_count, "problems": len(problems)}
 
 
 def main():
@@ -217,7 +231,14 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/nc_core/placed.def",
                         help="pins taken from here while the LEF is missing")
     parser.add_argument("--macro", default="nc_core")
+    parser.add_argument("--result", default="build/checks/abutment.json",
+                        help="verdict and pair counts, written on every outcome")
     args = parser.parse_args()
+
+    # A run that stops early leaves a failed result, never an older pass
+    global result_path
+    result_path = args.result
+    write_result("FAIL", "the check did not finish")
 
     if os.path.exists(args.lef):
         width, height, pins = read_lef(args.lef, args.macro)
@@ -229,9 +250,12 @@ def main():
         fail(f"neither {args.lef} nor {args.def_file} exists")
     print(f"abutment: {args.macro} from {source}, outline {width:.3f} x {height:.3f} um, {len(pins)} pins")
 
-    problems = sum(check_axis(axis, width, height, pins) for axis in AXES)
+    axes = {axis: check_axis(axis, width, height, pins) for axis in AXES}
+    problems = sum(counts["problems"] for counts in axes.values())
+    figures = {"source": source, "outline_um": [width, height], "axes": axes}
     if problems:
-        fail(f"{problems} mesh pin problems")
+        fail(f"{problems} mesh pin problems", **figures)
+    write_result("PASS", "every facing mesh pin meets its partner", **figures)
     print("abutment: PASS")
 
 

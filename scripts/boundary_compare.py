@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -12,7 +13,21 @@ LIMIT_PS = 10.0
 GROUPS = {"setup": "input setup", "hold": "input hold", "max": "clock to output, late", "min": "clock to output, early"}
 
 
-def fail(message):
+# Result file for the exit criteria, set in main
+result_path = None
+result_stamp = {}
+
+
+def write_result(verdict, message, **figures):
+    if result_path:
+        with open(result_path, "w") as handle:
+            json.dump({"check": "boundary", **result_stamp, "limit_ps": LIMIT_PS, "verdict": verdict,
+                       "message": message, **figures}, handle, indent=2)
+            handle.write("\n")
+
+
+def fail(message, **figures):
+    write_result("FAIL", message, **figures)
     print(f"boundary_compare: FAIL: {message}")
     sys.exit(1)
 
@@ -49,6 +64,14 @@ def main():
     args = parser.parse_args()
 
     stem = os.path.join(args.dir, f"{args.level}_{args.corner}")
+
+    # A run that stops early leaves a failed result, never an older pass
+    global result_path, result_stamp
+    os.makedirs(args.dir, exist_ok=True)
+    result_path = stem + "_result.json"
+    result_stamp = {"level": args.level, "corner": args.corner}
+    write_result("FAIL", "the comparison did not finish")
+
     netlist = read_table(stem + "_netlist.txt")
     view = read_table(stem + "_view.txt")
 
@@ -81,8 +104,14 @@ def main():
                       f"{netlist_value:8.1f} {difference:7.1f}")
     for miss in misses[:20]:
         print(f"  MISS {miss}")
+    arcs = len(set(netlist) | set(view))
+    largest = max(worst.values(), key=lambda entry: abs(entry[0]), default=None)
+    figures = {"arcs": arcs, "misses": len(misses),
+               "worst_ps": round(abs(largest[0]), 2) if largest else None,
+               "worst_arc": f"{largest[1]} {largest[2]}" if largest else None}
     if misses:
-        fail(f"{len(misses)} of {len(set(netlist) | set(view))} arcs disagree")
+        fail(f"{len(misses)} of {arcs} arcs disagree", **figures)
+    write_result("PASS", f"{len(netlist)} arcs within {LIMIT_PS:.0f} ps", **figures)
     print(f"boundary_compare: PASS: {len(netlist)} arcs within {LIMIT_PS:.0f} ps")
 
 
