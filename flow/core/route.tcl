@@ -34,9 +34,12 @@ global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 slack_summary $reports/route_global.txt [list $::env(CORNER) ff]
 
+# Extraction read slews up to 6% over the global route estimates on the scan
+# enable tree, past the 320 ps limit at SS, hence the margin
 set hold_margin 10
+set slew_margin 10
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
