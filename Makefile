@@ -464,11 +464,11 @@ check-utilization: $(BUILD)/nc_tile/floorplan.odb $(BUILD)/nc_core/floorplan.odb
 
 # Views of both levels against their routed netlists, every corner
 check-boundary:
-	for level in nc_tile nc_core; do for corner in $(CORNERS); do \
+	status=0; for level in nc_tile nc_core; do for corner in $(CORNERS); do \
 	  for side in netlist view; do LEVEL=$$level CORNER=$$corner SIDE=$$side $(STA) -exit scripts/boundary_models.tcl \
 	    | grep boundary_models || exit 1; done; \
-	  python3 scripts/boundary_compare.py --level $$level --corner $$corner || exit 1; \
-	done; done
+	  python3 scripts/boundary_compare.py --level $$level --corner $$corner || status=1; \
+	done; done; exit $$status
 
 check-abutment: $(BUILD)/nc_core/placed.def
 	python3 scripts/abutment.py
