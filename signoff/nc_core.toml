@@ -141,6 +141,18 @@ names  = ["scan_lockup_15"]
 reason = "lockup latch on cfg_clk between the cfg_clk flip-flops of scan chain 15 and its tile segment on clk"
 
 # ---------------------------------------------------------------------------
+# Unit bench of the timestep counter
+# ---------------------------------------------------------------------------
+
+# The register map can't preset TIMESTEP, and the core bench would need
+# 8,388,608 cycles to carry into its upper half. This bench ticks the
+# timestep unit alone at the formula period through 65,600 timesteps.
+[[extra_bench]]
+top      = "nc_timestep_tb"
+files    = ["tb/nc_timestep_tb.sv"]
+plusargs = ["+timesteps=65600"]
+
+# ---------------------------------------------------------------------------
 # Coverage exclusions
 # ---------------------------------------------------------------------------
 

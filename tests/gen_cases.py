@@ -16,9 +16,9 @@ from model.acrylic_model import (  # noqa: E402
     ADDR_TIMESTEP, ADDR_TS_CYCLES, ADDR_TS_EVENTS, AXONS, EAST, LOCAL, NEURONS,
     NORTH, SIDE_NAMES, SOUTH, STATUS_FLIT_ERROR, STATUS_KIND_ERROR,
     STATUS_LATE_TICK, STATUS_OUTPUT_LATE, STATUS_OVERRUN, STATUS_STAGING_ERROR,
-    STATUS_STICKY, WEST, WINDOW_BANK, WINDOW_ROUTE, Core, KIND_ACTIVATION,
-    KIND_SPIKE, neuron_location, pack_flit, pack_route, route_step, unpack_flit,
-    state_address, unpack_route, weight_address,
+    STATUS_STICKY, TILE_NEURONS, TILES, WEST, WINDOW_BANK, WINDOW_ROUTE, Core,
+    KIND_ACTIVATION, KIND_SPIKE, neuron_location, pack_flit, pack_route,
+    route_step, unpack_flit, state_address, unpack_route, weight_address,
 )
 
 SEED = 20260
@@ -63,6 +63,14 @@ PIPELINE = 30
 ROUTER_LATENCY = 20
 FILING_GUARD = 40
 TICK_MARGIN = 30
+
+# Cycle-exact placements, read off the RTL in simulation. From the tick of
+# an empty timestep, rst_n falls while the somatic unit asks for neuron
+# index 30 after a wait of 129 to 132 cycles. The late run's pairs give the
+# parity of the pending outputs and the period from the tick that releases
+# them to the tick whose timestep starts as group 12, 13 or 14 empties.
+READOUT_RESET_WAIT = 131
+LATE_GROUP_STARTS = ((0, 26), (0, 27), (0, 28), (1, 26), (1, 28))
 
 REGISTER_NAMES = {
     ADDR_CTRL: "CTRL", ADDR_INPUT_MODE: "INPUT_MODE", ADDR_STATUS: "STATUS",
@@ -231,6 +239,16 @@ class Case:
         self.emit(OP_DRAIN << 56, "DRAIN")
         self.early = max(self.early, min(self.sender_free))
         self.late = max(self.late, max(self.sender_free))
+
+    def core_reset(self, cycles):
+        """rst_n low for a number of cycles, placed where no output of the
+        core is in flight. The links take flits two cycles after it."""
+        self.emit((OP_CORE_RESET << 56) | cycles, f"CORE_RESET {cycles}")
+        self.model.reset_core()
+        self.advance(cycles + 2)
+        self.sender_free = [self.late] * 4
+        self.local_free = self.late
+        self.somatic_done = self.drain_done = self.loopback_done = self.late
 
     def sample_ts(self):
         """The bench reads the two counters beside the sequencer, so the
@@ -1142,12 +1160,7 @@ def case_reset_core():
     assert not [n for n in pending if case.model.route_mem[n] >> 31]
     case.tick()
     case.wait(20)
-    case.emit((OP_CORE_RESET << 56) | 30, "CORE_RESET 30")
-    case.model.reset_core()
-    case.advance(30 + 2)
-    case.sender_free = [case.late] * 4
-    case.local_free = case.late
-    case.somatic_done = case.drain_done = case.loopback_done = case.late
+    case.core_reset(30)
 
     # First cycle after the reset: a flit and a register request
     case.flit(WEST, (to6(0) << 30) | (to6(3) << 24) | 0xA5A5A5)
@@ -1181,6 +1194,25 @@ def case_reset_core():
     # The core still works
     case.wait_until(case.tick_time + FILING_GUARD + 2)
     case.flit(SOUTH, activation(50, 9))
+    case.tick()
+    case.tick()
+    case.settle()
+    case.expect_status(STATUS_STICKY)
+
+    # rst_n while the somatic unit reads neuron index 30. Its neuron index
+    # has no reset, so every tile is asked for index 30, with the valid low,
+    # until the first phase after the reset. Indices 30 and 31 of each tile
+    # then sum in the first timestep, and a clear decoded without the valid
+    # would erase index 30 throughout.
+    watchers = [TILE_NEURONS * tile + index for tile in range(TILES) for index in (30, 31)]
+    case.load_weights({(60, neuron): 1 + neuron % 7 for neuron in watchers})
+    for neuron in watchers:
+        case.route(neuron, (1, -1, 0, 0)[neuron % 4], (0, 0, 2, -2)[neuron % 4], axon=neuron)
+    case.tick()
+    case.wait(READOUT_RESET_WAIT)
+    case.core_reset(8)
+    case.ctrl(run=1, relu=1)
+    case.flit(WEST, activation(60, 20))
     case.tick()
     case.tick()
     case.settle()
@@ -1351,6 +1383,34 @@ def case_late():
     case.model.status |= STATUS_OUTPUT_LATE
     case.expect_status(STATUS_STICKY)
     case.read(ADDR_TIMESTEP)
+
+    # A timestep starts while its parity's outputs of two timesteps before
+    # are still being sent, in the cycle in which the lowest pending group
+    # empties and only groups 12 to 15 remain. Groups 0 to 11 send first,
+    # so the start falls in the middle of the stream. Groups 12 to 14 hold
+    # one output each and group 15 eight, so every start within a few cycles
+    # of the middle still leaves outputs pending and must set output_late.
+    lower = [16 * group + offset for group in range(12) for offset in (5, 9)]
+    upper = [200, 216, 232] + list(range(240, 248))
+    case.load_weights({(251, neuron): 1 for neuron in lower + upper})
+    for neuron in lower + upper:
+        case.route(neuron, (1, -1, 0, 0)[neuron % 4], (0, 0, 1, -1)[neuron % 4], axon=neuron)
+    case.ctrl(run=1, relu=1)
+    case.clear_status()
+    for attempt, (parity, period) in enumerate(LATE_GROUP_STARTS):
+        if case.model.timestep_count % 2 != parity:
+            case.tick()
+        case.wait_until(case.tick_time + FILING_GUARD + 5)
+        case.flit(NORTH, activation(251, 100 + attempt))
+        case.tick()
+        case.tick()
+        case.tick(period=period, short=True)
+        case.somatic_done = case.tick_time + 2 * (PIPELINE + 128) + 50
+        case.tick()
+        case.settle()
+        case.model.status |= STATUS_OUTPUT_LATE
+        case.expect_status(STATUS_STICKY)
+        case.clear_status()
     case.end()
     return case
 
