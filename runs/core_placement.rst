@@ -12,7 +12,7 @@ Core Placed Timing and Re-pipelining
 
 The first full-size placement of nc_core (RTL of commit b68a129, tiles as
 hardened blocks from their placed views) reached a worst setup slack of
--188 ps at SS against the milestone of -33 ps, with 21.9% SLVT cells. Synthesis
+-188 ps at SS against the placement timing target of -33 ps, with 21.9% SLVT cells. Synthesis
 alone already missed by about 60 ps. The worst units after placement are in
 this table.
 
@@ -73,4 +73,4 @@ left the function alone, because the large hub units flip sides of the die
 relative to their SRAMs and the link pins. The remaining paths of about -35 ps
 are the converter's group update, the bus and returns of feeders 5 to 7 and
 the east and south link output registers placed far from their pins. The
-milestone of -33 ps at placement was therefore missed by about 10 ps.
+placement timing target of -33 ps was therefore missed by about 10 ps.

@@ -11,7 +11,7 @@ nc_core Placement, Run 3
 ========
 
 The core's placement stage on commit 1897521 ends with a worst setup slack of
--34.8 ps at SS on ideal clocks, against the milestone of -33 ps (5% of the
+-34.8 ps at SS on ideal clocks, against the placement timing target of -33 ps (5% of the
 period). The figure is measured by the stage itself on wires estimated from
 placement, with scan flip-flops, clock gates, 5% OCV and 20 ps of
 uncertainty. The same layout, routed, meets setup in the sign-off run with
@@ -69,4 +69,4 @@ area worth more per period     -102.3 ps   -16,467 ps
 A lasting fix moves the link pins of the east and west sides into the
 channels between slice rows, or moves the router's output registers beside
 their pins with the router stage taking the wire, and was not made before the
-RTL freeze. The milestone stays open with this figure.
+RTL freeze. The target stays open with this figure.
