@@ -1,27 +1,27 @@
 name,figure,value
 nc_core,bench_timestep_excess_cycles,0
-nc_core,cell_area_um2,14124.3
-nc_core,core_area_um2,89812.8
-nc_core,die_area_um2,89812.8
+nc_core,cell_area_um2,13285.3
+nc_core,core_area_um2,88209
+nc_core,die_area_um2,88209
 nc_core,excepted_endpoints,352
 nc_core,exceptions,12
-nc_core,hold_slack_ns,0.008945
+nc_core,hold_slack_ns,0.011103
 nc_core,max_delays_ns,5.666
 nc_core,period_ns,0.666
-nc_core,power_mw,330.916
-nc_core,setup_slack_ns,0.012319
-nc_core,synth_cells,60743
+nc_core,power_mw,330.545
+nc_core,setup_slack_ns,0.024406
+nc_core,synth_cells,60929
 nc_core,timed_endpoints,74422
-nc_core,wire_length_um,999872
-nc_tile,cell_area_um2,2421.93
+nc_core,wire_length_um,950809
+nc_tile,cell_area_um2,2399.62
 nc_tile,core_area_um2,3308.49
 nc_tile,die_area_um2,3556.22
 nc_tile,excepted_endpoints,0
 nc_tile,exceptions,2
-nc_tile,hold_slack_ns,0.010742
+nc_tile,hold_slack_ns,0.009697
 nc_tile,period_ns,0.666
-nc_tile,power_mw,15.5725
-nc_tile,setup_slack_ns,0.02025
+nc_tile,power_mw,15.4838
+nc_tile,setup_slack_ns,0.020258
 nc_tile,synth_cells,13686
 nc_tile,timed_endpoints,12072
-nc_tile,wire_length_um,55563.7
+nc_tile,wire_length_um,54355.2
