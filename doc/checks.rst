@@ -205,9 +205,9 @@ through, so it can't stand in for it here.
 8 Results
 =========
 
-The figures below were measured on one build of commit 1897521, in which both
-levels are routed and their views written (runs nc_tile_signoff_5 and
-nc_core_signoff_4), with ``make checks``.
+The figures below were measured by ``make signoff`` in the release run
+(release_1_0, commit eb51329), on the build it made from a clean checkout,
+in which both levels are routed and their views written.
 
 8.1 Measured Figures
 --------------------
@@ -218,33 +218,36 @@ gave the worst slacks in this table.
 ======  =====  ============  ============  =========================
 Corner  Mode   Setup (ps)    Hold (ps)     Result
 ======  =====  ============  ============  =========================
-SS      func   8.7           33.5          pass
-SS      shift  683.6         39.8          pass
-FF      func   165.4         10.2          pass
-FF      shift  1511.0        10.2          pass
-TT      func   110.2         20.6          reported
-TT      shift  1213.7        24.5          reported
+SS      func   16.7          32.9          pass
+SS      shift  1287.7        36.6          pass
+FF      func   164.8         11.4          pass
+FF      shift  1801.5        11.6          pass
+TT      func   114.7         21.2          reported
+TT      shift  1614.0        23.5          reported
 ======  =====  ============  ============  =========================
 
 The other checks gave the results in this table.
 
-================  ==============================================================  ======
-Check             Figures                                                         Result
-================  ==============================================================  ======
-clock tree        clk: insertion 430.4, 319.4 and 258.6 ps, skew 40.0, 33.0 and     pass
-                  32.0 ps at SS, TT and FF over 39,876 registers and 21 SRAMs;
-                  cfg_clk: insertion 113.5 ps and skew 15.8 ps at SS
-utilization       tile 68.5% and core 61.5% at the floorplan, tile 70.6% and      pass
-                  core 64.7% placed, SLVT 3.2% (tile) and 13.8% (core) placed
-boundary models   tile: 1204 arcs, worst difference 0.4, 0.2 and 0.2 ps at SS,   pass
-                  TT and FF; core: 1692 arcs, worst 8.6, 5.2 and 3.6 ps (hold
-                  of reg_req at SS and TT, setup of scan_en at FF)
-abutment          76 pairs on M6 east to west, 76 pairs on M7 north to south,     pass
+================  ================================================================  ======
+Check             Figures                                                           Result
+================  ================================================================  ======
+clock tree        clk: insertion 432.4, 322.2 and 261.0 ps, skew 32.0, 24.6 and     pass
+                  23.8 ps at SS, TT and FF over 39,876 registers and 21 SRAMs;
+                  cfg_clk: insertion 121.9, 92.2 and 75.8 ps, skew 25.7, 23.9
+                  and 23.1 ps over 91 registers
+utilization       tile 68.5% and core 62.6% at the floorplan, tile 70.2% and        pass
+                  core 65.5% placed, SLVT 5.6% (tile) and 7.8% (core) placed
+boundary models   tile: 1204 arcs, worst difference 0.26, 0.23 and 0.28 ps at       pass
+                  SS, TT and FF; core: 1692 arcs, worst 6.02, 5.32 and 4.85 ps,
+                  all on the setup of scan_en
+abutment          76 pairs on M6 east to west, 76 pairs on M7 north to south,       pass
                   read from the core's LEF
-scan shift, tile  2 chains of 1494 flip-flops, not inverting                      pass
-scan shift, core  16 chains of 2557 or 2558 flip-flops (one of 1585 with a        pass
+scan shift, tile  2 chains of 1494 flip-flops, not inverting                        pass
+scan shift, core  16 chains of 2557 or 2558 flip-flops (one of 1585 with a          pass
                   lockup latch), 39,946 flip-flops, each with one tile segment
-================  ==============================================================  ======
+four-state reset  448 output samples known over 200 cycles after reset              pass
+exit criteria     4 of 4 met (section 11)                                           pass
+================  ================================================================  ======
 
 8.2 Failures on Bad Inputs
 --------------------------

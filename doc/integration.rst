@@ -20,11 +20,11 @@ monitor in a keep-out that every core leaves free.
 
 The ports, the flit format, the register map and the function are given in
 the interface document (Acrylic-NC Core Interface), which this document does
-not repeat. The figures below were taken on the layout of commit 1897521,
-which passed the whole sign-off run in nc_tile_signoff_5 (tile) and
-nc_core_signoff_4 (core), and from the project's own checks on the same build
-(Acrylic-NC Project Checks, section 8). Each table names the run that a figure
-comes from.
+not repeat. The figures below were taken on the build of commit eb51329, in
+which the core measures 297.0 x 297.0 um, and from the project's own checks
+on that build (Acrylic-NC Project Checks, section 8). The figures of the whole
+sign-off run of both levels come from the release run release_1_0 on the same
+commit. Each table names the run or the build that a figure comes from.
 
 1.1 Hand-off Files
 ------------------
@@ -76,16 +76,16 @@ the M8 and M9 straps, in both directions. A core that abuts another therefore
 continues its rows, its site grid and its straps without a shift. The sizes
 are given in this table.
 
-===============================  ====================================  ==================
+===============================  ====================================  =======================
 Item                             Value                                 Run
-===============================  ====================================  ==================
-Outline                          302.400 x 297.000 um                  nc_core_signoff_4
+===============================  ====================================  =======================
+Outline                          297.000 x 297.000 um                  build of commit eb51329
 Placement site                   0.054 x 0.270 um                      ASAP7 kit
-Outline in sites                 5,600 x 1,100 rows                    nc_core_signoff_4
-Outline in strap pitches         56 x 55                               nc_core_signoff_4
-Row at y = 0                     N, then FS and N alternating          nc_core_signoff_4
-Keep-out, southwest corner       30.000 x 30.000 um                    nc_core_signoff_4
-===============================  ====================================  ==================
+Outline in sites                 5,500 x 1,100 rows                    build of commit eb51329
+Outline in strap pitches         55 x 55                               build of commit eb51329
+Row at y = 0                     N, then FS and N alternating          build of commit eb51329
+Keep-out, southwest corner       30.000 x 30.000 um                    build of commit eb51329
+===============================  ====================================  =======================
 
 Row 0 of every core faces N and the row count is even, so the rows of a core
 above continue the alternation of the core below. The core's rows do not all
@@ -103,21 +103,22 @@ meets mesh_w_in_flit[i] of the core to its east), and each credit output meets
 the credit input of the other direction. The link pins are given in this
 table, and pin_order.rst lists each one.
 
-=====  =====  ====  ===========================  ======================  ==================
+=====  =====  ====  ===========================  ======================  =======================
 Side   Layer  Pins  Offset of centres (um)       Meets                   Run
-=====  =====  ====  ===========================  ======================  ==================
-East   M6     76    y = 153.360 to 173.840       west pins, east core    nc_core_signoff_4
-West   M6     76    y = 153.360 to 173.840       east pins, west core    nc_core_signoff_4
-North  M7     76    x = 140.816 to 161.296       south pins, north core  nc_core_signoff_4
-South  M7     76    x = 140.816 to 161.296       north pins, south core  nc_core_signoff_4
-=====  =====  ====  ===========================  ======================  ==================
+=====  =====  ====  ===========================  ======================  =======================
+East   M6     76    y = 153.360 to 173.840       west pins, east core    build of commit eb51329
+West   M6     76    y = 153.360 to 173.840       east pins, west core    build of commit eb51329
+North  M7     76    x = 138.128 to 158.608       south pins, north core  build of commit eb51329
+South  M7     76    x = 138.128 to 158.608       north pins, south core  build of commit eb51329
+=====  =====  ====  ===========================  ======================  =======================
 
-The pins are 0.032 um wide at a pitch of 0.256 um. The abutment check placed
-two cores side by side on each axis and found 76 of 76 pairs connected on
-each, with no other pins touching across the edge (Acrylic-NC Project Checks,
-section 6). The same check runs in ``make signoff``, and ``make handoff``
-fails when the pin order written from the current abstract differs from the
-one committed.
+The pins are 0.032 um wide at a pitch of 0.256 um. On each side the pins of
+the two links form two groups, 1.536 um apart between centres. The abutment
+check placed two cores side by side on each axis of the build of commit
+eb51329 and found 76 of 76 pairs connected on each, with no other pins
+touching across the edge (Acrylic-NC Project Checks, section 6). The same
+check runs in ``make signoff``, and ``make handoff`` fails when the pin order
+written from the current abstract differs from the one committed.
 
 2.3 Chip Pins
 -------------
@@ -127,14 +128,14 @@ south strip that holds the clock entry, the reset synchronizers, the tick
 register and the cfg_clk side of the register port. They are given in this
 table.
 
-=============================================  =====  ======================  ==================
+=============================================  =====  ======================  =======================
 Pins                                           Count  x of centres (um)       Run
-=============================================  =====  ======================  ==================
-cfg_clk, cfg_rst_n, reg_req, reg_we,           118    31.020 to 66.156        nc_core_signoff_4
+=============================================  =====  ======================  =======================
+cfg_clk, cfg_rst_n, reg_req, reg_we,           118    31.020 to 66.156        build of commit eb51329
 reg_addr, reg_wdata, reg_ack, reg_rdata,
 scan_en, scan_in, scan_out
-tick, rst_n, clk                               3      133.932 to 136.812      nc_core_signoff_4
-=============================================  =====  ======================  ==================
+tick, rst_n, clk                               3      131.244 to 134.124      build of commit eb51329
+=============================================  =====  ======================  =======================
 
 Note that a core abutted on its south side has these pins against the north
 edge of the core below (section 11).
@@ -151,6 +152,11 @@ and south edges, and the core's own cells and wires border its other two
 sides, so in a full mesh the monitor's signals have no path out on M1 to M7
 (section 11).
 
+The corner north of the keep-out is crowded. The register port's wires from
+the south strip to its clk side pass there, and global routing has met up to
+162% of the tracks near (29.6, 41.0) um (run nc_core_route_3). The core
+therefore has no tracks to spare for the monitor's wires along that side.
+
 3 Power
 =======
 
@@ -160,18 +166,19 @@ and west neighbours. The chip connects its grid to the M9 straps, and abutted
 cores in one column continue them. The straps and the static drop are given in
 this table.
 
-===============================  ==========================================  ==================
+===============================  ==========================================  =======================
 Item                             Value                                       Run
-===============================  ==========================================  ==================
-VDD straps, M9                   56, x = 3.200 + 5.400 k um, 1.600 um wide   nc_core_signoff_4
-VSS straps, M9                   55, x = 6.000 + 5.400 k um, 1.600 um wide   nc_core_signoff_4
-VDD straps, M8                   55, y = 3.200 + 5.400 k um, 1.600 um wide   nc_core_signoff_4
-VSS straps, M8                   54, y = 6.000 + 5.400 k um, 1.600 um wide   nc_core_signoff_4
-Static drop of the core, VDD     1.79% (12.5 mV), limit 2.0%                 nc_core_signoff_4
-Static drop of the core, VSS     1.67% (11.7 mV), limit 2.0%                 nc_core_signoff_4
-Static drop of a tile, VDD, VSS  0.30%, 0.32%, limit 1.0%                    nc_tile_signoff_5
-Power, TT, workload run          330.9 mW, estimate                          nc_core_signoff_4
-===============================  ==========================================  ==================
+===============================  ==========================================  =======================
+VDD straps, M9                   55, x = 3.200 + 5.400 k um, 1.600 um wide   build of commit eb51329
+VSS straps, M9                   54, x = 6.000 + 5.400 k um, 1.600 um wide   build of commit eb51329
+VDD straps, M8                   55, y = 3.200 + 5.400 k um, 1.600 um wide   build of commit eb51329
+VSS straps, M8                   54, y = 6.000 + 5.400 k um, 1.600 um wide   build of commit eb51329
+Static drop of the core, VDD     1.80%, limit 2.0%                           release_1_0
+Static drop of the core, VSS     1.73%, limit 2.0%                           release_1_0
+Static drop of a tile, VDD       0.31%, limit 1.0%                           release_1_0
+Static drop of a tile, VSS       0.29%, limit 1.0%                           release_1_0
+Power, TT, workload run          330.5 mW, estimate                          release_1_0
+===============================  ==========================================  =======================
 
 The offsets are those of the strap centres, for k from 0. One VSS position
 of M9 at the east edge and one of M8 at the north edge are left empty, because
@@ -193,19 +200,20 @@ clk enters on the south edge and drives a balanced tree that reaches the
 tiles' registers, the top's own registers and the SRAM clock pins. The figures
 of the clock are given in this table. The insertion delay of the views is the
 clock tree path of nc_core_CORNER.lib for a rising edge with a 20 ps
-transition at the pin. The mean register arrival is the reference from which
-the port budgets are counted. The flat figures time the core with its tiles
-and the 5% derates of the constraints.
+transition at the pin. The flat figures time the core with its tiles and the
+5% derates of the constraints, and take the late arrival at every register.
+The port budgets are counted from the mean register arrival, which is given
+as the flat mean over the 39,876 registers of the tiles and the top.
 
-==============================  ========  ========  ========  ===================================
+==============================  ========  ========  ========  ====================================
 Figure                          SS        TT        FF        Run
-==============================  ========  ========  ========  ===================================
-Insertion in the views, min     350.2 ps  260.0 ps  207.6 ps  nc_core_signoff_4, views
-Insertion in the views, max     399.9 ps  299.3 ps  243.8 ps  nc_core_signoff_4, views
-Mean register arrival           374.5 ps  276.1 ps  220.4 ps  nc_core_signoff_4
-Flat insertion, limit 650 ps    430.4 ps  319.4 ps  258.6 ps  nc_core_signoff_4, check-clock
-Flat skew, limit 120 ps         40.0 ps   33.0 ps   32.0 ps   nc_core_signoff_4, check-clock
-==============================  ========  ========  ========  ===================================
+==============================  ========  ========  ========  ====================================
+Insertion in the views, min     360.8 ps  270.7 ps  217.4 ps  build of commit eb51329, views
+Insertion in the views, max     401.7 ps  301.8 ps  246.2 ps  build of commit eb51329, views
+Mean register arrival, flat     413.0 ps  308.9 ps  249.4 ps  build of commit eb51329, check-clock
+Flat insertion, limit 650 ps    432.4 ps  322.2 ps  261.0 ps  build of commit eb51329, check-clock
+Flat skew, limit 120 ps         32.0 ps   24.6 ps   23.8 ps   build of commit eb51329, check-clock
+==============================  ========  ========  ========  ====================================
 
 The clk pin presents 5.7 fF in the SS view.
 
@@ -218,26 +226,29 @@ the same corner have the same insertion delay, so the budgets assume that the
 clk pins of neighbours are in phase. The margins that the links leave for a
 skew between those pins were taken from the view arcs of the boundary
 comparison (20 ps transition, 4 fF load, 5% derates) and the clk uncertainty
-of the constraints (20 ps setup, 8 ps hold). They are given in this table as
-the range of the clk arrival at the second core less that at the first, over
-the three corners.
+of the constraints (20 ps setup, 8 ps hold), with the worse of the rising and
+falling arcs taken at each end. They are given in this table as the range of
+the clk arrival at the second core less that at the first, over the three
+corners.
 
-==========================  ==================  ======================================  ===================================
-Pair                        Arrival difference  Limited by                              Run
-==========================  ==================  ======================================  ===================================
-East core less west core    -11.9 to +130.6 ps  setup at SS of mesh_e_out_flit[7] into  nc_core_signoff_4, check-boundary
+==========================  ==================  =======================================  =======================================
+Pair                        Arrival difference  Limited by                               Run
+==========================  ==================  =======================================  =======================================
+East core less west core    -32.4 to +25.5 ps   setup at SS of mesh_e_out_flit[2] into   build of commit eb51329, check-boundary
                                                 the east core, and of
-                                                mesh_w_out_flit[3] into the west core
-North core less south core  -142.1 to +63.5 ps  hold at FF of mesh_s_out_flit[35] and   nc_core_signoff_4, check-boundary
-                                                setup at SS of mesh_s_out_flit[18],
-                                                both into the south core
-==========================  ==================  ======================================  ===================================
+                                                mesh_w_out_flit[21] into the west core
+North core less south core  -26.7 to +46.5 ps   setup at SS of mesh_n_out_flit[15]       build of commit eb51329, check-boundary
+                                                into the north core, and of
+                                                mesh_s_out_flit[21] into the south core
+==========================  ==================  =======================================  =======================================
 
 The chip's clock tree must keep the arrivals of neighbouring cores within
-these ranges. The east core may be clocked no more than 11.9 ps ahead of its
-west neighbour, because the east link outputs leave from router registers in
-the hub and cross the east slice. Timed on the views of two abutted cores
-without derates, the same link has 50.4 ps of setup slack at SS.
+these ranges. Setup at SS bounds both ends on both axes, so the tightest
+margin is 25.5 ps, by which the east core may lag its west neighbour. Timed
+on the views of two abutted cores without derates, with ideal clocks at both
+clk pins and the same clk uncertainty, the east-west pair has 43.5 ps of setup
+slack at SS (mesh_w_out_flit[21] into the west core) and the north-south pair
+38.5 ps (mesh_n_out_flit[15] into the north core).
 
 4.3 cfg_clk
 -----------
@@ -248,15 +259,18 @@ port pins. Only the register port's request, acknowledge and busy levels
 cross between the clocks, each through a two-stage synchronizer. The figures
 of cfg_clk are given in this table, taken as for clk.
 
-==============================  ========  ========  ========  ===================================
+==============================  ========  ========  ========  ====================================
 Figure                          SS        TT        FF        Run
-==============================  ========  ========  ========  ===================================
-Insertion in the views, min     68.4 ps   52.5 ps   42.7 ps   nc_core_signoff_4, views
-Insertion in the views, max     91.4 ps   71.7 ps   60.4 ps   nc_core_signoff_4, views
-Mean register arrival           98.6 ps   72.6 ps   58.1 ps   nc_core_signoff_4
-Flat insertion                  113.5 ps  ---       ---       nc_core_signoff_4, check-clock
-Flat skew                       15.8 ps   ---       ---       nc_core_signoff_4, check-clock
-==============================  ========  ========  ========  ===================================
+==============================  ========  ========  ========  ====================================
+Insertion in the views, min     72.8 ps   54.8 ps   43.9 ps   build of commit eb51329, views
+Insertion in the views, max     99.1 ps   78.8 ps   66.9 ps   build of commit eb51329, views
+Mean register arrival, flat     111.2 ps  82.3 ps   66.3 ps   build of commit eb51329, check-clock
+Flat insertion                  121.9 ps  92.2 ps   75.8 ps   build of commit eb51329, check-clock
+Flat skew                       25.7 ps   23.9 ps   23.1 ps   build of commit eb51329, check-clock
+==============================  ========  ========  ========  ====================================
+
+The cfg_clk pin presents 9.3 fF in the SS view, and the flat figures cover its
+91 registers.
 
 5 Resets and Tick
 =================
@@ -320,17 +334,21 @@ arrival, with a minimum input delay of 0. The worst arcs of the register port
 in the views are given in this table, as the boundary comparison times them
 (20 ps transition, 4 fF load, 5% derates).
 
-===================================  =========  =========  ========  =================================
-Arc, relative to cfg_clk at its pin  SS         TT         FF        Run
-===================================  =========  =========  ========  =================================
-Input setup, reg_req                 1552.1 ps  1056.4 ps  775.7 ps  nc_core_signoff_4, check-boundary
-Input hold, reg_we                   -57.8 ps   -30.7 ps   -14.2 ps  nc_core_signoff_4, check-boundary
-Clock to output, late, reg_rdata     543.2 ps   385.6 ps   293.6 ps  nc_core_signoff_4, check-boundary
-Clock to output, early, reg_rdata    244.7 ps   171.2 ps   129.4 ps  nc_core_signoff_4, check-boundary
-===================================  =========  =========  ========  =================================
+===================================  ========  ========  ========  =======================================
+Arc, relative to cfg_clk at its pin  SS        TT        FF        Run
+===================================  ========  ========  ========  =======================================
+Input setup, reg_req                 970.9 ps  666.2 ps  490.8 ps  build of commit eb51329, check-boundary
+Input hold, reg_addr[15]             5.3 ps    10.0 ps   13.5 ps   build of commit eb51329, check-boundary
+Clock to output, late, reg_rdata     564.2 ps  392.9 ps  294.6 ps  build of commit eb51329, check-boundary
+Clock to output, early, reg_rdata    229.5 ps  160.6 ps  121.2 ps  build of commit eb51329, check-boundary
+===================================  ========  ========  ========  =======================================
 
 The core uses less than its own 2.5 ns on both sides at every corner, so the
-chip's bus may use its whole budget.
+chip's bus may use its whole budget. The input hold arcs are positive, up to
+13.5 ps at FF on reg_addr[15], so the bus must hold its inputs that long after
+cfg_clk at the core's pin. The minimum input delay of 0 at the mean cfg_clk
+register arrival (section 4.3) already ensures this, since that arrival is
+more than 50 ps after the pin at every corner.
 
 7 Scan
 ======
@@ -341,15 +359,20 @@ of the top's flip-flops. Chain 15 starts on the cfg_clk flip-flops of the
 register port and enters its tile segment through a lockup latch. The chains
 are given in this table.
 
-======================  =========================================  ===================================
+======================  =========================================  =======================================
 Chains                  Figure                                     Run
-======================  =========================================  ===================================
-0 to 14                 2,557 or 2,558 flip-flops (six of 2,558)   nc_core_signoff_4, check-scan
-15                      1,585 flip-flops and the lockup latch      nc_core_signoff_4, check-scan
-All                     39,946 flip-flops, none inverting          nc_core_signoff_4, check-scan
-Tile, each of two       1,494 flip-flops                           nc_tile_signoff_5, check-scan
-scan_en, setup at SS    1,436 ps before a clk edge at the pin      nc_core_signoff_4, check-boundary
-======================  =========================================  ===================================
+======================  =========================================  =======================================
+0 to 14                 2,557 or 2,558 flip-flops (six of 2,558)   build of commit eb51329, check-scan
+15                      1,585 flip-flops and the lockup latch      build of commit eb51329, check-scan
+All                     39,946 flip-flops, 10 chains inverting     build of commit eb51329, check-scan
+Tile, each of two       1,494 flip-flops, not inverting            build of commit eb51329, check-scan
+scan_en, setup at SS    1,350 ps before a clk edge at the pin      build of commit eb51329, check-boundary
+======================  =========================================  =======================================
+
+Chains 0, 1, 3, 5, 6, 8, 10, 11, 13 and 15 are inverting, so each of them
+shifts out the complement of the data shifted in. The pattern generator must
+be told which chains invert, as the scan check was when it compared the
+shifted data.
 
 In shift mode scan_en is 1, and clk and cfg_clk are driven by the same 5 ns
 tester clock, because chain 15 crosses from cfg_clk to clk. The clock gates
@@ -366,34 +389,43 @@ The views (nc_core_CORNER.lib) were characterized at the three corners in
 this table. Sign-off judges setup at SS and hold at SS and FF. TT is
 characterized but not signed off, and it is the corner of the power figure.
 
-======  =====================  ==============  ==========================  ===================================
+======  =====================  ==============  ==========================  =======================================
 Corner  Cells                  Signed off      View against netlist        Run
-======  =====================  ==============  ==========================  ===================================
-SS      slow, 0.63 V, 100 C    setup and hold  8.6 ps worst, limit 10 ps   nc_core_signoff_4, check-boundary
-TT      typical, 0.70 V, 25 C  no              5.2 ps worst, limit 10 ps   nc_core_signoff_4, check-boundary
-FF      fast, 0.77 V, 0 C      hold            3.6 ps worst, limit 10 ps   nc_core_signoff_4, check-boundary
-======  =====================  ==============  ==========================  ===================================
+======  =====================  ==============  ==========================  =======================================
+SS      slow, 0.63 V, 100 C    setup and hold  6.02 ps worst, limit 10 ps  build of commit eb51329, check-boundary
+TT      typical, 0.70 V, 25 C  no              5.32 ps worst, limit 10 ps  build of commit eb51329, check-boundary
+FF      fast, 0.77 V, 0 C      hold            4.85 ps worst, limit 10 ps  build of commit eb51329, check-boundary
+======  =====================  ==============  ==========================  =======================================
 
 The comparison times 1,692 port arcs of the core flat with its routed tiles
 against the views, at one transition and one load (Acrylic-NC Project
-Checks, section 5). The kit gives one set of extraction rules, so the three
-SPEF files hold the same parasitics, and the corners differ in their cells
-alone.
+Checks, section 5). The worst arc at every corner is the setup of scan_en.
+The tile's own views agree with the routed tile within 0.26, 0.23 and 0.28 ps
+at SS, TT and FF over 1,204 arcs. The kit gives one set of extraction rules,
+so the three SPEF files hold the same parasitics, and the corners differ in
+their cells alone.
+
+The views time each input of a gate on its own, as the sign-off timer does.
+Views that timed the inputs carrying one signal as switching together read the
+falling hold arcs of the register port's inputs up to 17.6 ps more
+pessimistic than the routed core at this outline (run nc_core_views_1).
 
 The SRAM macros have a typical timing view only, which the constraints use at
-every corner with a 10% derate. Every figure that rests on an SRAM's timing or
-power is therefore an estimate. These figures are listed in this table.
+every corner with a 10% derate, and their power is taken from the figures of
+the specification. The slack of every path through an SRAM, the power and the
+static drop are therefore estimates. The sign-off figures are given in this
+table.
 
-===================================  =======================================  ==================
+===================================  =======================================  ===========
 Figure                               Value                                    Run
-===================================  =======================================  ==================
-Worst setup slack, func, SS          +12.3 ps, scheduler bank 0 read data     nc_core_signoff_4
-                                     back to its write data
-Power, TT                            330.9 mW                                 nc_core_signoff_4
-Static drop, VDD and VSS             1.79% and 1.67%                          nc_core_signoff_4
-===================================  =======================================  ==================
+===================================  =======================================  ===========
+Worst setup slack, func, SS          +24.4 ps                                 release_1_0
+Worst hold slack, SS                 +36.6 ps                                 release_1_0
+Worst hold slack, FF                 +11.1 ps                                 release_1_0
+Power, TT                            330.5 mW                                 release_1_0
+Static drop, VDD and VSS             1.80% and 1.73%                          release_1_0
+===================================  =======================================  ===========
 
-The slack of every other path through an SRAM is an estimate in the same way.
 The port arcs of the views start and end at registers, so none of them passes
 through an SRAM.
 
@@ -403,16 +435,17 @@ through an SRAM.
 A timestep with N input events takes N x 256 / (8 x LANES) + 128 cycles in
 steady state. LANES is 32 in the delivered RTL, so a timestep takes N + 128
 cycles and the core applies one event a cycle to all 256 neurons. The workload
-run of the core bench measures every timestep against that figure. Its
+run of the core bench measures every timestep against that figure, and the
+sign-off command's bench check ran it on the RTL of commit eb51329. Its
 results are given in this table.
 
-==============================  ==================  ============  ==================
+==============================  ==================  ============  ===========================
 Timestep                        Cycles              Excess        Run
-==============================  ==================  ============  ==================
-100 events                      228                 0             nc_core_signoff_4
-256 events                      384 (255.7 ns)      0             nc_core_signoff_4
-Worst over the workload run     ---                 0, limit 0    nc_core_signoff_4
-==============================  ==================  ============  ==================
+==============================  ==================  ============  ===========================
+100 events                      228                 0             bench check, commit eb51329
+256 events                      384 (255.7 ns)      0             bench check, commit eb51329
+Worst over the workload run     ---                 0, limit 0    bench check, commit eb51329
+==============================  ==================  ============  ===========================
 
 A link carries one flit a cycle, and a flit passing through a core takes 3
 cycles.
@@ -472,24 +505,24 @@ Abstract obstructions               The abstract obstructs M1 to M9 over the who
 SRAM layouts                        The kit's SRAM macros have an abstract and a typical
                                     timing view only. They stand as empty cells in
                                     nc_core.gds, and the chip must bring their layouts.
-East-west link margin               11.9 ps of setup at SS with derates (section 4.2), which
-                                    bounds how far the east core's clock may lead the west
-                                    core's.
+Link margins                        25.5 ps of setup at SS with derates on the east-west links
+                                    and 26.7 ps on the north-south links (section 4.2), which
+                                    bound the skew that the chip's clock tree may leave between
+                                    neighbouring cores.
 Core reset after an acknowledge     An rst_n pulse between the core's acknowledge and its sight
                                     of the request falling makes the core take the same request
                                     again after the reset, and the master sees one
                                     acknowledge. The chip must not reset a core during an
                                     access.
-Placed setup slack of the core      -34.8 ps at placement against the flow's milestone of
-                                    -33 ps (nc_core_place_3). Routed and extracted, the path
-                                    meets setup.
-Flow's routed slack reading         -115.4 ps in the layout flow's own extraction, where the
-                                    sign-off run reads +12.3 ps on the same layout.
-Mutants not caught                  Two of the core's mutant draw survive (tile 7's readout
-                                    valid held at 1 in its clear decode, and the converter's
-                                    test for two or more pending groups held at 0).
+Register port wires                 The register port's wires pass the crowded corner north
+                                    of the keep-out (section 2.4, run nc_core_route_3). The
+                                    route stage repairs setup once more on the final global
+                                    routes to keep the crossings to the clk side within their
+                                    one-period bound.
 TIMESTEP upper half                 The carry into the upper 16 bits of TIMESTEP is reached
-                                    by no run.
+                                    by no run of the core bench, since it takes 65,536
+                                    timesteps. A unit bench of the timestep counter reaches
+                                    it.
 Tile clear and accumulate           Only the bench's comparison with the model checks the
                                     lane's clear, since its assertion fired from a random
                                     start state and was removed.

@@ -208,7 +208,8 @@ The tiles route M1 to M5 with supply pins on M5. The core routes M1 to M7. M8
 and M9 carry only power, and the core's supply pins are its M9 straps.
 
 The sizes that the flow derives are given in this table, as the utilization
-and floorplan checks measured them on the layouts of commit 1897521.
+and floorplan checks measured them on the layouts of the release run
+(release_1_0, commit eb51329).
 
 =============================  ====================================================
 Item                           Size
@@ -220,10 +221,10 @@ Slice                          weight SRAM, feeder channel, tile, feeder channel
 Hub                            the two state SRAMs side by side at its base, the
                                three 256 x 32 SRAMs above, logic around them
 South strip                    30 um high, keep-out of 30 x 30 um at its west end
-Core                           302.400 x 297.000 um, a multiple of the 5.4 um M8
-                               and M9 strap pitch; (10,457 + 8 x 2,265 + 26,637)
-                               / 89,813 um2 = 61.5% at the floorplan
-Channels between slices        6.72 to 9.53 um (limit 12)
+Core                           297.000 x 297.000 um, a multiple of the 5.4 um M8
+                               and M9 strap pitch; (10,459 + 8 x 2,265 + 26,637)
+                               / 88,209 um2 = 62.6% at the floorplan
+Channels between slices        6.72 to 8.77 um (limit 12)
 =============================  ====================================================
 
 7 Budgets

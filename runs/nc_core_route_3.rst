@@ -66,7 +66,10 @@ changed nets took the wire from cfg_addr[1] round the crowded corner north of
 the keep-out (up to 162% of the tracks near (29.6, 41.0) um), which left the
 register port crossing to mem_addr[1] at -106.6 ps against its one-period
 bound. The stage now repairs setup once more on the new routes, which ends at
-+11.1 ps with hold at FF kept at +11.2 ps.
++11.1 ps with hold at FF kept at +11.2 ps. In the rebuild below the crowded
+corner still asks for up to 163% of its tracks near (29.6, 34.2) um, and one
+gcell edge is left over at global route; detailed routing closes it with no
+marker.
 
 3 Agreement on the Rebuilt Layouts
 ==================================
@@ -79,8 +82,8 @@ same layout are compared in this table.
 =============================  ==========  ==========  ==========
 Figure                         Flow        Sign-off    Difference
 =============================  ==========  ==========  ==========
-nc_tile setup, SS              +11.8 ps    +16.5 ps    4.7 ps
-nc_tile hold, FF               +11.4 ps    +11.2 ps    0.2 ps
+nc_tile setup, SS              +16.7 ps    +20.3 ps    3.6 ps
+nc_tile hold, FF               +11.3 ps    +9.7 ps     1.6 ps
 nc_core setup, SS              +21.7 ps    +24.4 ps    2.7 ps
 nc_core hold, FF               +11.6 ps    +11.1 ps    0.5 ps
 =============================  ==========  ==========  ==========

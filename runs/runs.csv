@@ -13,3 +13,9 @@ nc_tile_signoff_5,tile,signoff,20.3,0.0,10.7,0,0,2421.9,2026-12-21,1897521
 nc_core_place_3,core,place,-34.8,-1396.7,,,,12762.2,2026-12-21,1897521
 nc_core_route_2,core,route,-115.4,-16785.3,4.0,0,0,,2026-12-21,1897521
 nc_core_signoff_4,core,signoff,12.3,0.0,8.9,0,0,14124.0,2026-12-21,1897521
+nc_core_place_4,core,place,23.9,0.0,,,,12547.7,2026-12-21,1f42137
+nc_core_route_3,core,route,21.7,0.0,11.6,1,0,13285.3,2026-12-21,1f42137
+nc_tile_slack_1,tile,signoff,20.3,,9.7,,,,2026-12-21,1f42137
+nc_core_slack_1,core,signoff,24.4,,11.1,,,,2026-12-21,1f42137
+release_1_0,tile,signoff,20.3,0.0,9.7,0,0,2399.6,2026-12-21,eb51329
+release_1_0,core,signoff,24.4,0.0,11.1,1,0,13285.3,2026-12-21,eb51329
