@@ -66,7 +66,72 @@ C5     medium    Output values fetched from the state SRAMs   Output values kept
                  too slowly in short timesteps                parity, one flit a cycle from the tick       more outputs than inputs)
 =====  ========  ===========================================  ===========================================  =============================
 
-3 Notes
+3 Register Requests Across rst_n
+================================
+
+The first functional change after release 1.0 makes a register request run at
+most once, and be acknowledged exactly once, across an rst_n pulse. Its plan
+was reviewed against the requirements, the released RTL and the sign-off
+rules for frozen designs (E1 to E4). The changed specification was then
+reviewed on its own, against the requirements alone, by working each reset
+alone and both together through every point of an access at both clock
+ratios of the bench (E5 to E11). The findings are listed in this table.
+
+=====  ========  ===========================================  ===========================================  =============================
+ID     Severity  Failing case                                 Fix or reason for none                       Covered by
+=====  ========  ===========================================  ===========================================  =============================
+E1     high      A write accepted by the core, then           Exactly once applies to rst_n alone.         reset_cfg, reset_window
+                 cfg_rst_n: the master abandons the request   cfg_rst_n keeps its 1.0 outcome, now
+                 and no acknowledge can answer it             stated: a forwarded request runs once
+                                                              without an acknowledge, one not forwarded
+                                                              is dropped
+E2     high      A weight commit granted at the edge at       A taken request is never executed again,     reset_window (commits at
+                 which the hub's reset acts: a retry is       so no retry is refused. A write that its     every edge of the sweep and
+                 refused with staging_error, no retry loses   memory served just before the reset may or   behind events)
+                 a commit not yet granted                     may not be stored; one still waiting is
+                                                              not stored and is acknowledged. The done
+                                                              paths are not changed, because the reset
+                                                              clears the staging register that a retry
+                                                              of the waiting write would need
+E3     high      Bringing in the patched netlist removes      placement and clock_tree stay frozen, with   nc_core_eco1 sign-off run
+                 start gates of the busy register, which      each removed cell under except and its
+                 fails the frozen placement item              reason
+E4     medium    The first whole run of the ECO level fails   make signoff with --record, the figures      release 1.1 record
+                 its record check                             committed, then --release from that commit
+E5     high      cfg_rst_n before reg_ack while the master    The master shares cfg_rst_n, abandons its    reset_cfg (the bench master
+                 holds reg_req: the same request is           request and drops reg_req while it is low,   drops its request at the
+                 forwarded again after the reset and a        now stated. No design change, because the    reset)
+                 commit runs twice                            cfg_clk side keeps its 1.0 behaviour
+E6     high      cfg_rst_n just after forwarding, taken as    Stated that cfg_rst_n passes a two-stage     reset_cfg (reset while a
+                 asynchronous, clears the level and fields    synchronizer, the held fields are never      forwarded commit waits)
+                 before the core sees them                    cleared, and a level stays high at least
+                                                              one cfg_clk period, longer than a clk
+                                                              period
+E7     medium    After cfg_rst_n a late acknowledge of the    Stated that reg_ack rises only for a         reset_cfg (a request in the
+                 old request is taken as the acknowledge of   request forwarded since the cfg_clk side's   first cycle after the reset)
+                 a new one                                    own reset, as the 1.0 design does
+E8     medium    A write waiting for its memory is thrown     No design change. The acknowledge ends an    reset_window (writes behind
+                 away by rst_n and still acknowledged, in     access accepted before the reset and         events, one reg_ack each)
+                 part while rst_n is low                      accepts nothing. A retry after the reset
+                                                              would be refused (E2). The table of
+                                                              outcomes now says which writes are lost
+E9     low       Rows keyed to the edge that samples rst_n,   Rows keyed to the edge at which the reset    reset_window (sweep of that
+                 while the reset acts two edges later; the    acts; COMMAND has its own outcome and        edge over every point)
+                 COMMAND clear's acknowledge point unclear    acknowledge point
+E10    medium    A port-only bench could not place edge 1,    Stated: the forwarding edge, both reset      reset_window
+                 the forwarding edge, the reset latencies     synchronizers, the minimum pulse width, the
+                 or the minimum pulse widths                  read outcome and the offset bench clocks
+E11    medium    Section 7 said the links stop while rst_n    Link outage stated in the reset edges of     reset_core (flits stuck in
+                 is low, though the core acts on rst_n two    section 4.6, with the first edge at which    the router across rst_n)
+                 edges later                                  the links work again
+=====  ========  ===========================================  ===========================================  =============================
+
+Sound on the same review: the window after the core's acknowledge and before
+reg_ack is closed at both clock ratios, a request accepted but not dispatched
+runs once after the reset, two rst_n pulses in one access still give one
+execution and one acknowledge, and the power-up order leaves the core idle.
+
+4 Notes
 =======
 
 C5 was fixed at the cause rather than with the suggested value buffer. The

@@ -128,19 +128,43 @@ reg_req with reg_we, reg_addr and reg_wdata and holds all four until reg_ack
 rises. It then drops reg_req, and the core drops reg_ack. The master may raise
 the next request once reg_ack is low. reg_rdata is valid while reg_ack is high.
 
-The cfg_clk side captures the request fields in its own registers and passes a
-request level to the core domain through a two-stage synchronizer. The core
-domain captures the held fields when it accepts the request, keeps a busy
-level from acceptance until it has seen the request fall after its
-acknowledge, and returns acknowledge and busy through two-stage synchronizers.
-The cfg_clk side loads reg_rdata before it raises reg_ack. It forwards a new
-request only while the returned acknowledge and busy are both low. The busy
-synchronizer resets to 1, so after cfg_rst_n no request is forwarded before
-the core's true busy level has crossed.
+The cfg_clk side forwards a request at the first cfg_clk edge at which it
+samples reg_req high while the returned acknowledge and busy are both low. At
+that edge it raises its request level and captures reg_we, reg_addr and
+reg_wdata in its own registers, which hold them until the next request is
+forwarded. The request level passes to the core domain through a two-stage
+synchronizer. The core domain captures the held fields when it accepts the
+request, keeps a busy level from acceptance until it has seen the request
+level fall after its acknowledge, and returns acknowledge and busy through
+two-stage synchronizers. The cfg_clk side raises reg_ack, and loads reg_rdata
+at the same edge, only for a request that it has forwarded since its own
+reset, at the third cfg_clk edge after the core's acknowledge rises. It drops
+its request level at that edge. The busy synchronizer resets to 1, so after
+cfg_rst_n no request is forwarded before the core's true busy level has
+crossed.
 
 An access crosses the synchronizers twice in each direction, so its length
 is set mostly by the two clock periods, plus the wait for a free memory cycle
 (section 4.4).
+
+The points of an access in the core domain are given in clk edges, counted
+from the first clk edge after the cfg_clk edge that forwards the request
+(edge 1). They are listed in this table. The testbench clocks are offset so
+that no clk edge coincides with a cfg_clk edge.
+
+=========  ====================================================================
+clk edge   Core domain
+=========  ====================================================================
+1, 2       The request level passes the two synchronizer stages.
+3          The core accepts the request, captures its fields and raises busy.
+4          The core dispatches the request.
+5          A register access takes effect, and the core raises its
+           acknowledge and loads the read data. A COMMAND clear starts, and
+           the acknowledge rises when it is done (section 4.5). A memory
+           access is passed to its memory, which serves it in a free cycle
+           (section 4.4). The acknowledge rises, with the read data loaded,
+           once the memory's done has returned to the register port.
+=========  ====================================================================
 
 4.2 Register Map
 ----------------
@@ -263,6 +287,75 @@ clear is done, and STATUS.clear_busy is high meanwhile. With CTRL.run at 1 the
 command is acknowledged at once and does nothing. The SRAMs start with unknown
 contents at power-up, so software clears them before loading.
 
+4.6 Resets During an Access
+---------------------------
+
+Both reset pins pass a two-stage synchronizer of their own clock, and that
+clock must run while the reset is low. A reset pin that is first sampled low
+at edge k of its clock resets its domain at edges k + 2 to m + 1, where m is
+the first edge that samples the pin high again. A low pulse must therefore
+last at least one period of its clock to be seen.
+
+The core domain treats a request that it has dispatched (edge 4 of section
+4.1) as taken. rst_n never executes a taken request again. The core keeps its
+acknowledge and busy through the reset while the request level is high, and
+raises the acknowledge of a taken request that has not yet been acknowledged,
+so the master sees exactly one acknowledge. A request that the core has not
+dispatched when the reset first acts has had no effect, and it is executed
+once after the reset ends. No request is accepted while the core domain is in
+reset.
+
+The outcome of an rst_n pulse at each point of an access is given in this
+table, by the clk edge r = k + 2 at which the reset first acts.
+
+==============================  ==============================================  =====================================
+Reset first acts at edge r      Request                                         Master sees
+==============================  ==============================================  =====================================
+r = 4 or earlier                Not taken. Executed once after the reset        One reg_ack after the reset, with the
+(edge 3 is accepted but not     ends.                                           read data of that execution
+yet dispatched)
+r = 5 (register access), or     Taken, with no effect. A COMMAND clear leaves   One reg_ack, which may come while
+r of 5 or later while a         the memories partly cleared. A memory write     rst_n is still low. A memory read
+COMMAND clear or a memory       that its memory served in the cycles just       returns its word if the word reached
+access is under way             before r may or may not be stored, and one      the register port before edge r, and
+                                that waits behind events or behind the          0 otherwise.
+                                somatic phase at r is never stored.
+r = 6 or later (register        Took effect once, before the reset              One reg_ack, with the read data of
+access), or after the core                                                      that execution
+raised its acknowledge
+After reg_ack rises, before     Took effect once, before the reset              The access completes normally
+reg_req falls
+==============================  ==============================================  =====================================
+
+The reset then clears what it clears (section 7), so a CTRL write taken
+before the reset leaves CTRL at 0 whether or not it took effect. A memory
+write stored before the reset stays in the SRAM. A taken commit of a wide
+word never sets STATUS.staging_error, because it is not executed again. A
+commit that is executed after the reset, because the reset acted at edge 4 or
+earlier, finds the staging register cleared by the reset, so it is refused
+and sets STATUS.staging_error as section 4.4 gives. A write that the reset
+leaves unstored is not retried, because its staging register and held data
+are cleared with the core domain. Software that resets a core during an
+access therefore writes that word again.
+
+The cfg_clk side and the master share cfg_rst_n. The master abandons its
+request when cfg_rst_n is asserted and drops reg_req while cfg_rst_n is low,
+so a reg_req that is high after the reset is a new request. cfg_rst_n clears
+the cfg_clk side's state, request level and reg_ack from cfg_clk edge k + 2,
+and leaves its held request fields as they are. A request level that has risen
+stays high for at least one cfg_clk period, which is longer than the clk
+period, so the core domain always sees a forwarded request. A request that the
+cfg_clk side had forwarded before its reset acts is executed once by the core
+without an acknowledge, and one that it had not forwarded is dropped.
+
+With both resets asserted together, the master's request is abandoned as
+under cfg_rst_n alone. A request that the core had taken before rst_n acted
+has been executed at most once. One that it had not taken is executed once,
+without an acknowledge, if the cfg_clk side's request level has not been
+cleared by the last edge at which rst_n acts (edge m + 1), and dropped
+otherwise. Both resets held low for at least four cfg_clk edges, as at
+power-up (section 7), always drop it.
+
 5 Neuron Model
 ==============
 
@@ -349,11 +442,17 @@ rst_n alone   The core domain clears: router buffers empty, credits back to 8,
               every stored frame, future spike map, next map and current map,
               accumulators, pending outputs, staging registers, counters and
               control registers to their reset values. SRAM contents are kept.
-              While rst_n is low and for two clk cycles after it rises, the links
-              accept nothing, send nothing and return no credit. A register
-              request waits and completes after the reset ends.
-cfg_rst_n     The cfg_clk side clears and reg_ack falls. An operation already
-alone         accepted by the core completes. The cfg_clk side accepts no new
+              At the reset edges k + 2 to m + 1 of section 4.6 the links accept
+              nothing, send nothing and return no credit. A flit presented at
+              edge k or k + 1 is taken and then cleared, and the links work
+              again from edge m + 2. A register request that the core has
+              taken completes with one acknowledge and is not executed again.
+              Any other request waits and is executed once after the reset
+              ends (section 4.6).
+cfg_rst_n     The cfg_clk side clears and reg_ack falls. The master's request is
+alone         abandoned, and the master drops reg_req. A request already
+              forwarded to the core completes once without an acknowledge, and
+              one not yet forwarded is dropped. The cfg_clk side accepts no new
               request until the core's acknowledge and busy are both low. Core
               state is untouched.
 INPUT_MODE    Every stored frame and spike map clears, so frames are never read
@@ -363,6 +462,12 @@ write         as spike maps or the reverse.
 rst_n is common to all cores of the mesh, so both ends of a link restart
 together and each sender leaves reset with 8 credits on the same edge as its
 receiver.
+
+At power-up both resets are asserted, and rst_n is released only after
+cfg_rst_n has been low for at least four cfg_clk edges. The cfg_clk side has
+then cleared its request level, which the core domain samples through its
+reset (section 4.6), so the core leaves reset idle and never takes the
+unknown request of a cfg_clk side that is not yet reset.
 
 8 Scan
 ======
