@@ -348,10 +348,12 @@ CORE_VIEW_IN := $(CORE_DB) flow/core/views.tcl $(wildcard flow/common/*.tcl) $(w
 $(CORE_VIEWS)/views.sha256: $(CORE_VIEW_IN) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(nc_core_ENV) $(DONT_USE) $(THREADS))
 
-# $(call core_view,SS|TT|FF,ss|tt|ff,WRITE_LEF)
-core_view = $(nc_core_ENV) $(nc_core_$(1)) SDC_FILE=constraints/nc_core_views.sdc INPUT_DB=$(CORE_DB) \
-            VIEWS_DIR=$(CORE_VIEWS) WRITE_LEF=$(3) SPEF_FILE=$(BUILD)/nc_core/final_$(2).spef \
-            $(call pnr_run,$(CORE_VIEWS)/views_$(2).log,flow/core/views.tcl)
+# $(call core_view,SS|TT|FF,ss|tt|ff,WRITE_LEF[,LEVEL_DIR]): views of the
+# finished database of a level folder, the released core's by default
+core_view = $(nc_core_ENV) $(nc_core_$(1)) SDC_FILE=constraints/nc_core_views.sdc \
+            INPUT_DB=$(or $(4),$(BUILD)/nc_core)/final.odb VIEWS_DIR=$(or $(4),$(BUILD)/nc_core)/views \
+            WRITE_LEF=$(3) SPEF_FILE=$(or $(4),$(BUILD)/nc_core)/final_$(2).spef \
+            $(call pnr_run,$(or $(4),$(BUILD)/nc_core)/views/views_$(2).log,flow/core/views.tcl)
 
 $(CORE_VIEWS)/nc_core.lef $(CORE_VIEWS)/nc_core.sdc $(CORE_VIEWS)/nc_core_ss.lib $(BUILD)/nc_core/final_ss.spef &: $(CORE_VIEWS)/views.sha256
 	$(call core_view,SS,ss,1)
@@ -374,6 +376,108 @@ tile-views: $(TILE_VIEWS)/nc_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEWS)/nc
 tile: tile-gds tile-picture tile-views
 core: core-gds core-picture core-views
 
+# ---------------------------------------------------------------------------
+# ECO 1: register requests across rst_n, on the released core
+# ---------------------------------------------------------------------------
+# The release 1.0 sources and scripts above stay as they are, so the released
+# database is still built from them. The RTL and bench change is a patch that
+# is applied to a copy of the sources in the build folder. That copy is
+# synthesized for the equivalence checks, and flow/core/eco1.tcl brings the
+# change into the finished release core.
+
+ECO1_DIR     := $(BUILD)/nc_core_eco1
+ECO1_SRC     := $(ECO1_DIR)/src
+ECO1_PATCH   := eco/nc_core_eco1.patch
+ECO1_COPIED  := rtl tb tests model
+ECO1_RTL     := $(addprefix $(ECO1_SRC)/,$(CORE_RTL))
+ECO1_VIEWS   := $(ECO1_DIR)/views
+ECO1_START   := $(BUILD)/nc_core/final.odb
+nc_core_eco1_DIR := $(ECO1_DIR)
+
+# Patched copy of the sources, with a digest of every file in it
+$(ECO1_DIR)/src.sha256: $(ECO1_PATCH) $(shell find $(ECO1_COPIED) -type f -not -path '*/__pycache__/*' | sort) FORCE
+	$(call stamp,$(ECO1_COPIED))
+
+$(ECO1_DIR)/src.digest: $(ECO1_DIR)/src.sha256
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	find $(ECO1_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	patch -p1 -d $(ECO1_SRC) --no-backup-if-mismatch < $(ECO1_PATCH) > $(ECO1_DIR)/patch.log
+	cd $(ECO1_SRC) && find . -type f | sort | xargs sha256sum > $(abspath $@)
+
+# Synthesis of the patched RTL, which the equivalence checks compare with
+$(ECO1_DIR)/synth.sha256: $(ECO1_DIR)/src.digest $(CORE_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk $(CORE_MACRO_LIBS_SS) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(nc_core_ENV) $(nc_core_SS) $(DONT_USE) $(THREADS) $(CORE_BLACKBOXES))
+
+$(ECO1_DIR)/synth.v: $(ECO1_DIR)/synth.sha256
+	@mkdir -p $(ECO1_DIR)/reports
+	$(nc_core_ENV) $(nc_core_SS) REPORTS=$(ECO1_DIR)/reports NETLIST=$@ RTL_FILES="$(ECO1_RTL)" \
+	  BLACKBOXES="$(CORE_BLACKBOXES)" OUTPUT=$@ $(call synth_run,$(ECO1_DIR)/synth)
+
+# The change on the finished release core, with its parasitics from the views
+ECO1_IN := $(ECO1_START) $(BUILD)/nc_core/final_ss.spef $(BUILD)/nc_core/final_ff.spef flow/core/eco1.tcl \
+           $(wildcard flow/common/*.tcl) $(wildcard tools/hooks/*.tcl) $(CORE_SDC_ALL) tools/tools.mk \
+           $(CORE_MACRO_LEFS) $(CORE_MACRO_LIBS_SS) $(CORE_MACRO_LIBS_FF)
+
+$(ECO1_DIR)/eco1.sha256: $(ECO1_IN) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(nc_core_ENV) $(nc_core_SS) $(nc_core_FAST) $(DONT_USE) $(THREADS))
+
+$(ECO1_DIR)/final.odb: $(ECO1_DIR)/eco1.sha256
+	@mkdir -p $(ECO1_DIR)/reports
+	$(nc_core_ENV) $(nc_core_SS) $(nc_core_FAST) REPORTS=$(ECO1_DIR)/reports INPUT_DB=$(ECO1_START) \
+	  OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) \
+	  SPEF_SLOW=$(BUILD)/nc_core/final_ss.spef SPEF_FAST=$(BUILD)/nc_core/final_ff.spef \
+	  $(call pnr_run,$(ECO1_DIR)/eco1.log,flow/core/eco1.tcl)
+
+$(ECO1_DIR)/final.def $(ECO1_DIR)/final.v: $(ECO1_DIR)/final.odb
+	@test -f $@
+
+# Views of the changed core, one corner a session
+$(ECO1_VIEWS)/views.sha256: $(subst $(CORE_DB),$(ECO1_DIR)/final.odb,$(CORE_VIEW_IN)) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(nc_core_ENV) $(DONT_USE) $(THREADS))
+
+$(ECO1_VIEWS)/nc_core.lef $(ECO1_VIEWS)/nc_core.sdc $(ECO1_VIEWS)/nc_core_ss.lib $(ECO1_DIR)/final_ss.spef &: $(ECO1_VIEWS)/views.sha256
+	$(call core_view,SS,ss,1,$(ECO1_DIR))
+
+$(ECO1_VIEWS)/nc_core_shift.sdc: $(ECO1_VIEWS)/views.sha256 $(ECO1_DIR)/final_ss.spef
+	$(nc_core_ENV) $(nc_core_SS) SDC_FILE=constraints/nc_core_views_shift.sdc INPUT_DB=$(ECO1_DIR)/final.odb \
+	  VIEWS_DIR=$(ECO1_VIEWS) WRITE_LEF=0 WRITE_SDC=$@ SPEF_FILE=$(ECO1_DIR)/final_ss.spef \
+	  $(call pnr_run,$(ECO1_VIEWS)/views_shift.log,flow/core/views.tcl)
+
+$(ECO1_VIEWS)/nc_core_tt.lib $(ECO1_DIR)/final_tt.spef &: $(ECO1_VIEWS)/views.sha256
+	$(call core_view,TT,tt,0,$(ECO1_DIR))
+
+$(ECO1_VIEWS)/nc_core_ff.lib $(ECO1_DIR)/final_ff.spef &: $(ECO1_VIEWS)/views.sha256
+	$(call core_view,FF,ff,0,$(ECO1_DIR))
+
+# Layout picture of the changed core
+$(ECO1_DIR)/picture.sha256: $(ECO1_DIR)/final.def flow/core/picture.tcl FORCE
+	$(call stamp,$(OPENROAD) $(TECH_LEF) $(CELL_LEFS) $(CORE_MACRO_LEFS))
+
+$(ECO1_DIR)/final.png: $(ECO1_DIR)/picture.sha256
+	QT_QPA_PLATFORM=offscreen $(nc_core_ENV) INPUT_DEF=$(ECO1_DIR)/final.def PICTURE=$@ \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/core/picture.tcl > $(ECO1_DIR)/picture.log 2>&1
+
+$(eval $(call gds_rules,nc_core_eco1,CORE,final))
+
+.PHONY: eco1-src eco1-synth eco1-layout eco1-gds eco1-views eco1 eco1-signoff
+eco1-src:    $(ECO1_DIR)/src.digest
+eco1-synth:  $(ECO1_DIR)/synth.v
+eco1-layout: $(ECO1_DIR)/final.odb
+eco1-gds:    $(ECO1_DIR)/final.gds
+eco1-views:  $(ECO1_VIEWS)/nc_core.lef $(ECO1_VIEWS)/nc_core.sdc $(ECO1_VIEWS)/nc_core_shift.sdc \
+             $(foreach corner,ss tt ff,$(ECO1_VIEWS)/nc_core_$(corner).lib $(ECO1_DIR)/final_$(corner).spef)
+eco1:        eco1-src eco1-synth eco1-gds eco1-views $(ECO1_DIR)/final.png
+
+# Equivalence of the ECO's netlist with the patched RTL (tools/equiv.mk)
+equiv-eco1-synth: $(ECO1_DIR)/src.digest $(ECO1_DIR)/synth.v
+equiv-eco1: $(ECO1_DIR)/final.v
+
+nc_core_eco1_SIGNOFF_OUT ?= $(BUILD)/signoff/nc_core_eco1
+eco1-signoff: eco1
+	$(SIGNOFF) run signoff/nc_core_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(nc_core_eco1_SIGNOFF_OUT)
+
 # The README's small picture of the routed core (ImageMagick)
 doc/core_layout.png: $(BUILD)/nc_core/final.png
 	convert $< -resize 480x480 -colors 64 $@
@@ -386,10 +490,13 @@ clean: tile-clean core-clean
 # ---------------------------------------------------------------------------
 # test      model unit tests, generated cases up to date, and the sign-off
 #           command's lock, design, bench and coverage checks at both levels
-# mutants   the sign-off command's mutant draw at both levels
+#           and on the patched sources of ECO 1
+# mutants   the sign-off command's mutant draw at both levels and on the
+#           patched sources of ECO 1
 # ci-flow   both levels at full size through detailed routing, each placed
 #           layout held to the floorplan check and to the early sign-off
 #           checks, and the routed slack and router markers to the open items
+# ci-eco1-flow  the ECO on the finished core and its equivalence
 #
 # Each level's bench and mutant runs can also be made alone (test-tile,
 # test-core, mutants-tile, mutants-core), so that CI runs them beside the
@@ -398,9 +505,11 @@ clean: tile-clean core-clean
 CI_OUT := $(BUILD)/signoff
 TILE_JOBS ?= 2
 CORE_JOBS ?= 6
+ECO1_JOBS ?= 4
 
-.PHONY: test test-model test-tile test-core mutants mutants-tile mutants-core ci-flow
-test: test-model test-tile test-core
+.PHONY: test test-model test-tile test-core test-eco1 mutants mutants-tile mutants-core mutants-eco1
+.PHONY: ci-flow ci-eco1-flow
+test: test-model test-tile test-core test-eco1
 
 test-model:
 	python3 -m pytest -q tests
@@ -411,7 +520,12 @@ test-tile:
 test-core:
 	$(SIGNOFF) run signoff/nc_core.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci_core_bench -j $(CORE_JOBS)
 
-mutants: mutants-tile mutants-core
+# The ECO's bench runs on the patched copy of the sources
+test-eco1: eco1-src
+	cd $(ECO1_SRC) && python3 tests/gen_cases.py --check
+	$(SIGNOFF) run signoff/nc_core_eco1.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci_eco1_bench -j $(ECO1_JOBS)
+
+mutants: mutants-tile mutants-core mutants-eco1
 
 mutants-tile:
 	$(SIGNOFF) run signoff/nc_tile.toml --only mutants --out $(CI_OUT)/ci_tile_mutants -j $(TILE_JOBS)
@@ -419,12 +533,22 @@ mutants-tile:
 mutants-core:
 	$(SIGNOFF) run signoff/nc_core.toml --only mutants --out $(CI_OUT)/ci_core_mutants -j $(CORE_JOBS)
 
+mutants-eco1: eco1-src
+	$(SIGNOFF) run signoff/nc_core_eco1.toml --only mutants --out $(CI_OUT)/ci_eco1_mutants -j $(ECO1_JOBS)
+
 ci-flow: tile core-route
 	python3 scripts/check_floorplan.py --level tile
 	python3 scripts/check_floorplan.py --level core
 	python3 scripts/check_flow.py nc_tile nc_core
 	$(SIGNOFF) run signoff/nc_tile.toml --early $(BUILD)/nc_tile/placed.def --out $(CI_OUT)/ci_tile_early
 	$(SIGNOFF) run signoff/nc_core.toml --early $(BUILD)/nc_core/placed.def --out $(CI_OUT)/ci_core_early -j 8
+
+# The ECO on the finished core, its routed slack and router markers held to
+# the open items as the other levels are, and its netlist proved equal to
+# the patched RTL
+ci-eco1-flow: eco1-layout
+	python3 scripts/check_flow.py nc_core_eco1
+	$(MAKE) equiv-eco1
 
 # ---------------------------------------------------------------------------
 # The project's own checks
@@ -435,63 +559,71 @@ ci-flow: tile core-route
 # shift through every chain. doc/checks.rst describes each.
 
 STA          ?= sta
-CHECKS       := $(BUILD)/checks
+
+# CHECK_BUILD is a folder with nc_tile and nc_core in it, the build folder
+# itself by default. The ECO's checks run on a folder whose nc_core holds
+# the changed layout (make eco1-checks).
+CHECK_BUILD  ?= $(BUILD)
+CHECKS       := $(CHECK_BUILD)/checks
 CORNERS      := ss tt ff
 CORE_MODELS  := $(foreach macro,$(CORE_MACROS),--model tb/memories/$(macro).v)
 
 .PHONY: check-flat check-clock check-utilization check-boundary check-abutment check-scan checks
 
 # Flat timing, every corner and mode (about two minutes each)
-check-flat: $(BUILD)/nc_tile/placed.def $(BUILD)/nc_core/placed.def
+check-flat: $(CHECK_BUILD)/nc_tile/placed.def $(CHECK_BUILD)/nc_core/placed.def
 	@mkdir -p $(CHECKS)/logs
 	for corner in $(CORNERS); do for mode in func shift; do \
-	  CORNER=$$corner MODE=$$mode THREADS=$(THREADS) $(STA) -exit scripts/flat_timing.tcl \
+	  BUILD_DIR=$(CHECK_BUILD) CORNER=$$corner MODE=$$mode THREADS=$(THREADS) $(STA) -exit scripts/flat_timing.tcl \
 	    | tee $(CHECKS)/logs/flat_$${corner}_$$mode.log | grep -v Warning || exit 1; \
 	done; done
 
 # Clock insertion and skew, once both levels are routed
 check-clock:
-	for corner in $(CORNERS); do CORNER=$$corner $(STA) -exit scripts/clock_tree.tcl | grep -v Warning || exit 1; done
+	for corner in $(CORNERS); do BUILD_DIR=$(CHECK_BUILD) CORNER=$$corner $(STA) -exit scripts/clock_tree.tcl | grep -v Warning || exit 1; done
 
 # Starting targets at the floorplan, and the SLVT share as placed
-check-utilization: $(BUILD)/nc_tile/floorplan.odb $(BUILD)/nc_core/floorplan.odb $(BUILD)/nc_core/placed.def
-	python3 scripts/utilization.py $(BUILD)/nc_tile/floorplan.def --stage floorplan
-	python3 scripts/utilization.py $(BUILD)/nc_core/floorplan.def --stage floorplan \
-	  --tile-def $(BUILD)/nc_tile/floorplan.def --lef $(TILE_VIEWS)/nc_tile.lef
-	python3 scripts/utilization.py $(BUILD)/nc_tile/placed.def
-	python3 scripts/utilization.py $(BUILD)/nc_core/placed.def --tile-def $(BUILD)/nc_tile/placed.def \
-	  --lef $(TILE_VIEWS)/nc_tile.lef
+check-utilization: $(CHECK_BUILD)/nc_tile/floorplan.odb $(CHECK_BUILD)/nc_core/floorplan.odb $(CHECK_BUILD)/nc_core/placed.def
+	python3 scripts/utilization.py $(CHECK_BUILD)/nc_tile/floorplan.def --stage floorplan
+	python3 scripts/utilization.py $(CHECK_BUILD)/nc_core/floorplan.def --stage floorplan \
+	  --tile-def $(CHECK_BUILD)/nc_tile/floorplan.def --lef $(CHECK_BUILD)/nc_tile/views/nc_tile.lef
+	python3 scripts/utilization.py $(CHECK_BUILD)/nc_tile/placed.def
+	python3 scripts/utilization.py $(CHECK_BUILD)/nc_core/placed.def --tile-def $(CHECK_BUILD)/nc_tile/placed.def \
+	  --lef $(CHECK_BUILD)/nc_tile/views/nc_tile.lef
 
 # Views of both levels against their routed netlists, every corner
 check-boundary:
 	status=0; for level in nc_tile nc_core; do for corner in $(CORNERS); do \
-	  for side in netlist view; do LEVEL=$$level CORNER=$$corner SIDE=$$side $(STA) -exit scripts/boundary_models.tcl \
+	  for side in netlist view; do BUILD_DIR=$(CHECK_BUILD) LEVEL=$$level CORNER=$$corner SIDE=$$side $(STA) -exit scripts/boundary_models.tcl \
 	    | grep boundary_models || exit 1; done; \
-	  python3 scripts/boundary_compare.py --level $$level --corner $$corner || status=1; \
+	  python3 scripts/boundary_compare.py --level $$level --corner $$corner --dir $(CHECKS)/boundary || status=1; \
 	done; done; exit $$status
 
-check-abutment: $(BUILD)/nc_core/placed.def
-	python3 scripts/abutment.py
+check-abutment: $(CHECK_BUILD)/nc_core/placed.def
+	python3 scripts/abutment.py --lef $(CHECK_BUILD)/nc_core/views/nc_core.lef --def $(CHECK_BUILD)/nc_core/placed.def \
+	  --result $(CHECKS)/abutment.json
 
 # Scan shift of the routed tile and of the core (placed netlist from check-flat's estimate)
 check-scan:
-	python3 scripts/scan_shift.py --top nc_tile --netlist $(BUILD)/nc_tile/final.v --work $(CHECKS)/scan/nc_tile
-	test -f $(BUILD)/nc_core/final.v && core=$(BUILD)/nc_core/final.v || { \
-	  ESTIMATE_LEVEL=nc_core $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl > /dev/null; \
+	python3 scripts/scan_shift.py --top nc_tile --netlist $(CHECK_BUILD)/nc_tile/final.v --work $(CHECKS)/scan/nc_tile
+	test -f $(CHECK_BUILD)/nc_core/final.v && core=$(CHECK_BUILD)/nc_core/final.v || { \
+	  BUILD_DIR=$(CHECK_BUILD) ESTIMATE_LEVEL=nc_core $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl > /dev/null; \
 	  core=$(CHECKS)/estimate/nc_core.v; }; \
-	python3 scripts/scan_shift.py --top nc_core --netlist $$core --netlist $(BUILD)/nc_tile/final.v $(CORE_MODELS) \
+	python3 scripts/scan_shift.py --top nc_core --netlist $$core --netlist $(CHECK_BUILD)/nc_tile/final.v $(CORE_MODELS) \
 	  --work $(CHECKS)/scan/nc_core
 
-# Four-state outputs after reset, in the simulator on the RTL. RESET_RTL can
-# name a changed copy of the sources, and RESET_OUT another folder.
+# Four-state outputs after reset, in the simulator on the RTL. RESET_RTL and
+# RESET_TB can name a changed copy of the sources and bench, and RESET_OUT
+# another folder.
 RESET_RTL ?= $(CORE_RTL)
+RESET_TB  ?= tb/nc_core_xcheck_tb.sv
 RESET_OUT ?= $(CHECKS)/reset
 
 .PHONY: check-reset
 check-reset:
 	@mkdir -p $(RESET_OUT)
 	status=0; timeout 600 $(call RESET_SIMULATOR,$(RESET_RTL) $(wildcard tb/memories/*.v) tb/cells/icg_model.v \
-	  tb/nc_core_xcheck_tb.sv,nc_core_xcheck_tb) > $(RESET_OUT)/simulation.log 2>&1 || status=$$?; \
+	  $(RESET_TB),nc_core_xcheck_tb) > $(RESET_OUT)/simulation.log 2>&1 || status=$$?; \
 	grep -E "^  |^xcheck|^BENCH" $(RESET_OUT)/simulation.log || true; \
 	if [ $$status -ne 0 ] || ! grep -qx "BENCH PASS" $(RESET_OUT)/simulation.log; then \
 	  echo "check-reset: FAIL: simulator exit $$status, log in $(RESET_OUT)/simulation.log"; exit 1; fi
@@ -499,23 +631,51 @@ check-reset:
 
 checks: check-utilization check-abutment check-boundary check-scan check-flat check-clock check-reset
 
+# The same checks on the changed core: a folder whose nc_tile is the tile and
+# whose nc_core holds the ECO layout with the release floorplan, the patched
+# RTL and bench for the four-state check, and the pin order from the ECO's LEF
+ECO1_CHECK_BUILD := $(BUILD)/eco1_checks
+
+.PHONY: eco1-checks
+eco1-checks: eco1
+	rm -rf $(ECO1_CHECK_BUILD)/nc_tile $(ECO1_CHECK_BUILD)/nc_core
+	rm -f $(ECO1_CHECK_BUILD)/checks/abutment.json $(ECO1_CHECK_BUILD)/checks/boundary/*_result.json
+	mkdir -p $(ECO1_CHECK_BUILD)/nc_core
+	ln -s ../nc_tile $(ECO1_CHECK_BUILD)/nc_tile
+	for file in final.v final.def final_ss.spef final_tt.spef final_ff.spef views; do \
+	  ln -s ../../nc_core_eco1/$$file $(ECO1_CHECK_BUILD)/nc_core/$$file; done
+	ln -s ../../nc_core_eco1/final.def $(ECO1_CHECK_BUILD)/nc_core/placed.def
+	for file in floorplan.def floorplan.odb; do ln -s ../../nc_core/$$file $(ECO1_CHECK_BUILD)/nc_core/$$file; done
+	status=0; \
+	$(MAKE) -k checks CHECK_BUILD=$(ECO1_CHECK_BUILD) RESET_RTL="$(ECO1_RTL)" \
+	  RESET_TB=$(ECO1_SRC)/tb/nc_core_xcheck_tb.sv || status=1; \
+	python3 scripts/pin_order.py --lef $(ECO1_VIEWS)/nc_core.lef --out $(ECO1_CHECK_BUILD)/pin_order.rst || status=1; \
+	diff -u doc/pin_order.rst $(ECO1_CHECK_BUILD)/pin_order.rst \
+	  && echo "eco1-checks: pin order of the ECO's LEF equals doc/pin_order.rst" \
+	  || { echo "eco1-checks: FAIL: the ECO's LEF gives another pin order"; status=1; }; \
+	exit $$status
+
 # ---------------------------------------------------------------------------
 # Sign-off of every level
 # ---------------------------------------------------------------------------
-# Both levels from their sources to GDS and views, the whole sign-off run of
-# each (the tile first, since the core's levels check reads its report), the
-# project's own checks, and the summary of the exit criteria. Every step runs
-# even when one before it fails, so that the summary sees every result, and
-# the result files of an earlier run are removed first.
+# Both levels from their sources to GDS and views, the ECO on the released
+# core, the whole sign-off runs of the tile, the release 1.0 core and the
+# changed core (the tile first, since the core's levels check reads its
+# report), the project's own checks on the changed core, and the summary of
+# the exit criteria on it. Every step runs even when one before it fails, so
+# that the summary sees every result, and the result files of an earlier run
+# are removed first.
 
 .PHONY: signoff
-signoff: tile core
-	rm -f $(CHECKS)/abutment.json $(CHECKS)/boundary/*_result.json
+signoff: tile core eco1
+	rm -f $(ECO1_CHECK_BUILD)/checks/abutment.json $(ECO1_CHECK_BUILD)/checks/boundary/*_result.json
 	status=0; \
 	$(MAKE) tile-signoff || status=1; \
 	$(MAKE) core-signoff || status=1; \
-	$(MAKE) -k checks || status=1; \
-	python3 scripts/exit_criteria.py || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	python3 scripts/exit_criteria.py --core nc_core_eco1 --checks $(ECO1_CHECK_BUILD)/checks \
+	  --package $(ECO1_SRC)/rtl/nc_pkg.sv || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

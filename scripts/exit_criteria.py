@@ -45,7 +45,7 @@ def field(record, key, path):
 def signoff_verdicts(args):
     parts = []
     passed = True
-    for level in LEVELS:
+    for level in ("nc_tile", args.core):
         path = os.path.join(args.signoff, level, "report.json")
         report = read_json(path)
         if field(report, "name", path) != level:
@@ -122,9 +122,9 @@ def throughput(args):
         raise Missing(f"{args.package} sets LANES {len(lanes)} times")
     lanes = int(lanes[0])
 
-    logs = glob.glob(os.path.join(args.signoff, "nc_core", "bench", "run.test=workload,*.log"))
+    logs = glob.glob(os.path.join(args.signoff, args.core, "bench", "run.test=workload,*.log"))
     if len(logs) != 1:
-        raise Missing(f"{len(logs)} workload run logs in {os.path.join(args.signoff, 'nc_core', 'bench')}, not 1")
+        raise Missing(f"{len(logs)} workload run logs in {os.path.join(args.signoff, args.core, 'bench')}, not 1")
     with open(logs[0]) as handle:
         text = handle.read()
     figures = re.findall(r"^FIGURE timestep_excess_cycles (\S+)\s*$", text, re.M)
@@ -161,6 +161,8 @@ def main():
     parser.add_argument("--signoff", default="build/signoff", help="folder of the whole sign-off runs")
     parser.add_argument("--checks", default="build/checks", help="folder of the project's own checks")
     parser.add_argument("--package", default="rtl/nc_pkg.sv")
+    parser.add_argument("--core", default="nc_core",
+                        help="sign-off name of the core layout: nc_core, or nc_core_eco1 after the ECO")
     args = parser.parse_args()
 
     rows = []
@@ -174,7 +176,7 @@ def main():
         rows.append((number, name, figure, "PASS" if passed else "FAIL"))
 
     width = max(len(row[1]) for row in rows)
-    print("Exit criteria of nc_core")
+    print(f"Exit criteria of {args.core}")
     for number, name, figure, result in rows:
         print(f"  {number}  {name:<{width}}  {result}  {figure}")
     failed = [row for row in rows if row[3] != "PASS"]
