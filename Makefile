@@ -687,24 +687,26 @@ signoff: tile core eco1
 # committed doc/pin_order.rst, which make pin-order renews.
 
 HANDOFF           := $(BUILD)/handoff
-HANDOFF_LEF       ?= $(CORE_VIEWS)/nc_core.lef
-HANDOFF_SHIFT_SDC ?= $(CORE_VIEWS)/nc_core_shift.sdc
+HANDOFF_CORE      ?= $(ECO1_DIR)
+HANDOFF_LEF       ?= $(HANDOFF_CORE)/views/nc_core.lef
+HANDOFF_SHIFT_SDC ?= $(HANDOFF_CORE)/views/nc_core_shift.sdc
 HANDOFF_RUN       ?= unnamed build
 
-# Name in the hand-off, then source
+# Name in the hand-off, then source. The core is the ECO 1 layout of release
+# 1.1; HANDOFF_CORE=$(BUILD)/nc_core collects the release 1.0 core instead.
 HANDOFF_FILES := \
-  nc_core.gds:$(BUILD)/nc_core/final.gds \
+  nc_core.gds:$(HANDOFF_CORE)/final.gds \
   nc_core.lef:$(HANDOFF_LEF) \
-  nc_core_ss.lib:$(CORE_VIEWS)/nc_core_ss.lib \
-  nc_core_tt.lib:$(CORE_VIEWS)/nc_core_tt.lib \
-  nc_core_ff.lib:$(CORE_VIEWS)/nc_core_ff.lib \
-  nc_core_func.sdc:$(CORE_VIEWS)/nc_core.sdc \
+  nc_core_ss.lib:$(HANDOFF_CORE)/views/nc_core_ss.lib \
+  nc_core_tt.lib:$(HANDOFF_CORE)/views/nc_core_tt.lib \
+  nc_core_ff.lib:$(HANDOFF_CORE)/views/nc_core_ff.lib \
+  nc_core_func.sdc:$(HANDOFF_CORE)/views/nc_core.sdc \
   nc_core_shift.sdc:$(HANDOFF_SHIFT_SDC) \
-  nc_core.v:$(BUILD)/nc_core/final.v \
+  nc_core.v:$(HANDOFF_CORE)/final.v \
   nc_tile.v:$(BUILD)/nc_tile/final.v \
-  nc_core_ss.spef:$(BUILD)/nc_core/final_ss.spef \
-  nc_core_tt.spef:$(BUILD)/nc_core/final_tt.spef \
-  nc_core_ff.spef:$(BUILD)/nc_core/final_ff.spef \
+  nc_core_ss.spef:$(HANDOFF_CORE)/final_ss.spef \
+  nc_core_tt.spef:$(HANDOFF_CORE)/final_tt.spef \
+  nc_core_ff.spef:$(HANDOFF_CORE)/final_ff.spef \
   nc_tile_ss.spef:$(BUILD)/nc_tile/$(TILE_LAYOUT)_ss.spef \
   nc_tile_tt.spef:$(BUILD)/nc_tile/$(TILE_LAYOUT)_tt.spef \
   nc_tile_ff.spef:$(BUILD)/nc_tile/$(TILE_LAYOUT)_ff.spef \

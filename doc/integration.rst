@@ -285,8 +285,11 @@ both assertion and release take two edges of that clock and the clock must
 run while the reset is low. The power-up sequence is as follows.
 
 1. Start clk and cfg_clk with both resets low.
-2. Hold rst_n low for at least 16 clk cycles and cfg_rst_n for at least 8
-   cfg_clk cycles, as the benches and the four-state reset check do.
+2. Hold rst_n low for at least 16 clk cycles, and until cfg_rst_n has been
+   low for at least four cfg_clk edges, and cfg_rst_n for at least 8
+   cfg_clk cycles, as the benches and the four-state reset check do. From
+   release 1.1 the core samples the request level through its reset, so the
+   cfg_clk side must have cleared that level before the core leaves reset.
 3. Release rst_n at every core on the same clk edge, from one register on clk
    timed against the setup arc of rst_n in the views. Both ends of every link
    then leave reset in the same cycle, each sender with 8 credits.
@@ -302,11 +305,14 @@ gives the whole list (Acrylic-NC Core Interface, section 7).
 Reset        Effect alone
 ===========  =======================================================================
 rst_n        Clears the clk domain and keeps the SRAM contents. The links accept
-             nothing, send nothing and return no credit while rst_n is low and for
-             two clk cycles after it rises. A register request waits for the end of
-             the reset.
-cfg_rst_n    Clears the cfg_clk side and drops reg_ack. An access already accepted
-             by the core completes, and core state is untouched.
+             nothing, send nothing and return no credit from the second clk edge
+             after rst_n is sampled low until the second edge after it is sampled
+             high. A register request that the core has dispatched completes with
+             one acknowledge and is never executed again. Any other request waits
+             and is executed once after the reset.
+cfg_rst_n    Clears the cfg_clk side and drops reg_ack. The master abandons its
+             request and drops reg_req. A request already forwarded to the core
+             completes once without an acknowledge, and core state is untouched.
 ===========  =======================================================================
 
 The four-state reset check (``make check-reset``) runs the RTL from unknown
@@ -509,11 +515,11 @@ Link margins                        25.5 ps of setup at SS with derates on the e
                                     and 26.7 ps on the north-south links (section 4.2), which
                                     bound the skew that the chip's clock tree may leave between
                                     neighbouring cores.
-Core reset after an acknowledge     An rst_n pulse between the core's acknowledge and its sight
-                                    of the request falling makes the core take the same request
-                                    again after the reset, and the master sees one
-                                    acknowledge. The chip must not reset a core during an
-                                    access.
+Memory write cut by a core reset    A memory write that rst_n cuts before its memory has served
+                                    it is acknowledged and not stored, and one served in the
+                                    last cycles before the reset may or may not be stored
+                                    (Acrylic-NC Core Interface, section 4.6). Software that
+                                    resets a core during an access writes that word again.
 Register port wires                 The register port's wires pass the crowded corner north
                                     of the keep-out (section 2.4, run nc_core_route_3). The
                                     route stage repairs setup once more on the final global

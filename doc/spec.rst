@@ -131,7 +131,10 @@ a pass-through hop takes 3 cycles.
 
 The cfg_clk side of the register port sits in the south strip beside its
 pins. The core side holds the control and status registers and serves the
-memory windows over one access bus, one request at a time.
+memory windows over one access bus, one request at a time. From release 1.1
+the core side keeps a dispatched request acknowledged and busy through rst_n
+while its level is high, and samples the request level through the reset, so
+a reset never executes a request a second time (section 10).
 
 3 Throughput
 ============
@@ -312,3 +315,29 @@ interface document. The core bench (tb/nc_core_tb.sv) runs the cases that the
 model writes (tests/cases/) and checks every output flit and register read
 against them. The tile has its own bench. tests/cases/README.rst lists the
 runs and the review findings that each covers.
+
+10 ECO 1
+========
+
+Release 1.0 executed a register request twice when rst_n pulsed after the
+core had acknowledged it and before the cfg_clk side had seen the
+acknowledge, because the reset cleared the acknowledge and busy while the
+request level stayed high. Release 1.1 changes only the core side of the
+register port, as a functional ECO on the finished release 1.0 core, with the
+outcome that the Acrylic-NC Core Interface gives in section 4.6. The tile,
+the floorplan, the pins, the clock tree and every placed cell of release 1.0
+stay as they are.
+
+The change is in eco/nc_core_eco1.patch, which make applies to a copy of the
+sources in the build folder. In the RTL the request synchronizer takes no
+reset, and under reset the state, acknowledge and busy registers load the
+taken request's ACK, 1 and 1 instead of their reset values while the request
+level is high. In the layout flow/core/eco1.tcl makes the same change on the
+finished database with seven gates (an inverter that replaces the second
+synchronizer stage's reset gate, the XOR of the two state bits that mark a
+taken request, the AND with the reset and the request level, and an OR into
+each of the four held registers) and removes the two reset gates of the
+synchronizer. Equivalence with the patched RTL is proved, and the sign-off
+configuration nc_core_eco1 holds the result to the core's limits and to the
+released abstract.
+
