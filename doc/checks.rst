@@ -355,6 +355,10 @@ reg_ack the value x::
 With no RESET_SIMULATOR in the tool settings the target has no command to
 run, and it failed with the exit code 125 of timeout.
 
+The patched bench of ECO 1 holds rst_n low until cfg_rst_n has also been low
+for four cfg_clk edges, as the power-up order of release 1.1 requires, so it
+releases rst_n at 17.1 ns instead of 10.5 ns. RESET_TB names it.
+
 11 Exit Criteria
 ================
 
@@ -406,3 +410,19 @@ the abutment result is missing::
 An excess printed as ``none`` failed as no whole number of cycles, and a copy
 of nc_pkg.sv with LANES = 16 failed the fourth criterion as not the final lane
 count.
+
+12 Checks on the ECO Layout
+===========================
+
+``make eco1-checks`` runs every check above on the ECO 1 layout. The scripts
+read a build folder that holds nc_tile and nc_core, so the target makes
+build/eco1_checks/ with nc_tile linked to the tile and nc_core holding links
+to the ECO's netlist, DEF, SPEF and views, the ECO's DEF standing for the
+placed DEF and the release floorplan for the floorplan. CHECK_BUILD names that
+folder for every check, and the results go to build/eco1_checks/checks/. The
+four-state check runs the patched RTL and bench from build/nc_core_eco1/src.
+The target then writes the pin order from the ECO's LEF and fails unless it
+equals doc/pin_order.rst. In ``make signoff`` the exit criteria are then
+judged on nc_core_eco1, with ``--core nc_core_eco1`` and the checks of that
+folder.
+
