@@ -13,6 +13,20 @@ nc_core,setup_slack_ns,0.024406
 nc_core,synth_cells,60929
 nc_core,timed_endpoints,74422
 nc_core,wire_length_um,950809
+nc_core_eco1,bench_timestep_excess_cycles,0
+nc_core_eco1,cell_area_um2,13285.7
+nc_core_eco1,core_area_um2,88209
+nc_core_eco1,die_area_um2,88209
+nc_core_eco1,excepted_endpoints,352
+nc_core_eco1,exceptions,12
+nc_core_eco1,hold_slack_ns,0.011103
+nc_core_eco1,max_delays_ns,5.666
+nc_core_eco1,period_ns,0.666
+nc_core_eco1,power_mw,330.546
+nc_core_eco1,setup_slack_ns,0.024406
+nc_core_eco1,synth_cells,60865
+nc_core_eco1,timed_endpoints,74422
+nc_core_eco1,wire_length_um,950840
 nc_tile,cell_area_um2,2399.62
 nc_tile,core_area_um2,3308.49
 nc_tile,die_area_um2,3556.22
