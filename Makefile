@@ -478,8 +478,8 @@ nc_core_eco1_SIGNOFF_OUT ?= $(BUILD)/signoff/nc_core_eco1
 eco1-signoff: eco1
 	$(SIGNOFF) run signoff/nc_core_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(nc_core_eco1_SIGNOFF_OUT)
 
-# The README's small picture of the routed core (ImageMagick)
-doc/core_layout.png: $(BUILD)/nc_core/final.png
+# The README's small picture of the routed core of release 1.1 (ImageMagick)
+doc/core_layout.png: $(ECO1_DIR)/final.png
 	convert $< -resize 480x480 -colors 64 $@
 all: tile core
 

@@ -424,5 +424,9 @@ four-state check runs the patched RTL and bench from build/nc_core_eco1/src.
 The target then writes the pin order from the ECO's LEF and fails unless it
 equals doc/pin_order.rst. In ``make signoff`` the exit criteria are then
 judged on nc_core_eco1, with ``--core nc_core_eco1`` and the checks of that
-folder.
+folder. In release run release_1_1 every check passed on the ECO layout and all
+four exit criteria were met. The release run's record (runs/release_1_1.rst,
+section 4) lists the figures. Its SLVT share is read from the ECO's routed
+DEF, which stands for the placed one there, so it is the routed share (10.7%
+of the core's cells), not the placed share of section 8.1.
 

@@ -20,17 +20,25 @@ monitor in a keep-out that every core leaves free.
 
 The ports, the flit format, the register map and the function are given in
 the interface document (Acrylic-NC Core Interface), which this document does
-not repeat. The figures below were taken on the build of commit eb51329, in
-which the core measures 297.0 x 297.0 um, and from the project's own checks
-on that build (Acrylic-NC Project Checks, section 8). The figures of the whole
-sign-off run of both levels come from the release run release_1_0 on the same
-commit. Each table names the run or the build that a figure comes from.
+not repeat. This document describes release 1.1, the release 1.0 core after
+ECO 1, which changes the register port's behaviour across rst_n with seven
+gates on the finished layout and keeps the outline, pins, pin order, clock
+tree and every placed cell of release 1.0. The figures below were taken on
+the build of commit eb51329, in which the core measures 297.0 x 297.0 um,
+and from the project's own checks on that build (Acrylic-NC Project Checks,
+section 8), unless a table names release run release_1_1, which signed off
+the ECO layout. The abstract, the pin order and the figures of section 2 are
+the same for both releases. Each table names the run or the build that a
+figure comes from.
 
 1.1 Hand-off Files
 ------------------
 
 ``make handoff`` collects the files in this table into build/handoff/, with a
 manifest that gives the source, the commit and the SHA-256 digest of each.
+The core's files are those of the ECO 1 layout of release 1.1
+(build/nc_core_eco1/), and ``HANDOFF_CORE=build/nc_core`` collects the release
+1.0 core's instead.
 
 =====================  ==================================================================
 File                   Contents
@@ -173,11 +181,11 @@ VDD straps, M9                   55, x = 3.200 + 5.400 k um, 1.600 um wide   bui
 VSS straps, M9                   54, x = 6.000 + 5.400 k um, 1.600 um wide   build of commit eb51329
 VDD straps, M8                   55, y = 3.200 + 5.400 k um, 1.600 um wide   build of commit eb51329
 VSS straps, M8                   54, y = 6.000 + 5.400 k um, 1.600 um wide   build of commit eb51329
-Static drop of the core, VDD     1.80%, limit 2.0%                           release_1_0
-Static drop of the core, VSS     1.73%, limit 2.0%                           release_1_0
-Static drop of a tile, VDD       0.31%, limit 1.0%                           release_1_0
-Static drop of a tile, VSS       0.29%, limit 1.0%                           release_1_0
-Power, TT, workload run          330.5 mW, estimate                          release_1_0
+Static drop of the core, VDD     1.80%, limit 2.0%                           release_1_1
+Static drop of the core, VSS     1.73%, limit 2.0%                           release_1_1
+Static drop of a tile, VDD       0.31%, limit 1.0%                           release_1_1
+Static drop of a tile, VSS       0.29%, limit 1.0%                           release_1_1
+Power, TT, workload run          330.5 mW, estimate                          release_1_1
 ===============================  ==========================================  =======================
 
 The offsets are those of the strap centres, for k from 0. One VSS position
@@ -425,11 +433,11 @@ table.
 ===================================  =======================================  ===========
 Figure                               Value                                    Run
 ===================================  =======================================  ===========
-Worst setup slack, func, SS          +24.4 ps                                 release_1_0
-Worst hold slack, SS                 +36.6 ps                                 release_1_0
-Worst hold slack, FF                 +11.1 ps                                 release_1_0
-Power, TT                            330.5 mW                                 release_1_0
-Static drop, VDD and VSS             1.80% and 1.73%                          release_1_0
+Worst setup slack, func, SS          +24.4 ps                                 release_1_1
+Worst hold slack, SS                 +36.6 ps                                 release_1_1
+Worst hold slack, FF                 +11.1 ps                                 release_1_1
+Power, TT                            330.5 mW                                 release_1_1
+Static drop, VDD and VSS             1.80% and 1.73%                          release_1_1
 ===================================  =======================================  ===========
 
 The port arcs of the views start and end at registers, so none of them passes
