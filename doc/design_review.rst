@@ -120,7 +120,7 @@ E9     low       Rows keyed to the edge that samples rst_n,   Rows keyed to the 
                  COMMAND clear's acknowledge point unclear    acknowledge point
 E10    medium    A port-only bench could not place edge 1,    Stated: the forwarding edge, both reset      reset_window
                  the forwarding edge, the reset latencies     synchronizers, the minimum pulse width, the
-                 or the minimum pulse widths                  read outcome and the offset bench clocks
+                 or the minimum pulse widths                  read outcome and coinciding clock edges
 E11    medium    Section 7 said the links stop while rst_n    Link outage stated in the reset edges of     reset_core (flits stuck in
                  is low, though the core acts on rst_n two    section 4.6, with the first edge at which    the router across rst_n)
                  edges later                                  the links work again

@@ -149,8 +149,8 @@ is set mostly by the two clock periods, plus the wait for a free memory cycle
 
 The points of an access in the core domain are given in clk edges, counted
 from the first clk edge after the cfg_clk edge that forwards the request
-(edge 1). They are listed in this table. The testbench clocks are offset so
-that no clk edge coincides with a cfg_clk edge.
+(edge 1). A clk edge at the same instant as that cfg_clk edge does not
+count. The points are listed in this table.
 
 =========  ====================================================================
 clk edge   Core domain

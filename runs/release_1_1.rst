@@ -127,9 +127,10 @@ Four-state reset             448 output samples known after reset, patched RTL
                              and bench
 ===========================  ===================================================
 
-The CI script passed on a clean clone of commit 70269fa with an empty HOME in
-34 min 6 s, while this run's sign-off steps ran on the same machine, with the
-ECO's bench, coverage and mutants and the ECO stage with its equivalence.
+The CI script passed on a clean clone of commit 43d2c24 with an empty HOME in
+19 min 36 s, and on commit 70269fa in 34 min 6 s, while this run's sign-off
+steps ran on the same machine, with the ECO's bench, coverage and mutants and
+the ECO stage with its equivalence.
 
 5 Not Run
 =========
