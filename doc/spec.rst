@@ -230,6 +230,50 @@ Core                           297.000 x 297.000 um, a multiple of the 5.4 um M8
 Channels between slices        6.72 to 8.77 um (limit 12)
 =============================  ====================================================
 
+6.1 Abstract
+------------
+
+The chip places and routes against the core's abstract LEF, which the views
+stage writes from the routed database to the rules in this table. The core's
+sign-off parasitics hold no chip wire above the core, and its link paths and
+fast-corner hold paths have margins of 11 to 26 ps, so no chip wire may cross
+the core below the supply layers, whether a track there is used or not.
+
+===================  ==================================================================
+Layers               Abstract
+===================  ==================================================================
+M1 to M7             obstructed over the whole outline, except the keep-out and an
+                     access cut beside each signal pin of the layer
+M8, M9               VDD and VSS straps given as supply pins over their whole length,
+                     obstructed between them
+Implant layers       obstructed over the outline, except the keep-out
+Cut layers           not given, since every via lies under the metal of both its layers
+===================  ==================================================================
+
+The keep-out is open on M1 to M7, so that the chip can place its monitor
+there and route it without editing the view. The access cut of a signal pin
+has the pin's own depth and widens it by the minimum spacing of its layer on
+both sides along the edge (0.024 um on M5, 0.032 um on M6 and M7), so a chip
+wire of the pin's width that enters the pin from outside keeps its spacing to
+the obstruction. There is no other opening.
+
+The signal pins are those of the final DEF, shape for shape. The supply shapes
+that reach the edges (the M1 and M2 rails, the M5 and M6 straps and the M8 and
+M9 straps) stay supply pins, so the pin order and its supply table do not
+change with the abstract.
+
+The abstract gives the true extent of the layout. A shape that hangs past the
+outline is given as it is and never clipped. The VSS rails on M1 and M2, which
+are centred on the south and north edges, reach 0.009 um past them, the M5
+straps 0.023 um, and other shapes of the grid 0.017 um on M3 and 0.012 um on
+M4. Nothing hangs past the west and east edges. The integration
+notes give what these shapes meet in the chip's arrangement (Acrylic-NC Core
+Integration, section 11). The abstract is written by flow/core/abstract.py
+from the writer's abstract without obstruction bloat and from the outline,
+keep-out, pins and straps read from the database, and the project's abstract
+check compares it with the routed layout (Acrylic-NC Project Checks, section
+13).
+
 7 Budgets
 =========
 
@@ -338,6 +382,9 @@ synchronizer stage's reset gate, the XOR of the two state bits that mark a
 taken request, the AND with the reset and the request level, and an OR into
 each of the four held registers) and removes the two reset gates of the
 synchronizer. Equivalence with the patched RTL is proved, and the sign-off
-configuration nc_core_eco1 holds the result to the core's limits and to the
-released abstract.
+configuration nc_core_eco1 holds the result to the core's limits and freezes
+its ports, pins, pin order, outline, placement and clock tree against the
+final DEF of release 1.0. The abstract LEF is not among its inputs, so the
+abstract of release 1.2 (section 6.1) leaves the ECO level's sign-off as it
+was.
 
