@@ -348,19 +348,35 @@ CORE_VIEW_IN := $(CORE_DB) flow/core/views.tcl $(wildcard flow/common/*.tcl) $(w
 $(CORE_VIEWS)/views.sha256: $(CORE_VIEW_IN) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(nc_core_ENV) $(DONT_USE) $(THREADS))
 
-# $(call core_view,SS|TT|FF,ss|tt|ff,WRITE_LEF[,LEVEL_DIR]): views of the
-# finished database of a level folder, the released core's by default
+# $(call core_view,SS|TT|FF,ss|tt|ff,WRITE_FUNC_SDC[,LEVEL_DIR]): views of
+# the finished database of a level folder, the released core's by default
 core_view = $(nc_core_ENV) $(nc_core_$(1)) SDC_FILE=constraints/nc_core_views.sdc \
             INPUT_DB=$(or $(4),$(BUILD)/nc_core)/final.odb VIEWS_DIR=$(or $(4),$(BUILD)/nc_core)/views \
-            WRITE_LEF=$(3) SPEF_FILE=$(or $(4),$(BUILD)/nc_core)/final_$(2).spef \
+            WRITE_FUNC_SDC=$(3) SPEF_FILE=$(or $(4),$(BUILD)/nc_core)/final_$(2).spef \
             $(call pnr_run,$(or $(4),$(BUILD)/nc_core)/views/views_$(2).log,flow/core/views.tcl)
 
-$(CORE_VIEWS)/nc_core.lef $(CORE_VIEWS)/nc_core.sdc $(CORE_VIEWS)/nc_core_ss.lib $(BUILD)/nc_core/final_ss.spef &: $(CORE_VIEWS)/views.sha256
+$(CORE_VIEWS)/nc_core.sdc $(CORE_VIEWS)/nc_core_ss.lib $(BUILD)/nc_core/final_ss.spef &: $(CORE_VIEWS)/views.sha256
 	$(call core_view,SS,ss,1)
+
+# Abstract to the plan of the specification (section 6.1): the writer's own
+# abstract without bloat and the layout's facts, in a session of their own,
+# then composed by flow/core/abstract.py.
+# $(call core_abstract,LEVEL_DIR)
+ABSTRACT_IN   := flow/core/abstract.tcl flow/core/abstract.py tools/tools.mk
+core_abstract = $(nc_core_ENV) INPUT_DB=$(1)/final.odb PLAIN_LEF=$(1)/views/abstract_plain.lef \
+                FACTS=$(1)/views/abstract_facts.txt $(call pnr_run,$(1)/views/abstract.log,flow/core/abstract.tcl) && \
+                python3 flow/core/abstract.py --plain $(1)/views/abstract_plain.lef \
+                  --facts $(1)/views/abstract_facts.txt --out $(1)/views/nc_core.lef
+
+$(CORE_VIEWS)/abstract.sha256: $(CORE_DB) $(ABSTRACT_IN) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(CORE_VIEWS)/nc_core.lef: $(CORE_VIEWS)/abstract.sha256
+	$(call core_abstract,$(BUILD)/nc_core)
 
 $(CORE_VIEWS)/nc_core_shift.sdc: $(CORE_VIEWS)/views.sha256 $(BUILD)/nc_core/final_ss.spef
 	$(nc_core_ENV) $(nc_core_SS) SDC_FILE=constraints/nc_core_views_shift.sdc INPUT_DB=$(CORE_DB) \
-	  VIEWS_DIR=$(CORE_VIEWS) WRITE_LEF=0 WRITE_SDC=$@ SPEF_FILE=$(BUILD)/nc_core/final_ss.spef \
+	  VIEWS_DIR=$(CORE_VIEWS) WRITE_FUNC_SDC=0 WRITE_SDC=$@ SPEF_FILE=$(BUILD)/nc_core/final_ss.spef \
 	  $(call pnr_run,$(CORE_VIEWS)/views_shift.log,flow/core/views.tcl)
 
 $(CORE_VIEWS)/nc_core_tt.lib $(BUILD)/nc_core/final_tt.spef &: $(CORE_VIEWS)/views.sha256
@@ -437,12 +453,18 @@ $(ECO1_DIR)/final.def $(ECO1_DIR)/final.v: $(ECO1_DIR)/final.odb
 $(ECO1_VIEWS)/views.sha256: $(subst $(CORE_DB),$(ECO1_DIR)/final.odb,$(CORE_VIEW_IN)) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(nc_core_ENV) $(DONT_USE) $(THREADS))
 
-$(ECO1_VIEWS)/nc_core.lef $(ECO1_VIEWS)/nc_core.sdc $(ECO1_VIEWS)/nc_core_ss.lib $(ECO1_DIR)/final_ss.spef &: $(ECO1_VIEWS)/views.sha256
+$(ECO1_VIEWS)/nc_core.sdc $(ECO1_VIEWS)/nc_core_ss.lib $(ECO1_DIR)/final_ss.spef &: $(ECO1_VIEWS)/views.sha256
 	$(call core_view,SS,ss,1,$(ECO1_DIR))
+
+$(ECO1_VIEWS)/abstract.sha256: $(ECO1_DIR)/final.odb $(ABSTRACT_IN) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(ECO1_VIEWS)/nc_core.lef: $(ECO1_VIEWS)/abstract.sha256
+	$(call core_abstract,$(ECO1_DIR))
 
 $(ECO1_VIEWS)/nc_core_shift.sdc: $(ECO1_VIEWS)/views.sha256 $(ECO1_DIR)/final_ss.spef
 	$(nc_core_ENV) $(nc_core_SS) SDC_FILE=constraints/nc_core_views_shift.sdc INPUT_DB=$(ECO1_DIR)/final.odb \
-	  VIEWS_DIR=$(ECO1_VIEWS) WRITE_LEF=0 WRITE_SDC=$@ SPEF_FILE=$(ECO1_DIR)/final_ss.spef \
+	  VIEWS_DIR=$(ECO1_VIEWS) WRITE_FUNC_SDC=0 WRITE_SDC=$@ SPEF_FILE=$(ECO1_DIR)/final_ss.spef \
 	  $(call pnr_run,$(ECO1_VIEWS)/views_shift.log,flow/core/views.tcl)
 
 $(ECO1_VIEWS)/nc_core_tt.lib $(ECO1_DIR)/final_tt.spef &: $(ECO1_VIEWS)/views.sha256

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# views.tcl    Abstract LEF, Liberty, SPEF and SDC of the core
+# views.tcl    Liberty, SPEF and SDC of the core
 # ---------------------------------------------------------------------------
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock to output and hide hold at the chip.
@@ -33,8 +33,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
 
-if {$::env(WRITE_LEF)} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
+if {$::env(WRITE_FUNC_SDC)} {
   write_sdc $views/$::env(DESIGN).sdc
 }
 write_timing_model -library_name $::env(DESIGN)_$corner $views/$::env(DESIGN)_$corner.lib
