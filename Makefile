@@ -518,7 +518,8 @@ clean: tile-clean core-clean
 # ci-flow   both levels at full size through detailed routing, each placed
 #           layout held to the floorplan check and to the early sign-off
 #           checks, and the routed slack and router markers to the open items
-# ci-eco1-flow  the ECO on the finished core and its equivalence
+# ci-eco1-flow  the ECO on the finished core, its equivalence, and its
+#           abstract against its layout
 #
 # Each level's bench and mutant runs can also be made alone (test-tile,
 # test-core, mutants-tile, mutants-core), so that CI runs them beside the
@@ -566,11 +567,12 @@ ci-flow: tile core-route
 	$(SIGNOFF) run signoff/nc_core.toml --early $(BUILD)/nc_core/placed.def --out $(CI_OUT)/ci_core_early -j 8
 
 # The ECO on the finished core, its routed slack and router markers held to
-# the open items as the other levels are, and its netlist proved equal to
-# the patched RTL
+# the open items as the other levels are, its netlist proved equal to the
+# patched RTL, and its abstract held to its layout
 ci-eco1-flow: eco1-layout
 	python3 scripts/check_flow.py nc_core_eco1
 	$(MAKE) equiv-eco1
+	$(MAKE) check-abstract
 
 # ---------------------------------------------------------------------------
 # The project's own checks
@@ -658,8 +660,13 @@ checks: check-utilization check-abutment check-boundary check-scan check-flat ch
 # RTL and bench for the four-state check, and the pin order from the ECO's LEF
 ECO1_CHECK_BUILD := $(BUILD)/eco1_checks
 
-.PHONY: eco1-checks
+# eco1-checks-run takes the layout as it stands and builds nothing, so that
+# make signoff can run it beside the sign-off runs.
+.PHONY: eco1-checks eco1-checks-run
 eco1-checks: eco1
+	$(MAKE) eco1-checks-run
+
+eco1-checks-run:
 	rm -rf $(ECO1_CHECK_BUILD)/nc_tile $(ECO1_CHECK_BUILD)/nc_core
 	rm -f $(ECO1_CHECK_BUILD)/checks/abutment.json $(ECO1_CHECK_BUILD)/checks/boundary/*_result.json
 	mkdir -p $(ECO1_CHECK_BUILD)/nc_core
@@ -678,24 +685,78 @@ eco1-checks: eco1
 	exit $$status
 
 # ---------------------------------------------------------------------------
+# Abstract check and layout comparison
+# ---------------------------------------------------------------------------
+# The ECO core's abstract against its routed layout (Acrylic-NC Project
+# Checks, section 13). check-abstract-bad writes three faulty copies of the
+# abstract and passes only if the check fails on each of them.
+
+ABSTRACT_CHECK := $(BUILD)/abstract_check
+ABSTRACT_ARGS   = --gds $(ECO1_DIR)/final.gds --def $(ECO1_DIR)/final.def --tech-lef $(TECH_LEF) \
+                  $(foreach macro,$(CORE_MACROS),--macro-lef $(LEF_DIR)/$(macro).lef)
+
+.PHONY: check-abstract check-abstract-run check-abstract-bad
+check-abstract: $(ECO1_VIEWS)/nc_core.lef $(ECO1_DIR)/final.gds $(ECO1_DIR)/final.def
+	$(MAKE) check-abstract-run
+
+check-abstract-run:
+	@mkdir -p $(ABSTRACT_CHECK)
+	python3 scripts/abstract_check.py --lef $(ECO1_VIEWS)/nc_core.lef $(ABSTRACT_ARGS) \
+	  --result $(ABSTRACT_CHECK)/result.json
+
+check-abstract-bad: $(ECO1_VIEWS)/nc_core.lef $(ECO1_DIR)/final.gds $(ECO1_DIR)/final.def
+	@mkdir -p $(ABSTRACT_CHECK)/bad
+	python3 scripts/abstract_bad.py --lef $(ECO1_VIEWS)/nc_core.lef --gds $(ECO1_DIR)/final.gds \
+	  --def $(ECO1_DIR)/final.def --out $(ABSTRACT_CHECK)/bad
+	status=0; for fault in hole stray clipped; do \
+	  if python3 scripts/abstract_check.py --lef $(ABSTRACT_CHECK)/bad/$$fault.lef $(ABSTRACT_ARGS) \
+	       > $(ABSTRACT_CHECK)/bad/$$fault.log 2>&1; then \
+	    echo "check-abstract-bad: FAIL: the check passed the $$fault abstract"; status=1; \
+	  else grep "FAIL" $(ABSTRACT_CHECK)/bad/$$fault.log | sed "s/^/$$fault: /"; fi; \
+	done; exit $$status
+
+# Layout files of this build against those of an earlier release's build,
+# by digest, and GDS by its records without their dates
+LAYOUT_REFERENCE ?=
+.PHONY: layout-compare
+layout-compare:
+	@test -n "$(LAYOUT_REFERENCE)" || { echo "layout-compare: FAIL: give LAYOUT_REFERENCE, the other build folder"; exit 1; }
+	python3 scripts/layout_compare.py --old $(LAYOUT_REFERENCE) --new $(BUILD)
+
+# ---------------------------------------------------------------------------
 # Sign-off of every level
 # ---------------------------------------------------------------------------
 # Both levels from their sources to GDS and views, the ECO on the released
 # core, the whole sign-off runs of the tile, the release 1.0 core and the
 # changed core (the tile first, since the core's levels check reads its
-# report), the project's own checks on the changed core, and the summary of
-# the exit criteria on it. Every step runs even when one before it fails, so
-# that the summary sees every result, and the result files of an earlier run
-# are removed first.
+# report), the project's own checks and the abstract check on the changed
+# core, and the summary of the exit criteria. Every step
+# runs even when one before it fails, so that the summary sees every result,
+# and the result files of an earlier run are removed first.
+#
+# Once the layouts are built nothing is rebuilt, so the steps that share no
+# output run side by side: the abstract check beside the release core's
+# sign-off run, and the project's checks beside the changed
+# core's. Their logs are printed when each ends.
+
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
 
 .PHONY: signoff
 signoff: tile core eco1
 	rm -f $(ECO1_CHECK_BUILD)/checks/abutment.json $(ECO1_CHECK_BUILD)/checks/boundary/*_result.json
+	rm -rf $(SIGNOFF_LOGS) $(ABSTRACT_CHECK)/result.json
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) tile-signoff || status=1; \
-	$(MAKE) core-signoff || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
-	$(MAKE) eco1-checks || status=1; \
+	$(SIGNOFF) run signoff/nc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(nc_tile_SIGNOFF_OUT) || status=1; \
+	$(MAKE) check-abstract-run > $(SIGNOFF_LOGS)/abstract.log 2>&1 & abstract=$$!; \
+	$(SIGNOFF) run signoff/nc_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(nc_core_SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco1-checks-run > $(SIGNOFF_LOGS)/eco1_checks.log 2>&1 & checks=$$!; \
+	$(SIGNOFF) run signoff/nc_core_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(nc_core_eco1_SIGNOFF_OUT) || status=1; \
+	for job in abstract eco1_checks; do \
+	  case $$job in abstract) pid=$$abstract;; eco1_checks) pid=$$checks;; esac; \
+	  if wait $$pid; then verdict=passed; else verdict=FAILED; status=1; fi; \
+	  echo "=== $$job: $$verdict"; cat $(SIGNOFF_LOGS)/$$job.log; \
+	done; \
 	python3 scripts/exit_criteria.py --core nc_core_eco1 --checks $(ECO1_CHECK_BUILD)/checks \
 	  --package $(ECO1_SRC)/rtl/nc_pkg.sv || status=1; \
 	exit $$status

@@ -185,10 +185,21 @@ def main():
             if words and words[0] == "strap":
                 straps[words[1]][words[2]].append(db.Box(*map(int, words[3:])))
     for net in ("VDD", "VSS"):
+        given = set()
+        layer = None
+        for line in blocks[net].splitlines():
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                given.add((layer, tuple(round(float(value) * units) for value in words[1:5])))
         lines = ["    PORT"]
         for layer in sorted(straps[net]):
-            lines.append(f"      LAYER {layer} ;")
-            lines += ["  " + rect_line(box, units) for box in rectangles(db.Region(straps[net][layer]))]
+            boxes = [box for box in rectangles(db.Region(straps[net][layer]))
+                     if (layer, (box.left, box.bottom, box.right, box.top)) not in given]
+            if boxes:
+                lines.append(f"      LAYER {layer} ;")
+                lines += ["  " + rect_line(box, units) for box in boxes]
         lines.append("    END")
         block = blocks[net]
         closing = f"  END {net}"
