@@ -708,7 +708,7 @@ check-abstract-bad: $(ECO1_VIEWS)/nc_core.lef $(ECO1_DIR)/final.gds $(ECO1_DIR)/
 	@mkdir -p $(ABSTRACT_CHECK)/bad
 	python3 scripts/abstract_bad.py --lef $(ECO1_VIEWS)/nc_core.lef --gds $(ECO1_DIR)/final.gds \
 	  --def $(ECO1_DIR)/final.def --out $(ABSTRACT_CHECK)/bad
-	status=0; for fault in hole stray clipped; do \
+	status=0; for fault in hole stray clipped width; do \
 	  if python3 scripts/abstract_check.py --lef $(ABSTRACT_CHECK)/bad/$$fault.lef $(ABSTRACT_ARGS) \
 	       > $(ABSTRACT_CHECK)/bad/$$fault.log 2>&1; then \
 	    echo "check-abstract-bad: FAIL: the check passed the $$fault abstract"; status=1; \

@@ -430,3 +430,77 @@ section 4) lists the figures. Its SLVT share is read from the ECO's routed
 DEF, which stands for the placed one there, so it is the routed share (10.7%
 of the core's cells), not the placed share of section 8.1.
 
+
+13 Abstract
+===========
+
+``make check-abstract`` holds the ECO core's abstract (build/nc_core_eco1/
+views/nc_core.lef) to its plan in the specification (Acrylic-NC Core
+Specification, section 6.1) and to the routed layout. scripts/abstract_check.py
+reads the merged GDS, and the final DEF up to its special nets. The SRAMs are
+empty cells in the GDS, so their LEF pins and obstructions are placed as the
+DEF places them and count as metal of the core. GDS layer numbers come from
+the kit's KLayout layer map. The items are given in this table.
+
+=====================  =================================================================
+Item                   Passes when
+=====================  =================================================================
+1 Cover                every shape of M1 to M9, unclipped, lies under an obstruction or
+                       under a pin of its own net (the DEF's pin shapes and supply
+                       wiring), and every cut of V1 to V8 is covered on both its layers
+2 Keep-out             no shape of any layer below M8, and no SRAM view, lies in the
+                       keep-out, which is read from the DEF's blockages
+3 Openings             on M1 to M7 the outline less the obstructions and the keep-out
+                       holds only cuts that touch a signal pin of the layer, within two
+                       minimum spacings of it along the edge and no deeper than the
+                       pin; the keep-out holds no obstruction or pin below M8; no
+                       signal pin is obstructed; M8 and M9 are covered by obstructions
+                       and pins
+4 Pins                 the signal pins equal those of the DEF in name, layer, rectangle,
+                       side and direction, and every supply pin shape lies on its own
+                       net's DEF wiring
+5 Outline              SIZE equals the DEF's DIEAREA, ORIGIN is 0 0, and FOREIGN names
+                       the GDS top cell at 0 0
+6 Rule width           every obstructed routing layer carries a DESIGNRULEWIDTH equal
+                       to the layer's least width in the technology LEF
+=====================  =================================================================
+
+On the ECO layout every item passed (development build of the commit that
+added item 6, 46 s)::
+
+    PASS  1 cover M1               4915068 shapes, 0.0000 um2 under nothing, 0.0000 um2 under another net's pin
+    PASS  2 keep-out layout        (0.000, 0.000)-(30.000, 30.000), 45 layers clear, M8 M9 V8 cross it, ...
+    PASS  3 openings M5            121 openings, 121 signal pins, 0 beside no pin, 0.0000 um2 beyond the cut bound
+    PASS  3 openings M6            152 openings, 152 signal pins, 0 beside no pin, 0.0000 um2 beyond the cut bound
+    PASS  3 openings M7            152 openings, 152 signal pins, 0 beside no pin, 0.0000 um2 beyond the cut bound
+    PASS  4 signal pins            425 pins, same name, layer, rectangle, side and direction
+    PASS  6 rule width M4          DESIGNRULEWIDTH 0.024 um, least width 0.024 um
+    abstract check PASS: 46 checks, 0 failed
+
+Two GDS layers are not counted in the keep-out item: the outline layer, and an
+unmapped layer whose only shape is exactly the DEF's placement blockage,
+which the GDS merge writes. The check does not judge the net of metal under an
+obstruction, nor layers below M1, and implant obstructions only in the
+keep-out. It bounds the access cuts from above and does not require a cut at
+every pin. Item 4 is what holds the signal pins to the DEF.
+
+``make check-abstract-bad`` writes four faulty copies of the abstract with
+scripts/abstract_bad.py, which places the faults by reading the layout, and
+passes only if the check fails on each. The failures were these (same build)::
+
+    hole: FAIL  1 cover M4      736961 shapes, 0.0402 um2 under nothing, ... at (148.268, 148.276)-(148.668, 148.296), ...
+    hole: FAIL  3 openings M4   1 openings, 0 signal pins, 1 beside no pin, ... at (148.268, 148.276)-(148.668, 148.676)
+    stray: FAIL  3 openings M4  1 openings, 0 signal pins, 1 beside no pin, ... at (132.800, 181.800)-(133.200, 182.200)
+    clipped: FAIL  1 cover M1   4915068 shapes, 2.9481 um2 under nothing, ..., 2.9481 um2 of it outside the outline, ...
+    clipped: FAIL  1 cover M5   346711 shapes, 0.1418 um2 under nothing, ..., 0.1418 um2 of it outside the outline, ...
+    clipped: FAIL  4 DEF supply shapes  2 of 1167 not in the abstract: VSS M2 (296.982, -0.009)-(297.000, 0.009); ...
+    width: FAIL  6 rule width M4   DESIGNRULEWIDTH none, least width 0.024 um
+
+The hole opens 0.4 x 0.4 um of M4 over a routed wire at the centre of the
+core, the stray opening 0.4 x 0.4 um of M4 over standard cells and no metal,
+5 um or more from every pin, and the clipped copy cuts 174 shapes to the
+outline, so the VSS rails and the M3 to M5 shapes that hang past the north and
+south edges lie under nothing. The width copy drops the design rule width
+of the M4 obstructions. The check of the stock abstract without bloat
+failed item 3 on every signal layer and on the closed keep-out, as expected.
+The check runs in CI (ci-eco1-flow) and in ``make signoff``.

@@ -257,6 +257,13 @@ both sides along the edge (0.024 um on M5, 0.032 um on M6 and M7), so a chip
 wire of the pin's width that enters the pin from outside keeps its spacing to
 the obstruction. There is no other opening.
 
+Each obstructed layer of M1 to M9 carries a design rule width equal to the
+layer's least width (DESIGNRULEWIDTH in the LEF). An obstruction stands for
+the core's wiring, whose wires beside the pins are of least width, so the
+chip's router keeps the spacing of a least-width wire to it, not the larger
+spacing of wide metal. Without it the access cut, one minimum spacing wide,
+would be too narrow for any wire into the pin.
+
 The signal pins are those of the final DEF, shape for shape. The supply shapes
 that reach the edges (the M1 and M2 rails, the M5 and M6 straps and the M8 and
 M9 straps) stay supply pins, so the pin order and its supply table do not

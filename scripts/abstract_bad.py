@@ -20,6 +20,7 @@ CLEARANCE = 5.0         # um from every pin and from the keep-out
 WIRE_LAYERS = ("M4", "M3")
 STRAY_LAYER = "M4"
 CELL_LAYER = "M1"
+WIDTH_LAYER = "M4"     # layer whose design rule width the width copy drops
 STRAY_STEP = 7.0        # um between the places tried for the stray hole
 TRIES = 2000            # places tried per hole, nearest the centre first
 LEF_STEP = "0.001"      # um, the abstract's database unit
@@ -201,7 +202,7 @@ def main():
     parser.add_argument("--lef", required=True, help="abstract LEF of the core")
     parser.add_argument("--gds", required=True, help="routed layout, cells merged")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the same layout")
-    parser.add_argument("--out", required=True, help="folder for hole.lef, stray.lef and clipped.lef")
+    parser.add_argument("--out", required=True, help="folder for hole.lef, stray.lef, clipped.lef and width.lef")
     parser.add_argument("--layer-map", help="KLayout technology file (default: the platform's)")
     args = parser.parse_args()
 
@@ -263,6 +264,19 @@ def main():
     path = os.path.join(args.out, "clipped.lef")
     write_copy(path, lines, changes, "Faulty copy of %s: every shape clipped to the outline" % args.lef)
     print("%s: %d shapes clipped to the outline %s" % (path, clipped, grid.box(die)))
+
+    # The obstructions of one layer without their design rule width
+    changes = {}
+    for index, text in enumerate(lines):
+        match = re.match(r"^(\s*)LAYER\s+%s\s+DESIGNRULEWIDTH\s+\S+\s*;" % WIDTH_LAYER, text)
+        if match:
+            changes[index] = ["%sLAYER %s ;\n" % (match.group(1), WIDTH_LAYER)]
+    if not changes:
+        fail("%s gives %s no DESIGNRULEWIDTH, so a copy without it would equal it" % (args.lef, WIDTH_LAYER))
+    path = os.path.join(args.out, "width.lef")
+    write_copy(path, lines, changes, "Faulty copy of %s: %s obstructions without their design rule width" % (
+        args.lef, WIDTH_LAYER))
+    print("%s: %s obstructions without their design rule width" % (path, WIDTH_LAYER))
     return 0
 
 

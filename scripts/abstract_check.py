@@ -146,9 +146,10 @@ class Macro:
         self.foreign = None
         self.pins = {}
         self.obstructions = []  # (layer, polygon)
+        self.rule_widths = {}   # obstruction layer: DESIGNRULEWIDTH, um
 
 
-def read_geometry(tokens, grid):
+def read_geometry(tokens, grid, rule_widths=None):
     shapes = []
     layer = None
     while True:
@@ -158,6 +159,12 @@ def read_geometry(tokens, grid):
         words = tokens.statement()
         if key == "LAYER":
             layer = words[0]
+            if len(words) == 3 and words[1] == "DESIGNRULEWIDTH" and rule_widths is not None:
+                rule_widths[layer] = float(words[2])
+            elif len(words) == 3 and words[1] == "SPACING":
+                pass
+            elif len(words) != 1:
+                tokens.fail("LAYER %s is not handled" % " ".join(words))
         elif key in ("RECT", "POLYGON"):
             if layer is None:
                 tokens.fail("%s before any LAYER" % key)
@@ -220,7 +227,7 @@ def read_macro(tokens, grid):
                 macro.pins[pin.name] = pin
             continue
         if key == "OBS":
-            macro.obstructions.extend(read_geometry(tokens, grid))
+            macro.obstructions.extend(read_geometry(tokens, grid, macro.rule_widths))
             continue
         if key == "DENSITY":
             while tokens.peek() != "END":
@@ -266,10 +273,11 @@ def read_lef(path, grid):
 
 
 class Layer:
-    def __init__(self, name, kind, spacing):
+    def __init__(self, name, kind, spacing, width=None):
         self.name = name
         self.kind = kind
         self.spacing = spacing  # um, or None
+        self.width = width      # least width, um, or None
         self.numbers = None     # GDS layer number
         self.below = None       # metal names around a cut
         self.above = None
@@ -278,17 +286,20 @@ class Layer:
 def layer_rules(words):
     kind = None
     spacing = None
+    width = None
     for index, word in enumerate(words):
         start = index == 0 or words[index - 1] == ";"
         if start and word == "TYPE" and kind is None:
             kind = words[index + 1]
+        if start and word == "WIDTH" and width is None and words[index + 2:index + 3] == [";"]:
+            width = float(words[index + 1])
         if start and word == "SPACING" and spacing is None and words[index + 2:index + 3] == [";"]:
             spacing = float(words[index + 1])
     if spacing is None and "SPACINGTABLE" in words:
         table = words[words.index("SPACINGTABLE"):]
         if "WIDTH" in table:
             spacing = float(table[table.index("WIDTH") + 2])
-    return kind, spacing
+    return kind, spacing, width
 
 
 def read_tech(path, grid):
@@ -299,8 +310,8 @@ def read_tech(path, grid):
         key = tokens.next()
         if key == "LAYER":
             name = tokens.next()
-            kind, spacing = layer_rules(tokens.block(name))
-            layers.append(Layer(name, kind, spacing))
+            kind, spacing, width = layer_rules(tokens.block(name))
+            layers.append(Layer(name, kind, spacing, width))
         elif key == "VIA":
             name = tokens.next()
             words = tokens.block(name)
@@ -1156,6 +1167,24 @@ def check_outline(report, grid, gds, abstract, design):
 # Main
 # ---------------------------------------------------------------------------
 
+def check_rule_widths(report, tech_layers, abstract):
+    """Each obstructed routing layer is read at its least width."""
+    routing = {layer.name: layer for layer in tech_layers if layer.kind == "ROUTING"}
+    layers = sorted({layer for layer, _ in abstract.obstructions if layer in routing},
+                    key=lambda name: list(routing).index(name))
+    if not layers:
+        raise CheckError("the abstract obstructs no routing layer")
+    for name in layers:
+        least = routing[name].width
+        if least is None:
+            report.cannot("6 rule width %s" % name, "the technology LEF gives %s no WIDTH" % name)
+            continue
+        given = abstract.rule_widths.get(name)
+        report.result("6 rule width %s" % name, given is not None and abs(given - least) < 5e-4,
+                      "DESIGNRULEWIDTH %s, least width %.3f um" % ("none" if given is None else "%.3f um" % given,
+                                                                    least))
+
+
 def guarded(report, name, function, *arguments):
     try:
         return function(*arguments)
@@ -1215,6 +1244,7 @@ def run(args, report, summary):
             keepout_layers, exempt, summary)
     guarded(report, "4 pins", check_pins, report, grid, abstract, design, own, summary)
     guarded(report, "5 outline", check_outline, report, grid, gds, abstract, design)
+    guarded(report, "6 rule width", check_rule_widths, report, tech_layers, abstract)
 
 
 def main():

@@ -24,7 +24,7 @@ def fail(message):
 # ---------------------------------------------------------------------------
 
 def read_facts(path):
-    facts = {"layers": {}, "keepout": defaultdict(db.Region), "pins": [], "straps": defaultdict(db.Region)}
+    facts = {"layers": {}, "widths": {}, "keepout": defaultdict(db.Region), "pins": [], "straps": defaultdict(db.Region)}
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -37,6 +37,7 @@ def read_facts(path):
                 facts["die"] = db.Box(*map(int, values))
             elif kind == "layer":
                 facts["layers"][values[0]] = (int(values[1]), int(values[2]))
+                facts["widths"][values[0]] = int(values[3])
             elif kind == "keepout":
                 facts["keepout"][values[0]].insert(db.Box(*map(int, values[1:])))
             elif kind == "pin":
@@ -214,7 +215,13 @@ def main():
         out.append(blocks[name])
     out.append("  OBS")
     for layer in sorted(obstructions, key=lambda name: (facts["layers"].get(name, (0, 0))[0], name)):
-        out.append(f"    LAYER {layer} ;")
+        # An obstruction stands for wires of the layer's least width, so the
+        # chip's router keeps the spacing of those wires to it, not that of
+        # wide metal
+        if layer in facts["widths"]:
+            out.append(f"    LAYER {layer} DESIGNRULEWIDTH {micron(facts['widths'][layer], units)} ;")
+        else:
+            out.append(f"    LAYER {layer} ;")
         out += [rect_line(box, units) for box in rectangles(obstructions[layer])]
     out += ["  END", f"END {args.macro}", "", "END LIBRARY", ""]
     with open(args.out, "w") as handle:

@@ -19,10 +19,10 @@ puts $facts "units [$tech getDbUnitsPerMicron]"
 set die [$block getDieArea]
 puts $facts "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 
-# Routing layers, their level and spacing
+# Routing layers, their level, spacing and least width
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
-    puts $facts "layer [$layer getName] [$layer getRoutingLevel] [$layer getSpacing]"
+    puts $facts "layer [$layer getName] [$layer getRoutingLevel] [$layer getSpacing] [$layer getWidth]"
   }
 }
 
