@@ -715,6 +715,52 @@ check-abstract-bad: $(ECO1_VIEWS)/nc_core.lef $(ECO1_DIR)/final.gds $(ECO1_DIR)/
 	  else grep "FAIL" $(ABSTRACT_CHECK)/bad/$$fault.log | sed "s/^/$$fault: /"; fi; \
 	done; exit $$status
 
+# ---------------------------------------------------------------------------
+# Array trial
+# ---------------------------------------------------------------------------
+# 64 cores in eight rows, built from the hand-off abstract and Liberty views
+# of the ECO core, the kit and the rules of the integration notes; see
+# flow/array/README.rst. The trial is no sign-off level. make array builds
+# its inputs first; make array-run runs every stage on what the build holds.
+
+ARRAY_DIR     := $(BUILD)/array
+ARRAY_LEF     := $(ECO1_VIEWS)/nc_core.lef
+ARRAY_CHANNEL ?= 5.4
+ARRAY_ENV      = ARRAY_DIR=$(ARRAY_DIR) CORE_LEF=$(ARRAY_LEF) PLATFORM_DIR=$(PLATFORM_DIR) ARRAY_CHANNEL=$(ARRAY_CHANNEL)
+ARRAY_LINKS    = $(ARRAY_DIR)/links
+
+.PHONY: array array-inputs array-run
+array-inputs: $(ARRAY_LEF) $(ECO1_VIEWS)/nc_core_ss.lib $(ECO1_VIEWS)/nc_core_ff.lib
+array: array-inputs
+	$(MAKE) array-run
+
+array-run:
+	rm -rf $(ARRAY_DIR) && mkdir -p $(ARRAY_LINKS)
+	@for input in $(ARRAY_LEF) $(ECO1_VIEWS)/nc_core_ss.lib $(ECO1_VIEWS)/nc_core_ff.lib; do \
+	  test -f $$input || { echo "array: FAIL: $$input is missing"; exit 1; }; done
+	python3 flow/array/array_netlist.py --lef $(ARRAY_LEF) --out $(ARRAY_DIR)/nc_array.v
+	python3 flow/array/monitor_lef.py --out $(ARRAY_DIR)/nc_monitor.lef
+	$(ARRAY_ENV) $(call pnr_run,$(ARRAY_DIR)/floorplan.log,flow/array/floorplan.tcl) \
+	  || { tail -20 $(ARRAY_DIR)/floorplan.log; exit 1; }
+	$(ARRAY_ENV) $(call pnr_run,$(ARRAY_DIR)/route.log,flow/array/route.tcl) \
+	  || { tail -20 $(ARRAY_DIR)/route.log; exit 1; }
+	$(ARRAY_ENV) $(call pnr_run,$(ARRAY_DIR)/check.log,flow/array/check.tcl) \
+	  || { tail -20 $(ARRAY_DIR)/check.log; exit 1; }
+	cat $(ARRAY_DIR)/check/check.txt
+	$(ARRAY_ENV) $(call pnr_run,$(ARRAY_DIR)/extract.log,flow/array/extract.tcl) \
+	  || { tail -20 $(ARRAY_DIR)/extract.log; exit 1; }
+	$(ARRAY_ENV) CORNER=ss CORE_LIB=$(ECO1_VIEWS)/nc_core_ss.lib CELL_LIBS="$(call cell_libs,SS)" \
+	  HOOKS_DIR=tools/hooks OUT_DIR=$(ARRAY_LINKS) $(call pnr_run,$(ARRAY_LINKS)/links_ss.log,flow/array/links.tcl) \
+	  || { tail -20 $(ARRAY_LINKS)/links_ss.log; exit 1; }
+	$(ARRAY_ENV) CORNER=ff CORE_LIB=$(ECO1_VIEWS)/nc_core_ff.lib CELL_LIBS="$(call cell_libs,FF)" \
+	  HOOKS_DIR=tools/hooks OUT_DIR=$(ARRAY_LINKS) $(call pnr_run,$(ARRAY_LINKS)/links_ff.log,flow/array/links.tcl) \
+	  || { tail -20 $(ARRAY_LINKS)/links_ff.log; exit 1; }
+	python3 flow/array/windows.py $(ECO1_VIEWS)/nc_core_ss.lib $(ARRAY_LINKS)/links_ss.txt $(ARRAY_LINKS)/links_ff.txt \
+	  --json $(ARRAY_DIR)/windows.json
+	QT_QPA_PLATFORM=offscreen $(ARRAY_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/array/picture.tcl \
+	  > $(ARRAY_DIR)/picture.log 2>&1 || { tail -20 $(ARRAY_DIR)/picture.log; exit 1; }
+	@echo "array: PASS, see $(ARRAY_DIR)"
+
 # Layout files of this build against those of an earlier release's build,
 # by digest, and GDS by its records without their dates
 LAYOUT_REFERENCE ?=
@@ -730,19 +776,20 @@ layout-compare:
 # core, the whole sign-off runs of the tile, the release 1.0 core and the
 # changed core (the tile first, since the core's levels check reads its
 # report), the project's own checks and the abstract check on the changed
-# core, and the summary of the exit criteria. Every step
+# core, the array trial on its views, and the summary of the exit criteria.
+# Every step
 # runs even when one before it fails, so that the summary sees every result,
 # and the result files of an earlier run are removed first.
 #
 # Once the layouts are built nothing is rebuilt, so the steps that share no
 # output run side by side: the abstract check beside the release core's
-# sign-off run, and the project's checks beside the changed
-# core's. Their logs are printed when each ends.
+# sign-off run, and the project's checks and the array trial beside the
+# changed core's. Their logs are printed when each ends.
 
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 
 .PHONY: signoff
-signoff: tile core eco1
+signoff: tile core eco1 array-inputs
 	rm -f $(ECO1_CHECK_BUILD)/checks/abutment.json $(ECO1_CHECK_BUILD)/checks/boundary/*_result.json
 	rm -rf $(SIGNOFF_LOGS) $(ABSTRACT_CHECK)/result.json
 	mkdir -p $(SIGNOFF_LOGS)
@@ -751,9 +798,10 @@ signoff: tile core eco1
 	$(MAKE) check-abstract-run > $(SIGNOFF_LOGS)/abstract.log 2>&1 & abstract=$$!; \
 	$(SIGNOFF) run signoff/nc_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(nc_core_SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco1-checks-run > $(SIGNOFF_LOGS)/eco1_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) array-run > $(SIGNOFF_LOGS)/array.log 2>&1 & array=$$!; \
 	$(SIGNOFF) run signoff/nc_core_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(nc_core_eco1_SIGNOFF_OUT) || status=1; \
-	for job in abstract eco1_checks; do \
-	  case $$job in abstract) pid=$$abstract;; eco1_checks) pid=$$checks;; esac; \
+	for job in abstract eco1_checks array; do \
+	  case $$job in abstract) pid=$$abstract;; eco1_checks) pid=$$checks;; array) pid=$$array;; esac; \
 	  if wait $$pid; then verdict=passed; else verdict=FAILED; status=1; fi; \
 	  echo "=== $$job: $$verdict"; cat $(SIGNOFF_LOGS)/$$job.log; \
 	done; \
