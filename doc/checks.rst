@@ -11,7 +11,7 @@ Acrylic-NC Project Checks
 =======
 
 The sign-off command judges timing per level, the layout and the testbench.
-Six scripts of the project cover the targets that it does not measure: timing
+Scripts of the project cover the targets that it does not measure: timing
 flat across the core and its eight tiles, clock insertion and skew through the
 hierarchy, utilization and the SLVT share, the tile's Liberty views against its
 own netlist, the abutment of neighbouring cores and the scan shift through
@@ -28,7 +28,13 @@ boundary_compare.py
 abutment.py             Python 3                   mesh pins of abutted cores
 scan_shift.py           Python 3 and the           shift through every scan chain
                         simulator
+abstract_check.py       Python 3 with KLayout      the core's abstract against its layout
+layout_compare.py       Python 3                   layout files of two builds
+flow/array/check.tcl    the router's session       the array trial's routed chip wiring
 ======================  =========================  ==========================================
+
+The last three were added with release 1.2. The array trial's check is
+described with its flow (flow/array/README.rst, section 6).
 
 Every script is run from the repository root, prints the figures it measured
 and exits with 1 on a miss, on a missing input or on a report line it can't

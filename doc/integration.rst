@@ -20,16 +20,19 @@ monitor in a keep-out that every core leaves free.
 
 The ports, the flit format, the register map and the function are given in
 the interface document (Acrylic-NC Core Interface), which this document does
-not repeat. This document describes release 1.1, the release 1.0 core after
-ECO 1, which changes the register port's behaviour across rst_n with seven
-gates on the finished layout and keeps the outline, pins, pin order, clock
-tree and every placed cell of release 1.0. The figures below were taken on
-the build of commit eb51329, in which the core measures 297.0 x 297.0 um,
-and from the project's own checks on that build (Acrylic-NC Project Checks,
-section 8), unless a table names release run release_1_1, which signed off
-the ECO layout. The abstract, the pin order and the figures of section 2 are
-the same for both releases. Each table names the run or the build that a
-figure comes from.
+not repeat. This document describes release 1.2. Its layout is that of
+release 1.1, the release 1.0 core after ECO 1, which changes the register
+port's behaviour across rst_n with seven gates on the finished layout and
+keeps the outline, pins, pin order, clock tree and every placed cell of
+release 1.0. Release 1.2 changes the abstract, which is now written to the
+plan of the specification (Acrylic-NC Core Specification, section 6.1), and
+gives the arrangement of the chip's array that a trial has routed and timed
+(section 11). The figures below were taken on the build of commit eb51329, in
+which the core measures 297.0 x 297.0 um, and from the project's own checks on
+that build (Acrylic-NC Project Checks, section 8), unless a table names a
+release run or the array trial. The pin order and the figures of section 2
+are the same for all three releases. Each table names the run or the build
+that a figure comes from.
 
 1.1 Hand-off Files
 ------------------
@@ -45,7 +48,8 @@ File                   Contents
 =====================  ==================================================================
 nc_core.gds            layout of the routed core, with the eight tiles and every standard
                        cell merged in
-nc_core.lef            abstract view: outline, pins and obstructions
+nc_core.lef            abstract view: outline, pins, M1 to M7 obstructed but for the
+                       keep-out and the pin access cuts, supply straps as pins
 nc_core_ss.lib,        timing models at the SS, TT and FF corners
 nc_core_tt.lib,
 nc_core_ff.lib
@@ -145,20 +149,21 @@ scan_en, scan_in, scan_out
 tick, rst_n, clk                               3      131.244 to 134.124      build of commit eb51329
 =============================================  =====  ======================  =======================
 
-Note that a core abutted on its south side has these pins against the north
-edge of the core below (section 11).
+In the chip's array these pins face the channel below their row of cores,
+where the chip wires them (section 11).
 
 2.4 Keep-out
 ------------
 
 A square of 30 x 30 um at the southwest corner of every core is kept free for
 the chip's process and voltage monitor. The core places no cell there and
-routes nothing on M1 to M7. The chip may place the monitor's cells and route
-them on M1 to M7 inside the square. The core's M8 and M9 straps cross it, so
-the monitor can take its supply from them. The square touches the core's west
-and south edges, and the core's own cells and wires border its other two
-sides, so in a full mesh the monitor's signals have no path out on M1 to M7
-(section 11).
+routes nothing on M1 to M7, and the abstract leaves the square open on those
+layers. The chip may place the monitor's cells and route them on M1 to M7
+inside the square. The core's M8 and M9 straps cross it, so the monitor can
+take its supply from them. The square touches the core's west and south
+edges, and the core's own cells and wires border its other two sides. In the
+chip's array the square opens into the channel below its row, through which
+the monitor's signals leave (section 11).
 
 The corner north of the keep-out is crowded. The register port's wires from
 the south strip to its clk side pass there, and global routing has met up to
@@ -257,6 +262,11 @@ on the views of two abutted cores without derates, with ideal clocks at both
 clk pins and the same clk uncertainty, the east-west pair has 43.5 ps of setup
 slack at SS (mesh_w_out_flit[21] into the west core) and the north-south pair
 38.5 ps (mesh_n_out_flit[15] into the north core).
+
+These ranges come from the views alone. Timed on the parasitics of the array
+trial, with each pin's real load and transition, the windows are narrower,
+-40.7 to +9.8 ps east-west and -0.2 to +33.4 ps north-south across the
+channel, and they are the ones that the chip's tree must hold (section 11.4).
 
 4.3 cfg_clk
 -----------
@@ -494,7 +504,154 @@ It prints ``2 1 Flit(dx=0, dy=0, kind=1, delay=0, axon=7, value=50)``, a flit
 of value 50 that leaves east (side 1) after the second tick. The core bench
 cases are written by the same model (tests/gen_cases.py in the repository).
 
-11 Known Limitations
+11 Array Arrangement
+====================
+
+11.1 Rows and Channels
+----------------------
+
+The supported arrangement of the 8 x 8 array is eight rows of eight cores, all
+in orientation R0, abutted east to west, with a channel of 5.4 um under every
+row, the south row included. It departs from abutment on the north-south
+axis. The chip pins sit on the south edge (section 2.3) and the abstract
+obstructs M1 to M7 over the whole core (Acrylic-NC Core Specification,
+section 6.1), so with the signal layers ending at M7 a chip that abuts the
+cores on all four sides reaches no chip pin and no keep-out above the south
+row. The channel gives every row its own wiring space below it. The east-west
+links meet by abutment as before; the north-south links cross the channel as
+straight M7 wires at the pins' x, since the pins of facing edges stand at the
+same x. A core with feedthroughs for full abutment would be a later
+derivative.
+
+Cores stand at x = 10.8 + 297 C and y = 5.4 + 302.4 R um (C, R = 0 to 7 from
+the west and the south), with margins of 10.8 um west and east of the rows
+for the wiring between channels and a strip of 5.4 um north of the top row
+for the ties of its north link inputs. The die of the trial is 2,397.6 x
+2,424.6 um. The channel, the margins and the strip are whole multiples of the
+5.4 um strap pitch, so the rows of 0.27 um continue across them with VSS
+meeting VSS, and the M8 and M9 straps of a column line up from core to core.
+
+The picture shows the array of the trial, and the close view the channel
+under core (1, 0) with its keep-out and the monitor (run array_trial_1).
+
+.. image:: array.png
+   :width: 60%
+
+.. image:: array_channel.png
+   :width: 60%
+
+11.2 Channel Height
+-------------------
+
+The height is bounded on both sides. Both bounds are given in this table.
+
+===========  ========  =================================================================
+Bound        Height    Derivation
+===========  ========  =================================================================
+Lower        5.4 um    The chip's own wiring of a row: at the worst cut, the west end of
+                       a channel, 217 nets cross (136 register-port wires and 8 monitor
+                       outputs of columns 0 to 3, 57 broadcast nets, 16 scan links) of
+                       about 400 horizontal tracks on M2, M4, M6 and M8 in 5.4 um. The
+                       next smaller multiple of the pitch is zero, which is abutment.
+Upper        10.8 um   The north-south links: each 5.4 um of M7 (12.53 ohm/um,
+                       0.147 fF/um) moves both ends of the window by about 4 ps. With a
+                       margin of 10 ps at each end, so a window of 20 ps or more, the
+                       largest height is 15.4 um, and the largest multiple of 5.4 um
+                       10.8 um (window +3.92 to +30.19 ps). At 32.4 um the window closes.
+===========  ========  =================================================================
+
+The trial uses 5.4 um, the lower bound, which keeps the widest window. Its
+global route had no overflow, and its tightest place was at 88% of what
+detailed routing can fill, beside the chip pins of column 0 (run
+array_trial_1). The upper bound's window assumes that the chip offsets the
+clock of each row against the row below by the window's centre; with the rows
+in phase only abutment would hold 10 ps at the low end.
+
+11.3 Chip Nets
+--------------
+
+The chip wires the nets of this table in the channels, the margins and the
+strip. The topology is the one that the trial routed; it is what sets the
+lower bound of the channel.
+
+=============================================  ==============================================
+Nets                                           Wiring
+=============================================  ==============================================
+clk, cfg_clk, rst_n, cfg_rst_n, tick,          one net each to all 64 cores: a spine in the
+scan_en, reg_we, reg_addr, reg_wdata           west margin and a trunk in each channel. clk
+                                               is routed as a net; the chip's clock tree
+                                               replaces it and must hold the windows of
+                                               section 11.4
+reg_req, reg_ack, reg_rdata                    each core's own, leaving at the channel's
+                                               nearer end: columns 0 to 3 west, 4 to 7 east
+scan_in, scan_out                              one chain through all 64 cores, serpentine:
+                                               the south row west to east, up the east
+                                               margin, the next row east to west, and so on
+North-south links                              straight M7 wire from pin to pin across the
+                                               channel
+East-west links                                by abutment, no wire
+Unused link inputs of edge cores               each tied low by its own TIELOx1 cell in a
+                                               row of ties beside the edge (1,216 ties);
+                                               the unused link outputs stay open
+Monitor signals                                leave the keep-out through the channel below
+                                               the core, at the channel's nearer end
+=============================================  ==============================================
+
+Each keep-out holds the monitor. The trial places a placeholder of 30 x 30 um
+with four signal pins, written by a script that says so, in each keep-out. Its
+VDD and VSS bars on M7 join the core's M8 straps over the keep-out by V7 cuts
+(three for each crossing, 1,920 in all), so the monitor's supply comes from
+the straps that cross the keep-out.
+
+The shapes that hang past the core's outline meet the channel, never another
+core: the VSS rails on M1 and M2 reach 0.009 um, the M5 straps 0.023 um, M3
+0.017 um and M4 0.012 um past the north and south edges. The channel's own
+rows leave out the row that touches a core, so no rail of the chip reaches
+into a core, and the trial's check keeps the least spacing between every chip
+shape within 1 um of a core and the abstract's shapes as they are, hanging
+parts included. Nothing hangs past the west and east edges, so abutted cores
+meet edge to edge.
+
+11.4 Windows of Neighbour Clock Offset
+--------------------------------------
+
+Every link of the array was timed with the core's Liberty views, the trial's
+extracted parasitics and ideal clocks at the clk pins, at SS for setup and at
+SS and FF for hold, with the constraints' 5% derates and clk uncertainty
+(20 ps setup, 8 ps hold). The window is the range of the clk arrival at the
+second core less that at the first within which every link of the axis has
+positive slack. The windows are given in this table.
+
+====================================  ==================  ====================================  ==============
+Pair                                  Window              Limited by (setup at SS)              Run
+====================================  ==================  ====================================  ==============
+East core less west core, abutted     -40.7 to +9.8 ps    low: mesh_e_out_flit[2] into the      array_trial_1
+                                                          east core; high:
+                                                          mesh_w_out_flit[21] into the west
+                                                          core
+North core less south core, across    -0.2 to +33.4 ps    low: mesh_n_out_flit[15] into the     array_trial_1
+a 5.4 um channel                                          north core; high:
+                                                          mesh_s_out_flit[21] into the south
+                                                          core
+====================================  ==================  ====================================  ==============
+
+Hold limits neither window: the least hold slack with the clocks in phase is
+242.7 ps at SS and 108.9 ps at FF. The chip's clock tree must keep every pair
+of neighbours inside these windows. On the north-south axis the rows in
+phase leave only 0.2 ps at the low end, so the tree should clock each row
+about 17 ps after the row below (the window's centre), which leaves about
+17 ps each way; the east-west window is centred near -15 ps.
+
+The east-west window differs from the released one (-32.4 to +25.5 ps,
+section 4.2). The released figures took the view arcs at a 4 fF load and a
+20 ps transition and the worse of the rising and falling arcs at each end.
+In the array, mesh_w_out_flit[21] drives 8.86 fF with a 73 ps transition at
+the neighbour's pin, which costs its setup 15.7 ps and moves the high end
+from +25.5 to +9.8 ps; at the low end, taking rising and falling arcs apart
+gains 7.7 ps, which is the difference of the low ends after the load. The
+released windows were therefore optimistic at their high end (section 12).
+
+12 Known Limitations
 ====================
 
 The items below stand open at hand-off. None of them is a sign-off miss of
@@ -503,26 +660,28 @@ the core.
 ==================================  ==========================================================
 Item                                Figure and cause
 ==================================  ==========================================================
-Chip pins in a full mesh            The 121 chip pins sit on the south edge (section 2.3).
-                                    In a mesh of abutted rows they face the north edge of the
-                                    core below, where the abstract obstructs every layer, so
-                                    the chip can reach them only on the south row of cores
-                                    unless it leaves a channel between rows, which the
-                                    abutted north-south links do not allow.
-Abstract obstructions               The abstract obstructs M1 to M9 over the whole outline,
-                                    the keep-out included, and 0.023 um beyond the north and
-                                    south edges. The chip must open the keep-out on M1 to M7
-                                    to place its monitor, and accept the overlap of the
-                                    obstructions of abutted cores. In a full mesh the keep-out
-                                    is closed on all four sides, so the monitor's signals
-                                    need a path that the abstract does not offer.
+Chip pins in a full mesh            The 121 chip pins sit on the south edge (section 2.3),
+                                    so the cores cannot abut on all four sides: the
+                                    supported arrangement leaves a channel of 5.4 to 10.8 um
+                                    under every row (section 11), and the north-south links
+                                    cross it as M7 wires. Full abutment needs a derivative
+                                    with feedthroughs.
+Abstract obstructions               M1 to M7 are obstructed over the whole core but for the
+                                    keep-out and the pin access cuts, at the least width of
+                                    each layer, so no chip wire may cross a core below M8
+                                    (Acrylic-NC Core Specification, section 6.1). The
+                                    shapes that hang past the north and south edges (up to
+                                    0.023 um) meet the channel (section 11.3).
 SRAM layouts                        The kit's SRAM macros have an abstract and a typical
                                     timing view only. They stand as empty cells in
                                     nc_core.gds, and the chip must bring their layouts.
-Link margins                        25.5 ps of setup at SS with derates on the east-west links
-                                    and 26.7 ps on the north-south links (section 4.2), which
-                                    bound the skew that the chip's clock tree may leave between
-                                    neighbouring cores.
+Link margins                        On the trial's parasitics the windows of neighbour
+                                    clock offset are -40.7 to +9.8 ps east-west and -0.2 to
+                                    +33.4 ps north-south across 5.4 um (section 11.4). The
+                                    released east-west window of section 4.2 (-32.4 to
+                                    +25.5 ps) was optimistic at its high end by 15.7 ps, and
+                                    rows in phase leave no margin north-south: the chip's
+                                    tree must offset the rows.
 Memory write cut by a core reset    A memory write that rst_n cuts before its memory has served
                                     it is acknowledged and not stored, and one served in the
                                     last cycles before the reset may or may not be stored
