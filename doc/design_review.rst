@@ -139,3 +139,85 @@ converter keeps each parity's 256 output values in flip-flops, which costs
 4,096 flip-flops in the hub but makes every pending output available in every
 cycle, so the drain rate no longer depends on the somatic unit's use of the
 state SRAMs. The state record then needs no pending output fields.
+
+4 Abstract and Array
+====================
+
+Release 1.2 writes the core's abstract to a plan and adds a trial of the
+chip's 8 x 8 array, without changing the layout. The plan was reviewed
+against the requirements, the plan and the released integration notes, pin
+order and specification (A1 to A5). The findings are listed in this table.
+
+=====  ========  ===========================================  ===========================================  =============================
+ID     Severity  Failing case                                 Fix or reason for none                       Covered by
+=====  ========  ===========================================  ===========================================  =============================
+A1     high      An abstract obstructed only over used        M1 to M7 solid over the core except the      abstract check, and its hole
+                 metal lets chip wires cross the core beside  keep-out and an access cut at each signal    and stray-opening inputs;
+                 its link and fast-corner hold paths, in      pin. The check takes the SRAMs from their    array_trial_1 (no chip wire
+                 coupling that no core SPEF holds. The SRAMs  LEF                                          over a core)
+                 are empty cells in the GDS, so a check
+                 built on it sees their area as free
+A2     high      The VSS rails centred on the north and       The abstract gives the true extent, the      abstract check, and its
+                 south edges hang 0.009 um past the outline.  check compares every layer unclipped, and    clipped input; array_trial_1
+                 A check of no shape outside the outline      the channel is a multiple of 5.4 um          (router markers at the
+                 fails or passes only by clipping, and a                                                   channel edges)
+                 channel of an odd row count puts VDD
+                 against VSS
+A3     high      A channel between rows removes the north-    The channel is bounded above by the north-   array_trial_1 (link timing
+                 south abutment that the links and the        south window, from the link output arcs and  at SS and FF, pair check);
+                 array check assume, and its M7 wire takes    the M7 wire. East-west pairs are checked by  two-core abutment check
+                 its delay out of the north-south window      abutment, north-south pairs by their routed
+                                                              wire. The integration notes state the
+                                                              departure from abutment
+A4     medium    The release 1.1 layout can't be shown the    Layout files equal by digest, and the GDS    release 1.2 record (layout
+                 same byte for byte when a file carries a     by its records without dates. The            comparison)
+                 date, and the specification said that the    specification says what nc_core_eco1
+                 ECO level holds the core to the released     freezes from the DEF
+                 abstract
+A5     medium    Supply shapes made obstructions change the   The supply shapes that reach the edges stay  make handoff and eco1-checks
+                 pin order, so make handoff fails             supply pins                                  (pin order from the LEF)
+=====  ========  ===========================================  ===========================================  =============================
+
+4.1 Integration Review
+----------------------
+
+The integration notes and the hand-off of a development build of commit
+1fd65c2 were read by one reviewer with no part in the work, with only the
+requirements beside them, who placed the 8 x 8 array on paper and checked
+the LEF with small scripts. The pins, their partners across each edge, the
+pin order, the outline against the strap pitch, the open keep-out, the access
+cuts, the hanging shapes and the arithmetic of section 11 of the integration
+notes were found to hold. The findings are listed in this table. None was
+fixed in release 1.2 but R8; the others stay open.
+
+=====  ========  ==============================================  ==============================================
+ID     Severity  Failing case                                    Fix or reason for none
+=====  ========  ==============================================  ==============================================
+R1     high      Row and column clock offsets of about 17 and    Open. The trial timed only the links; tick and
+                 15 ps add up to about 224 ps across the array,  rst_n under the chip's tree are to be timed
+                 while tick and rst_n must reach every core on   with a per-core clk target
+                 one edge, and no per-core clk target is given
+R2     medium    The north-south low end moves from -26.7 to     Open. Section 4.2 points to section 11.4 for
+                 -0.2 ps and only 4 ps of it is explained, and   the windows to hold; the cause of the north-
+                 4.2 still gives the released margins            south shift is not yet given
+R3     medium    The chip's share of static IR drop is not       Open. The chip's allowance to the M9 straps is
+                 given                                           to be stated
+R4     medium    The notes do not say that the chip bridges      Open. The trial draws M9 across every channel
+                 each channel with M9 at the straps' offsets     (flow/array/README.rst, section 4), which the
+                                                                 notes are to state
+R5     medium    A flit routed off the array uses up the         Open. Routes off the array are to be forbidden
+                 credits of an edge output whose credit input    in the interface, or a credit tie given
+                 is tied low
+R6     medium    The monitor's pins are not tabulated (four      Open. A table of monitor pins is to be added
+                 pins, two outputs counted per core)
+R7     medium    A link pin's capacitance in the views may       Open. Not checked in this release
+                 leave out the core's wire behind the pin
+R8     medium    The reviewed hand-off came from a development   Fixed. The release hand-off was collected from
+                 build with uncommitted changes                  the release run of commit 1fd65c2
+R9     low       The channel's track count includes M8 and the   Open. Without them about 346 tracks remain for
+                 rail tracks of M2                               217 nets, so the bound holds
+R10    low       No boundary constraints suit chip timing on     Open
+                 the Liberty views
+R11    low       Windows and the channel range are given in      Open
+                 several sections
+=====  ========  ==============================================  ==============================================

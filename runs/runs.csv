@@ -24,3 +24,4 @@ release_1_1,tile,signoff,20.3,0.0,9.7,0,0,2399.6,2026-12-22,ff7d084
 release_1_1,core,signoff,24.4,0.0,11.1,1,0,13285.3,2026-12-22,ff7d084
 release_1_1,core_eco1,signoff,24.4,0.0,11.1,0,0,13285.7,2026-12-22,ff7d084
 array_trial_1,array,route,,,108.9,0,0,,2026-12-22,1fd65c2
+release_1_2,core_eco1,signoff,24.4,0.0,11.1,0,0,13285.7,2026-12-22,1fd65c2
