@@ -304,8 +304,15 @@ $(1)-links: $$($(2)_DIR)/$$(LINK_STAGE).odb
 # Placed layout with the link registers marked (core)
 $(1)-links-picture: $$($(2)_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen $$($(2)_ENV) INPUT_DEF=$$< PICTURE=$$($(2)_DIR)/placed_links.png \
-	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/$(1)/picture_links.tcl > $$($(2)_DIR)/picture_links.log 2>&1
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/picture_placed.tcl > $$($(2)_DIR)/picture_links.log 2>&1
 	python3 flow/$(1)/mark_links.py --def $$< --picture $$($(2)_DIR)/placed_links.png --out $$($(2)_DIR)/placed_links.png
+
+# Layout before routing with the spare clusters and the decap marked
+$(1)-spares-picture: $$($(2)_DIR)/cts.def
+	QT_QPA_PLATFORM=offscreen $$($(2)_ENV) INPUT_DEF=$$< PICTURE=$$($(2)_DIR)/cts_spares.png \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/picture_placed.tcl > $$($(2)_DIR)/picture_spares.log 2>&1
+	python3 flow/common/mark_spares.py --def $$< $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	  --picture $$($(2)_DIR)/cts_spares.png --out $$($(2)_DIR)/cts_spares.png
 
 # Constraints and taps before routing
 $(1)-early: $$($(2)_DIR)/placed.def

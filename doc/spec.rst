@@ -466,7 +466,9 @@ chain without a lockup latch. Every core chain ends in a lockup latch on clk
 next core holds for half a shift period against the neighbour clock offset.
 The latch adds no shift cycle, since the next core takes scan_out at its
 rising edge. Scan ports stand in the RTL of both levels, tied off until the
-flow stitches them.
+flow stitches them. The spare flip-flops of section 11.1 are on the chains
+with their data inputs tied low, so they shift like any other flip-flop and
+capture 0.
 
 9 Verification
 ==============
@@ -494,3 +496,82 @@ The change is now part of the sources, and the core is built from one RTL
 with release 1.1's function. The reset window run of the core bench covers
 it. Releases 1.1 and 1.2, whose flow applied the change as a patch and an ECO
 stage on the release 1.0 database, stay buildable from commit 1fd65c2.
+
+11 Spare Cells and Decoupling
+=============================
+
+11.1 Spare Cells
+----------------
+
+Both levels carry spare cells, so that a fault found after tape-out can be
+mended by a change of metal and vias alone. The mix is generic and was
+chosen before any fix was known. It is sized for the changes that the core
+should reach by metal: a few tens of gates and a few flip-flops within a
+short wire of any logic cell, such as a changed state decode, an enable held
+through a reset, or a register added to a control path. Spares are placed
+in clusters of 15 cells, whose contents are given in this table.
+
+=======  =========================  =====  =====================================
+Kind     Cell (RVT)                 Count  Use
+=======  =========================  =====  =====================================
+nand2    NAND2x1_ASAP7_75t_R        2      any two-input function, with an
+                                           inverter
+nor2     NOR2x1_ASAP7_75t_R         2
+inv      INVx1_ASAP7_75t_R          2      inversion, and the select of a mux
+buf      BUFx2_ASAP7_75t_R          1      a repeater or a delay on a changed
+                                           net
+aoi21    AOI21x1_ASAP7_75t_R        1      an enable or a hold term
+oai21    OAI21x1_ASAP7_75t_R        1
+xor2     XOR2x1_ASAP7_75t_R         1      a compare or a toggle
+ao22     AO22x1_ASAP7_75t_R         1      a two-input mux with an inverter,
+                                           since the kit has no mux cell
+sdff     SDFHx1_ASAP7_75t_R         2      a new register, already scanned
+tielo    TIELOx1_ASAP7_75t_R        1      the tie of every spare input
+tiehi    TIEHIx1_ASAP7_75t_R        1      a constant 1 for a change
+=======  =========================  =====  =====================================
+
+The spares are RVT, as are the design's flip-flops. They idle for the life of
+the part, so they take the flavour with the least leakage, and they do not
+count toward the SLVT share of section 7.5. A spare that a change uses is
+seldom on a critical path, and where it is, the cluster's BUFx2 or a
+resized neighbour can help.
+
+Clusters stand on a square grid, every 22 um in the top and every 12 um in
+the tile, where the logic is denser and a change of a lane must stay inside
+the tile's rows. A grid point that falls on a macro, a tile, the keep-out,
+within 1 um of a link register region or within 3 um of the core's edge moves
+to the nearest free spot within half a pitch. A point with no such spot is
+dropped. The resulting counts are given in this table.
+
+======  =====  =========  ========  ==================  ===========================
+Level   Pitch  Clusters   Cells     Share of the        Largest distance from a
+                                    level's cells       logic cell to a cluster
+======  =====  =========  ========  ==================  ===========================
+Tile    12 um  18         270       1.9%                18 um
+Top     22 um  122        1,830     1.8%                33 um
+======  =====  =========  ========  ==================  ===========================
+
+The distance is measured along the axes, as a wire runs, from the origin of
+every logic cell to that of the nearest cluster holding each kind. On a full
+grid it is at most one pitch. A moved point may leave up to half a pitch
+more, so the limit is 1.5 pitches. A 33 um wire on M2 and M3 adds about
+10 ps at SS to a spare's own delay, which a change on a control path can
+afford.
+
+Every input of a combinational spare is on its cluster's tie-low net, and
+its output is open. Each spare flip-flop has its data input on the tie-low
+net, its clock on clk and its scan enable on scan_en, and the scan stitch
+puts it on a chain like any other flip-flop (section 8). Its clock pin is a
+sink of the clock tree, so it counts in the tree's insertion and skew, and
+a change that uses it needs no new clock branch. The combinational spares,
+the tie cells and the tie nets are kept from repair, and every spare is
+fixed in place once legal. The flip-flops are not kept from repair, since
+the tree builder must drive them.
+
+Clusters are made after the first global placement and before the scan
+stitch. The spares count among each level's cells in every report, beside
+the logic, and the spare report (Acrylic-NC Project Checks) gives their
+counts by region and the largest distance for each kind.
+
+11.2 Decoupling
+---------------

@@ -152,6 +152,9 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
+# Decap in the free sites, before routing
+source flow/common/decap.tcl
+
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------

@@ -16,8 +16,24 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set density 0.75
 
-# First placement, for the scan order
+# First placement, for the spares and the scan order
 global_placement -density $density
+
+# Spare clusters every 22 um, clear of the link register regions by a
+# micron, so the links' designed placement stays as it was
+set spare_pitch 22.0
+set spare_clear {}
+foreach region [[ord::get_db_block] getRegions] {
+  if {![string match link_* [$region getName]]} {
+    continue
+  }
+  foreach box [$region getBoundaries] {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lappend spare_clear [list [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box yMin] / double($dbu) - 1.0}] \
+                              [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMax] / double($dbu) + 1.0}]]
+  }
+}
+source flow/common/spares.tcl
 source flow/core/scan_stitch.tcl
 
 # The lockup latch is new, so its exceptions are read again
@@ -100,6 +116,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set cells 0
 set slvt  0
+set spares 0
 set area  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -108,6 +125,9 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt
@@ -118,6 +138,7 @@ set summary [open $reports/place_summary.txt w]
 puts $summary [format "wns_ps      %.1f" [sta::worst_slack -max]]
 puts $summary [format "tns_ps      %.1f" [sta::total_negative_slack -max]]
 puts $summary [format "cells       %d" $cells]
+puts $summary [format "spare_cells %d" $spares]
 puts $summary [format "slvt_cells  %d" $slvt]
 puts $summary [format "slvt_share  %.3f" [expr {double($slvt) / $cells}]]
 puts $summary [format "area_um2    %.1f" $area]

@@ -63,15 +63,22 @@ global_route -start_incremental
 set setup_margin 8
 set hold_margin  5
 
-# Hold repair pads the link inputs with RVT buffers, which setup repair does
-# not touch. On inputs short of the setup margin they become SLVT buffers of
+# Hold repair pads the link ports with RVT buffers, which setup repair does
+# not touch. On ports short of the setup margin they become SLVT buffers of
 # the same footprint, so no wire moves, and hold is repaired again below.
+# Both directions are swapped: with the spare flip-flops among its sinks the
+# tree reached some output registers later, and the hold cells that the
+# route stage put behind them cost the output share 45 ps at SS.
 set swapped 0
-foreach port [all_inputs] {
+foreach port [concat [all_inputs] [all_outputs]] {
   if {![string match mesh_* [get_full_name $port]]} {
     continue
   }
-  set path [find_timing_paths -from $port -path_delay max -corner $::env(CORNER)]
+  if {[get_property $port direction] eq "input"} {
+    set path [find_timing_paths -from $port -path_delay max -corner $::env(CORNER)]
+  } else {
+    set path [find_timing_paths -to $port -path_delay max -corner $::env(CORNER)]
+  }
   if {$path eq "" || [get_property $path slack] >= $setup_margin} {
     continue
   }
@@ -89,7 +96,7 @@ foreach port [all_inputs] {
     }
   }
 }
-puts "postroute: $swapped hold cells on link inputs made SLVT"
+puts "postroute: $swapped hold cells on link ports made SLVT"
 
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only

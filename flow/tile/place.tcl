@@ -6,9 +6,14 @@ source flow/common/read.tcl
 run_hook place
 set_routing_layers -signal M2-M5 -clock M4-M5
 
-# First placement, for the scan order
+# First placement, for the spares and the scan order
 set density 0.80
 global_placement -density $density
+
+# Spare clusters every 12 um
+set spare_pitch 12.0
+set spare_clear {}
+source flow/common/spares.tcl
 source flow/common/scan_stitch.tcl
 
 # Timing-driven placement with the chains in
@@ -48,6 +53,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set cells 0
 set slvt  0
+set spares 0
 set area  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -56,6 +62,9 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt
@@ -66,6 +75,7 @@ set summary [open $reports/place_summary.txt w]
 puts $summary [format "wns_ps      %.1f" [sta::worst_slack -max]]
 puts $summary [format "tns_ps      %.1f" [sta::total_negative_slack -max]]
 puts $summary [format "cells       %d" $cells]
+puts $summary [format "spare_cells %d" $spares]
 puts $summary [format "slvt_cells  %d" $slvt]
 puts $summary [format "slvt_share  %.3f" [expr {double($slvt) / $cells}]]
 puts $summary [format "area_um2    %.1f" $area]

@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
-# picture_links.tcl    Placed core for the link register picture
+# picture_placed.tcl    Placed cells without wires, for marked pictures
 # ---------------------------------------------------------------------------
 # Runs under openroad with QT_QPA_PLATFORM=offscreen. INPUT_DEF and PICTURE
-# name the files. flow/core/mark_links.py then marks the link registers,
+# name the files. A marking script then draws the cells of interest on it,
 # since the offscreen picture draws no selection.
 
 read_lef $::env(TECH_LEF)
