@@ -423,13 +423,16 @@ insertions take the 5% derate (38.1 ps at SS and 23.2 ps at FF with the
 insertions of the release 1.2 views). That derate is already inside the two
 shares. An input's own check hangs its input delay on the mean register's
 clock pin and times that pin late against the capture register early, over
-both whole paths and with no credit for what they share, and an output's own
-check times the launch register late against the mean register early, with
-credit only for the path that the two share. The two shares together
-therefore exceed what a pair of cores needs by the late and early derates
-of the mean register's clock path outside its part shared with the output
-register, at each corner, and the inequalities need no further term. The reports that show this are
-quoted in run core_links_1 (section 4). The two inequalities are these.
+both whole paths and with no credit for what they share. An output's own
+check, as sign-off reads it, times the mean register's clock pin on the side
+of the launch register, late for setup and early for hold, so the derate of
+that pin's clock path cancels there. The input's check therefore carries the
+derate of the clock tree between two cores, the two shares together equal
+what a pair of cores needs, and the inequalities need no further term. The
+layout flow reads an output as if the mean register captured it, early and
+with credit, which is about 35 ps slower at SS (run core_links_4). The
+reports of the input side are quoted in run core_links_1 (section 4). The
+two inequalities are these.
 
 =====  ===============================================  ============================
 Check  Terms                                            Result
