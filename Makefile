@@ -817,3 +817,78 @@ handoff:
 
 pin-order:
 	python3 scripts/pin_order.py --lef $(HANDOFF_LEF) --out doc/pin_order.rst
+
+# ---------------------------------------------------------------------------
+# ECO 2: memory writes held through rst_n
+# ---------------------------------------------------------------------------
+# Release 2.1 keeps the RTL and bench of release 2.0, and ECO 2 is then made
+# on its finished layout with spare cells only. The RTL, model, generator and
+# bench change is a patch that is applied to a copy of the sources in the
+# build folder. eco2-reset-window runs the patched reset window run twice:
+# on the patched RTL, which must pass, and on the release RTL, which must
+# fail at exactly the points that ECO2_MISSES lists.
+
+ECO2_DIR     := $(BUILD)/nc_core_eco2
+ECO2_SRC     := $(ECO2_DIR)/src
+ECO2_PATCH   := eco/nc_core_eco2.patch
+ECO2_MISSES  ?= eco/nc_core_eco2_misses.txt
+ECO2_COPIED  := rtl tb tests model
+ECO2_RTL     := $(addprefix $(ECO2_SRC)/,$(CORE_RTL))
+ECO2_WINDOW  := $(ECO2_DIR)/reset_window
+
+# Patched copy of the sources, with a digest of every file in it. The
+# patched cases must be those that the patched generator writes.
+$(ECO2_DIR)/src.sha256: $(ECO2_PATCH) $(shell find $(ECO2_COPIED) -type f -not -path '*/__pycache__/*' | sort) FORCE
+	$(call stamp,$(ECO2_COPIED))
+
+$(ECO2_DIR)/src.digest: $(ECO2_DIR)/src.sha256
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r $(ECO2_COPIED) $(ECO2_SRC)/
+	find $(ECO2_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	patch -p1 -d $(ECO2_SRC) --forward --batch --no-backup-if-mismatch < $(ECO2_PATCH) > $(ECO2_DIR)/patch.log \
+	  || { cat $(ECO2_DIR)/patch.log; echo "eco2-src: FAIL: $(ECO2_PATCH) does not apply"; exit 1; }
+	! grep -q "fuzz" $(ECO2_DIR)/patch.log \
+	  || { cat $(ECO2_DIR)/patch.log; echo "eco2-src: FAIL: $(ECO2_PATCH) applies only with fuzz"; exit 1; }
+	cd $(ECO2_SRC) && python3 tests/gen_cases.py --check
+	cd $(ECO2_SRC) && find . -type f -not -path '*/__pycache__/*' | sort | xargs sha256sum > $(abspath $@)
+
+# $(call eco2_window,RTL_FILES,NAME): the patched reset window run on the
+# given RTL, its log in ECO2_WINDOW/NAME.log and the simulator's exit code
+# in NAME.status
+ECO2_BENCH   = $(wildcard $(ECO2_SRC)/tb/memories/*.v) $(ECO2_SRC)/tb/cells/icg_model.v \
+               $(addprefix $(ECO2_SRC)/tb/,nc_link_sender.sv nc_link_receiver.sv nc_reg_master.sv nc_core_tb.sv)
+eco2_window  = status=0; timeout 1200 $(call RESET_SIMULATOR,$(1) $(ECO2_BENCH) +test=reset_window \
+               +cfg_period_ns=5.0 +cases=$(ECO2_SRC)/tests/cases,nc_core_tb) > $(ECO2_WINDOW)/$(2).log 2>&1 \
+               || status=$$?; echo $$status > $(ECO2_WINDOW)/$(2).status
+
+.PHONY: eco2-src eco2-reset-window
+eco2-src: $(ECO2_DIR)/src.digest
+
+eco2-reset-window: $(ECO2_DIR)/src.digest
+	@test -s $(ECO2_MISSES) || { echo "eco2-reset-window: FAIL: $(ECO2_MISSES) is missing or empty"; exit 1; }
+	rm -rf $(ECO2_WINDOW) && mkdir -p $(ECO2_WINDOW)
+	$(call eco2_window,$(ECO2_RTL),patched)
+	$(call eco2_window,$(CORE_RTL),release)
+	@status=0; \
+	if [ "$$(cat $(ECO2_WINDOW)/patched.status)" = 0 ] && grep -qx "BENCH PASS" $(ECO2_WINDOW)/patched.log; then \
+	  echo "eco2-reset-window: patched RTL passes, $$(grep '^reset window:' $(ECO2_WINDOW)/patched.log)"; \
+	else \
+	  grep "^BENCH FAIL" $(ECO2_WINDOW)/patched.log | head -20; \
+	  echo "eco2-reset-window: FAIL: the patched RTL fails, simulator exit $$(cat $(ECO2_WINDOW)/patched.status)"; status=1; \
+	fi; \
+	grep -o "^BENCH FAIL reset window point [0-9]*" $(ECO2_WINDOW)/release.log | awk '{print $$6}' | sort -nu \
+	  > $(ECO2_WINDOW)/release_points.txt; \
+	grep -E "^[0-9]+ " $(ECO2_MISSES) | awk '{print $$1}' | sort -nu > $(ECO2_WINDOW)/expected_points.txt; \
+	if [ "$$(cat $(ECO2_WINDOW)/release.status)" = 0 ] || ! grep -q "^BENCH FAIL [0-9]* reset window checks failed" $(ECO2_WINDOW)/release.log; then \
+	  tail -5 $(ECO2_WINDOW)/release.log; \
+	  echo "eco2-reset-window: FAIL: the release RTL did not end with failed reset window points"; status=1; \
+	elif grep "^BENCH FAIL" $(ECO2_WINDOW)/release.log | grep -v "reset window point\|reset window checks failed"; then \
+	  echo "eco2-reset-window: FAIL: the release RTL fails more than reset window points"; status=1; \
+	elif ! diff $(ECO2_WINDOW)/expected_points.txt $(ECO2_WINDOW)/release_points.txt > $(ECO2_WINDOW)/points.diff; then \
+	  sed 's/^</expected but passed:/; s/^>/failed but not expected:/' $(ECO2_WINDOW)/points.diff | grep ":"; \
+	  echo "eco2-reset-window: FAIL: the release RTL fails other points than $(ECO2_MISSES)"; status=1; \
+	else \
+	  echo "eco2-reset-window: release RTL fails exactly points $$(paste -sd' ' $(ECO2_WINDOW)/release_points.txt)"; \
+	fi; \
+	exit $$status

@@ -308,14 +308,23 @@ at edge k of its clock resets its domain at edges k + 2 to m + 1, where m is
 the first edge that samples the pin high again. A low pulse must therefore
 last at least one period of its clock to be seen.
 
+This section gives the outcome of release 2.2, which contains ECO 2. Release
+2.1 keeps the outcome of release 2.0, which differs for memory writes only
+and is given at the end of the section.
+
 The core domain treats a request that it has dispatched (edge 4 of section
 4.1) as taken. rst_n never executes a taken request again. The core keeps its
 acknowledge and busy through the reset while the request level is high, and
 raises the acknowledge of a taken request that has not yet been acknowledged,
-so the master sees exactly one acknowledge. A request that the core has not
-dispatched when the reset first acts has had no effect, and it is executed
-once after the reset ends. No request is accepted while the core domain is in
-reset.
+so the master sees exactly one acknowledge. A taken route write or wide-word
+commit (sub-word 3 of a weight word, sub-word 7 of a state word) is held
+through the reset. The core passes it to its memory as if there were no
+reset, keeps busy until the memory's done returns, during the reset or after
+it, and raises the acknowledge only then. No later request can therefore
+reach the memory before the held write is stored. A request that the core
+has not dispatched when the reset first acts has had no effect, and it is
+executed once after the reset ends. No request is accepted while the core
+domain is in reset.
 
 The outcome of an rst_n pulse at each point of an access is given in this
 table, by the clk edge r = k + 2 at which the reset first acts.
@@ -327,11 +336,16 @@ r = 4 or earlier                Not taken. Executed once after the reset        
 (edge 3 is accepted but not     ends.                                           read data of that execution
 yet dispatched)
 r = 5 (register access), or     Taken, with no effect. A COMMAND clear leaves   One reg_ack, which may come while
-r of 5 or later while a         the memories partly cleared. A memory write     rst_n is still low. A memory read
-COMMAND clear or a memory       that its memory served in the cycles just       returns its word if the word reached
-access is under way             before r may or may not be stored, and one      the register port before edge r, and
-                                that waits behind events or behind the          0 otherwise.
-                                somatic phase at r is never stored.
+r of 5 or later while a         the memories partly cleared.                    rst_n is still low. A memory read
+COMMAND clear or a memory                                                       returns its word if the word reached
+read is under way                                                               the register port before edge r, and
+                                                                                0 otherwise.
+r of 5 or later while a route   Taken, and stored exactly once, before or       One reg_ack once the memory has
+write or a wide-word commit     after the reset                                 stored the write, which may come
+is under way                                                                    while rst_n is still low
+r of 5 or later while a bank    Taken. The reset clears the word with its       One reg_ack, which may come while
+write or a lower sub-word       bank or staging register, whether or not its    rst_n is still low
+write is under way              memory served it before edge r.
 r = 6 or later (register        Took effect once, before the reset              One reg_ack, with the read data of
 access), or after the core                                                      that execution
 raised its acknowledge
@@ -341,14 +355,16 @@ reg_req falls
 
 The reset then clears what it clears (section 7), so a CTRL write taken
 before the reset leaves CTRL at 0 whether or not it took effect. A memory
-write stored before the reset stays in the SRAM. A taken commit of a wide
-word never sets STATUS.staging_error, because it is not executed again. A
-commit that is executed after the reset, because the reset acted at edge 4 or
-earlier, finds the staging register cleared by the reset, so it is refused
-and sets STATUS.staging_error as section 4.4 gives. A write that the reset
-leaves unstored is not retried, because its staging register and held data
-are cleared with the core domain. Software that resets a core during an
-access therefore writes that word again.
+write stored before the reset stays in the SRAM. A bank word written before
+the reset reads 0 after it, and the sub-words staged before the reset are
+cleared, so a commit taken after the reset is refused and sets
+STATUS.staging_error as section 4.4 gives. This includes a commit that is
+executed after the reset because the reset acted at edge 4 or earlier. A
+taken commit keeps the sub-words that it commits and never sets
+STATUS.staging_error, unless its staging register was incomplete before the
+reset. It is then refused, and STATUS.staging_error is set only if the
+refusal falls after the reset. Software that resets a core during an access
+therefore writes bank words and staged sub-words again.
 
 The cfg_clk side and the master share cfg_rst_n. The master abandons its
 request when cfg_rst_n is asserted and drops reg_req while cfg_rst_n is low,
@@ -362,11 +378,21 @@ without an acknowledge, and one that it had not forwarded is dropped.
 
 With both resets asserted together, the master's request is abandoned as
 under cfg_rst_n alone. A request that the core had taken before rst_n acted
-has been executed at most once. One that it had not taken is executed once,
-without an acknowledge, if the cfg_clk side's request level has not been
-cleared by the last edge at which rst_n acts (edge m + 1), and dropped
-otherwise. Both resets held low for at least four cfg_clk edges, as at
-power-up (section 7), always drop it.
+has been executed at most once. The hold of a route write or commit ends when
+the request level falls, and the write is then stored only if its memory had
+already served it. One that the core had not taken is executed once, without
+an acknowledge, if the cfg_clk side's request level has not been cleared by
+the last edge at which rst_n acts (edge m + 1), and dropped otherwise. Both
+resets held low for at least four cfg_clk edges, as at power-up (section 7),
+always drop it.
+
+Release 2.1 does not hold a memory write. A route write or wide-word commit
+taken at r of 5 or later is acknowledged like a memory read. A write that its
+memory served in the cycles just before r may or may not be stored, and one
+that waits behind events or behind the somatic phase at r is never stored,
+because the reset clears the held request, the staging register and the
+memories' pending state. Software that resets a release 2.1 core during a
+memory write therefore writes that word again.
 
 5 Neuron Model
 ==============
