@@ -309,7 +309,7 @@ $(1)-links-picture: $$($(2)_DIR)/placed.def
 
 # Layout before routing with the spare clusters and the decap marked
 $(1)-spares-picture: $$($(2)_DIR)/cts.def
-	QT_QPA_PLATFORM=offscreen $$($(2)_ENV) INPUT_DEF=$$< PICTURE=$$($(2)_DIR)/cts_spares.png \
+	QT_QPA_PLATFORM=offscreen $$($(2)_ENV) INPUT_DEF=$$< PICTURE=$$($(2)_DIR)/cts_spares.png PICTURE_RESOLUTION=$$($(3)_PICTURE_RESOLUTION) \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/common/picture_placed.tcl > $$($(2)_DIR)/picture_spares.log 2>&1
 	python3 flow/common/mark_spares.py --def $$< $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
 	  --picture $$($(2)_DIR)/cts_spares.png --out $$($(2)_DIR)/cts_spares.png
@@ -329,6 +329,10 @@ endef
 # The core is repaired once more on its extracted wires before the fill
 TILE_ROUTED := routed
 CORE_ROUTED := postroute
+
+# Microns a pixel of the marked pictures
+TILE_PICTURE_RESOLUTION := 0.08
+CORE_PICTURE_RESOLUTION := 0.25
 
 $(eval $(call level_rules,tile,nc_tile,TILE))
 $(eval $(call level_rules,core,nc_core,CORE))

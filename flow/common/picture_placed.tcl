@@ -11,7 +11,12 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(INPUT_DEF)
 
-save_image -resolution 0.25 \
+# Microns a pixel: the core fits 0.25, the tile needs a finer grain
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \
