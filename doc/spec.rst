@@ -541,25 +541,28 @@ resized neighbour can help.
 
 Clusters stand on a square grid, every 22 um in the top and every 12 um in
 the tile, where the logic is denser and a change of a lane must stay inside
-the tile's rows. A grid point that falls on a macro, a tile, the keep-out,
-within 1 um of a link register region or within 3 um of the core's edge moves
-to the nearest free spot within half a pitch. A point with no such spot is
-dropped. The resulting counts are given in this table.
+the tile's rows. A grid point whose footprint (4.4 x 1.4 um) falls on a
+macro, a tile, the keep-out, a tap cell, another cluster, within 1 um of a
+link register region or within 3 um of the core's edge moves to the nearest
+free spot within half a pitch. A point with no such spot is dropped. Each
+cluster is packed on whole sites of the rows in its footprint and fixed
+there before the other cells are legalized around it, so its cells stay
+together. The resulting counts are given in this table.
 
 ======  =====  =========  ========  ==================  ===========================
 Level   Pitch  Clusters   Cells     Share of the        Largest distance from a
                                     level's cells       logic cell to a cluster
 ======  =====  =========  ========  ==================  ===========================
-Tile    12 um  18         270       1.9%                18 um
-Top     22 um  122        1,830     1.8%                33 um
+Tile    12 um  18         270       1.8%                24 um
+Top     22 um  120        1,800     1.8%                44 um
 ======  =====  =========  ========  ==================  ===========================
 
 The distance is measured along the axes, as a wire runs, from the origin of
-every logic cell to that of the nearest cluster holding each kind. On a full
-grid it is at most one pitch. A moved point may leave up to half a pitch
-more, so the limit is 1.5 pitches. A 33 um wire on M2 and M3 adds about
-10 ps at SS to a spare's own delay, which a change on a control path can
-afford.
+every logic cell to that of the nearest spare of each kind. On a full grid
+it is at most one pitch. Where a point was dropped, its cells are served
+by a neighbouring cluster, up to a pitch further, so the limit is two
+pitches. A 44 um wire on M2 and M3 adds about 15 ps at SS
+to a spare's own delay, which a change on a control path can afford.
 
 Every input of a combinational spare is on its cluster's tie-low net, and
 its output is open. Each spare flip-flop has its data input on the tie-low

@@ -24,7 +24,7 @@ route stage's global route report, and only then routed.
 The core's attempts are given in this table. The tile closed at its first
 attempt with a 12 um grid: 18 clusters of 270 cells, 3,183 decap cells on
 32,118 of its 58,659 free sites, and flow slack after routing of +8.3 ps at
-SS and +10.7 ps of hold at FF.
+SS and +10.7 ps of hold at FF. Attempts 4 and 5 changed both levels.
 
 =====  ===========================================  ======================  ===============================
 No.    Change                                       Result, SS / FF hold    Failed on
@@ -38,6 +38,14 @@ No.    Change                                       Result, SS / FF hold    Fail
 3      as 2, the postroute stage swaps the RVT      +4.2 / +5.0 ps          none
        hold cells of link outputs short of the
        setup margin to SLVT, as it did for inputs
+4      as 3, the tile keeps 10% of each gap free    +7.8 / +6.4 ps, tile    the spare check: port buffers
+       instead of 30%, and a cluster that the       +12.1 / +11.0 ps        at (30.2, 0.0) 48.8 um from a
+       legalizer scattered over half a pitch is                             spare, over 44 um
+       taken out (4 of 122)
+5      as 4, each cluster packed on whole sites     +3.1 / +7.2 ps, tile    none
+       and fixed before the other cells are         +12.1 / +11.0 ps
+       legalized, its spot clear of taps and of
+       the other clusters
 =====  ===========================================  ======================  ===============================
 
 In attempt 1 the legalizer of the route stage, with the hold buffers in,
@@ -72,37 +80,61 @@ cell on it. Setup repair does not touch hold cells, so the postroute stage
 now swaps the RVT hold cells of link outputs short of its margin to SLVT of
 the same footprint, as it already did for inputs. It swapped 79 cells.
 
+Attempt 4 raised the tile's decap from 3,183 to 3,872 cells, since the
+tile's route stage adds few cells and it has no postroute stage. In the core
+the legalizer had pulled four clusters apart where taps and end caps crowded
+their spots (spare_c012 over 23.2 um, c013, c020 and c088), and taking them
+out left the south-west corner of the south strip without a spare::
+
+    MISS nand2: 48.76 um from port_buffer171 at (30.240, 0.000), over 44 um
+
+In attempt 5 a cluster's spot must also be clear of every fixed cell in the
+rows of its footprint and of the clusters already placed, each cluster is
+packed on whole sites with its rows' orientation, and it is fixed before
+detailed placement, which moves the other cells off it. A second legalization
+after improve_placement was needed, since that step moves tie cells toward
+their loads over two clusters::
+
+    spare_c050_tielo (TIELOx1_ASAP7_75t_R) overlaps spare_c039_ao22_0 (AO22x1_ASAP7_75t_R)
+
 3 Result
 ========
 
 The spare clusters and decap of both levels are given in this table, from the
-flow's logs of attempt 3.
+flow's logs of attempt 5.
 
 ======  =========  ===========  ===========  ============  ================================
 Level   Clusters   Spare cells  Spare flops  Decap cells   Decap sites of the free sites
 ======  =========  ===========  ===========  ============  ================================
-Tile    18         270          36           3,183         32,118 of 58,659 (54.8%)
-Core    122        1,830        244          38,639        550,704 of 972,350 (56.6%),
+Tile    18         270          36           3,858         42,916 of 58,553 (73.3%)
+Core    120        1,800        240          39,645        569,890 of 998,497 (57.1%),
                                                            link register regions left out
 ======  =========  ===========  ===========  ============  ================================
 
-On the 22 um grid 47 of the 169 points found no free spot within half a
-pitch, most of them on SRAMs and tiles. The picture shows clusters in every
-feeder channel, in the hub and in the south strip. The global route of the
-core left one congested cell (clknet_leaf_6_clk, usage 4 of 5 on a vertical
-edge) and no overflow. The flow's slack at each stage of attempt 3 is given
-in this table, beside release 2.0.
+On the 22 um grid 49 of the 169 points found no free spot within half a
+pitch, most of them on SRAMs and tiles. The picture (doc/core_spares.png)
+shows clusters in every feeder channel, in the hub and 17 in the south strip.
+The largest distance from a logic cell to a spare is 37.5 um in the core and
+20.4 um in the tile, against limits of 44 and 24 um (make check-spares). The
+global route of the core left no overflow, and the detailed route no
+marker. The flow's slack at each stage is given in this table, beside
+release 2.0.
 
-==============================  ======================  ======================
-Stage, SS setup / FF hold       Release 2.0             Attempt 3
-==============================  ======================  ======================
-Global route, before repair     -13.2 / -4.3 ps         -16.8 / +0.2 ps
-Global route, after repair      -5.3 / -1.7 ps          +0.3 / +0.9 ps
-Routed                          -7.8 / +7.0 ps          -12.3 / +1.7 ps
-Postroute                       +0.3 / +7.0 ps          +4.2 / +5.0 ps
-==============================  ======================  ======================
+==============================  ======================  ======================  ======================
+Stage, SS setup / FF hold       Release 2.0             Attempt 3               Attempt 5
+==============================  ======================  ======================  ======================
+Global route, before repair     -13.2 / -4.3 ps         -16.8 / +0.2 ps         -87.7 / +2.0 ps
+Global route, after repair      -5.3 / -1.7 ps          +0.3 / +0.9 ps          -15.9 / +6.1 ps
+Routed                          -7.8 / +7.0 ps          -12.3 / +1.7 ps         -2.5 / +7.2 ps
+Postroute                       +0.3 / +7.0 ps          +4.2 / +5.0 ps          +3.1 / +7.2 ps
+==============================  ======================  ======================  ======================
+
+In attempt 5 the worst path after the global route's repair is the shift
+path of scan_out[15], which is timed in the functional mode as well, and the
+link outputs follow at -3.7 ps. The repair of the route and postroute stages
+closed both.
 
 Both netlists prove equal to the RTL in the flow's equivalence check, which
-sets the 3,183 and 38,639 decap cells aside. The spare flip-flops, with D
+sets the decap cells aside. The spare flip-flops, with D
 tied and QN on the scan chain, raise no difference with scan_en held at 0.
 The sign-off runs of this layout are recorded in runs/release_2_1.rst.

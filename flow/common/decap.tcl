@@ -1,16 +1,16 @@
 # ---------------------------------------------------------------------------
 # decap.tcl    Decap cells in the free sites of every window
 # ---------------------------------------------------------------------------
-# Sourced by cts.tcl once the tree is built and repaired. In each gap of a
-# row, decap cells take at most the share 1 - decap_reserve of its sites,
-# from its left end, and the rest stays free for the repairs of the later
-# stages. Each decap takes the threshold flavour of the cell on its left.
+# Sourced by cts.tcl once the tree is built and repaired, which sets
+# decap_reserve. In each gap of a row, decap cells take at most the share
+# 1 - decap_reserve of its sites, from its left end, and the rest stays
+# free for the repairs of the later stages. Each decap takes the threshold
+# flavour of the cell on its left.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-set decap_reserve 0.30
 set decap_sizes {10 6 4 2 1}
 
 # Decap masters by flavour, widest first, with their widths in sites

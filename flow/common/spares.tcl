@@ -59,13 +59,39 @@ foreach box $spare_clear {
 
 lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 
-# Row spans by row index, for a point that must lie on placement rows
+# Row spans, orientation and site width by row index, for a point that must
+# lie on placement rows
 set row_height_um 0
 set row_spans {}
+set row_orients {}
 foreach row [$block getRows] {
   lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
   set row_height_um [expr {$ry1 - $ry0}]
-  dict lappend row_spans [expr {int(round(($ry0 - $core_y0) / $row_height_um))}] [list $rx0 $rx1]
+  set index [expr {int(round(($ry0 - $core_y0) / $row_height_um))}]
+  dict lappend row_spans $index [list $rx0 $rx1]
+  dict set row_orients $index [$row getOrient]
+  set site_width_um [expr {[[$row getSite] getWidth] / double($dbu)}]
+}
+
+# Taps and other cells already fixed, as spans by row index
+set fixed_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+    continue
+  }
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set first [expr {int(round(($y0 - $core_y0) / $row_height_um))}]
+  set last  [expr {int(round(($y1 - $core_y0) / $row_height_um)) - 1}]
+  for {set index $first} {$index <= $last} {incr index} {
+    dict lappend fixed_spans $index [list $x0 $x1]
+  }
+}
+
+proc footprint_rows {y} {
+  global cluster_half_height row_height_um core_y0
+  set first [expr {int(floor(($y - $cluster_half_height - $core_y0) / $row_height_um)) + 1}]
+  set last  [expr {int(floor(($y + $cluster_half_height - $core_y0) / $row_height_um)) - 1}]
+  list $first $last
 }
 
 proc on_row {x y} {
@@ -108,6 +134,21 @@ proc spare_spot_free {x y} {
       }
     }
   }
+
+  # No fixed cell in the rows that the cluster takes
+  global fixed_spans site_width_um
+  lassign [footprint_rows $y] first last
+  for {set index $first} {$index <= $last} {incr index} {
+    if {![dict exists $fixed_spans $index]} {
+      continue
+    }
+    foreach span [dict get $fixed_spans $index] {
+      lassign $span fx0 fx1
+      if {$fx1 > $x0 - $site_width_um && $fx0 < $x1 + $site_width_um} {
+        return 0
+      }
+    }
+  }
   return 1
 }
 
@@ -117,6 +158,8 @@ proc spare_spot_free {x y} {
 # A grid point that falls on a macro, a blockage or a cleared box moves to
 # the nearest free spot within half a pitch, so the narrow channels between
 # macros still get clusters. A point with no free spot in reach is dropped.
+# Each cluster's footprint is blocked for the next, since two points can
+# move to the same spot.
 
 set search_step 0.54
 set points {}
@@ -146,6 +189,8 @@ for {set column 0} {$column < $columns} {incr column} {
       set y [expr {$gy + $dy}]
       if {[spare_spot_free $x $y]} {
         lappend points [list $x $y]
+        lappend blocked [list [expr {$x - $cluster_half_width - $macro_margin}] [expr {$y - $cluster_half_height}] \
+                              [expr {$x + $cluster_half_width + $macro_margin}] [expr {$y + $cluster_half_height}]]
         set found 1
         break
       }
@@ -179,7 +224,7 @@ foreach point $points {
   set high [odb::dbInst_create $block [$db findMaster $tie_high] ${prefix}_tiehi]
   set tie_net [odb::dbNet_create $block ${prefix}_tie]
   [$low findITerm L] connect $tie_net
-  lappend tie_nets $tie_net
+  lappend tie_nets ${prefix}_tie
   set members [list $low $high]
 
   foreach {kind master count} $spare_mix {
@@ -206,38 +251,38 @@ foreach point $points {
     }
   }
 
-  # Packed in rows of about the footprint's width around the point
-  set row_height [expr {[[$low getMaster] getHeight] / double($dbu)}]
-  set left [expr {$x - $cluster_half_width}]
+  # Packed on whole sites in the rows of the footprint, with each row's
+  # orientation, so the cluster is legal as it stands
+  lassign [footprint_rows $y] first last
+  set left [expr {$core_x0 + ceil(($x - $cluster_half_width - $core_x0) / $site_width_um) * $site_width_um}]
   set cursor $left
-  set line 0
+  set index $first
   foreach inst $members {
     set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
     if {$cursor + $width > $x + $cluster_half_width && $cursor > $left} {
       set cursor $left
-      incr line
+      incr index
     }
-    set px [expr {round($cursor * $dbu)}]
-    set py [expr {round(($y - $cluster_half_height + $line * $row_height) * $dbu)}]
-    $inst setLocation $px $py
-    $inst setPlacementStatus PLACED
+    if {$index > $last} {
+      error "spares: $prefix does not fit its footprint"
+    }
+    $inst setOrient [dict get $row_orients $index]
+    $inst setLocation [expr {round($cursor * $dbu)}] [expr {round(($core_y0 + $index * $row_height_um) * $dbu)}]
+    $inst setPlacementStatus FIRM
     set cursor [expr {$cursor + $width}]
   }
   lappend spare_cells $low $high
   incr cluster
 }
 
-# Legal places now, then held there for the rest of the flow
+# The other cells move off the clusters
 detailed_placement
-foreach inst [concat $spare_cells $spare_flops] {
-  $inst setPlacementStatus FIRM
-}
 
 # Repair leaves the combinational spares and their tie nets alone. The
 # flip-flops stay free for the tree builder.
 set_dont_touch [lmap inst $spare_cells {get_cells [$inst getName]}]
 foreach net $tie_nets {
-  set_dont_touch [get_nets [$net getName]]
+  set_dont_touch [get_nets $net]
 }
 
 set spare_count [expr {[llength $spare_cells] + [llength $spare_flops]}]

@@ -152,7 +152,9 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
-# Decap in the free sites, before routing
+# Decap in the free sites, before routing. The route and postroute stages
+# add hold and repair cells, so 30% of each gap stays free for them.
+set decap_reserve 0.30
 source flow/common/decap.tcl
 
 # ---------------------------------------------------------------------------

@@ -99,7 +99,11 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 improve_placement
-check_placement
+
+# improve_placement moves tie cells toward their loads without regard to
+# the held spare clusters, so the rows are legalized once more.
+detailed_placement
+check_placement -verbose
 
 # ---------------------------------------------------------------------------
 # Reports

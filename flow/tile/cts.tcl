@@ -41,7 +41,9 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
-# Decap in the free sites, before routing
+# Decap in the free sites, before routing. The tile has no postroute stage,
+# and its route stage adds few cells, so a tenth of each gap stays free.
+set decap_reserve 0.10
 source flow/common/decap.tcl
 
 # ---------------------------------------------------------------------------
