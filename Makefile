@@ -759,9 +759,10 @@ signoff: tile core array-inputs
 # Hand-off to chip integration
 # ---------------------------------------------------------------------------
 # The routed core of the current build, collected into build/handoff/ with a
-# manifest. Nothing here builds a layout: a file that the build lacks stops
-# the target. The pin order is written again from the LEF and must equal the
-# committed doc/pin_order.rst, which make pin-order renews.
+# manifest and the list of spare cells of both levels. Nothing here builds a
+# layout: a file that the build lacks stops the target. The pin order is
+# written again from the LEF and must equal the committed doc/pin_order.rst,
+# which make pin-order renews.
 
 HANDOFF           := $(BUILD)/handoff
 HANDOFF_CORE      ?= $(BUILD)/nc_core
@@ -799,7 +800,7 @@ HANDOFF_FILES := \
 
 .PHONY: handoff pin-order
 handoff:
-	@missing=0; for entry in $(HANDOFF_FILES) doc/pin_order.rst; do source=$${entry#*:}; \
+	@missing=0; for entry in $(HANDOFF_FILES) doc/pin_order.rst $(HANDOFF_CORE)/final.def $(BUILD)/nc_tile/final.def; do source=$${entry#*:}; \
 	  test -f $$source || { echo "handoff: missing $$source"; missing=1; }; done; \
 	if [ $$missing -ne 0 ]; then echo "handoff: FAIL: the build lacks the files above, and make handoff builds none"; exit 1; fi
 	rm -rf $(HANDOFF)
@@ -810,11 +811,15 @@ handoff:
 	  echo "handoff: make pin-order writes it again, to be committed with the layout"; exit 1; }
 	rm -f $(HANDOFF)/pin_order.diff
 	for entry in $(HANDOFF_FILES); do cp $${entry#*:} $(HANDOFF)/$${entry%%:*}; done
+	python3 scripts/spare_list.py $(HANDOFF_CORE)/final.def --level nc_core --out $(HANDOFF)/nc_core_spares.csv
+	python3 scripts/spare_list.py $(BUILD)/nc_tile/final.def --level nc_tile --out $(HANDOFF)/nc_tile_spares.csv
 	@{ echo "# Acrylic-NC core hand-off, written by make handoff"; \
 	  echo "# run $(HANDOFF_RUN)"; \
 	  echo "# commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . || echo ', with uncommitted changes')"; \
 	  echo "# file, sha256, source"; \
-	  for entry in $(HANDOFF_FILES) "pin_order.rst:scripts/pin_order.py on $(HANDOFF_LEF)"; do \
+	  for entry in $(HANDOFF_FILES) "pin_order.rst:scripts/pin_order.py on $(HANDOFF_LEF)" \
+	    "nc_core_spares.csv:scripts/spare_list.py on $(HANDOFF_CORE)/final.def" \
+	    "nc_tile_spares.csv:scripts/spare_list.py on $(BUILD)/nc_tile/final.def"; do \
 	    printf '%-24s %s  %s\n' "$${entry%%:*}" "$$(sha256sum < $(HANDOFF)/$${entry%%:*} | cut -d' ' -f1)" "$${entry#*:}"; \
 	  done; } > $(HANDOFF)/MANIFEST
 	@echo "handoff: $$(grep -vc '^#' $(HANDOFF)/MANIFEST) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
