@@ -98,6 +98,55 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 puts "postroute: $swapped hold cells on link ports made SLVT"
 
+# An input whose capture register the tree reaches early misses setup behind
+# its full delay chain, while the same early clock adds to its hold. Such an
+# input loses the last buffer of its chain where hold at FF keeps the margin
+# without it, and the net that joins the remaining chain to the register is
+# routed again.
+set trim_pins {}
+set trim_cells {}
+foreach port [all_inputs] {
+  if {![string match mesh_* [get_full_name $port]]} {
+    continue
+  }
+  set path [find_timing_paths -from $port -path_delay max -corner $::env(CORNER)]
+  if {$path eq "" || [get_property $path slack] >= $setup_margin} {
+    continue
+  }
+  set last ""
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell ne "" && [string match link_delay* [get_full_name $cell]]} {
+      set last [get_full_name $cell]
+    }
+  }
+  if {$last eq ""} {
+    continue
+  }
+  set early [find_timing_paths -from $port -path_delay min -corner ff]
+  set arrivals {}
+  foreach point [get_property $early points] {
+    set pin [get_property $point pin]
+    if {[get_full_name [get_cells -quiet -of_objects $pin]] eq $last} {
+      lappend arrivals [get_property $point arrival]
+    }
+  }
+  if {[llength $arrivals] != 2} {
+    puts "postroute: [get_full_name $port] has no FF hold path through $last"
+    continue
+  }
+  set fast_delay [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]
+  if {[get_property $early slack] - $fast_delay < $hold_margin + 2} {
+    continue
+  }
+  lappend trim_cells $last
+  lappend trim_pins [get_property $path endpoint]
+}
+if {[llength $trim_cells] > 0} {
+  remove_buffers {*}$trim_cells
+}
+puts "postroute: [llength $trim_cells] link delay buffers taken out"
+
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
@@ -149,6 +198,10 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach pin $trim_pins {
+  set name [get_full_name [get_nets -of_objects $pin]]
+  dict set touched $name [$block findNet $name]
 }
 dict for {name net} $touched {
   set wire [$net getWire]

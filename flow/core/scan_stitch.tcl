@@ -257,6 +257,11 @@ for {set part 0} {$part < $clk_chains} {incr part} {
   set stages [concat [lreplace $stages $last $last] [list [lindex $stages $last]]]
   dict set chains $part [list clk $stages]
 }
+# The lockup latch takes the chain's last cfg_clk stage as the clk chains'
+# ends do, so a synchronizer's first stage does not stand there either
+set last [llength $cfg_stages]
+while {[synchronizer_first [lindex $cfg_stages [incr last -1]]]} {}
+set cfg_stages [concat [lreplace $cfg_stages $last $last] [list [lindex $cfg_stages $last]]]
 dict set chains $cfg_chain [list cfg_clk [concat $cfg_stages [list latch $cfg_segment]]]
 
 # ---------------------------------------------------------------------------
