@@ -433,7 +433,8 @@ that pin's clock path cancels there. The input's check therefore carries the
 derate of the clock tree between two cores, the two shares together equal
 what a pair of cores needs, and the inequalities need no further term. The
 layout flow reads an output as if the mean register captured it, early and
-with credit, which is about 35 ps slower at SS (run core_links_4). The
+with credit, which is about 35 ps slower at SS (run core_links_4), and the
+link report reads it as sign-off does. The
 reports of the input side are quoted in run core_links_1 (section 4). The
 two inequalities are these.
 

@@ -169,3 +169,21 @@ now describes sign-off's reading: the mean register is timed on the data's
 side, so on an output its derate cancels and the input's own check alone
 carries the derate of the tree. The two shares together then equal what a
 pair of cores needs, and the inequalities of section 7.6 hold as given.
+
+With the spares and decap of release 2.1 the router's reading of the east
+outputs came to 182.9 ps, over the 172 ps share, while sign-off's reading
+kept them within it. The link report (flow/core/link_shares.tcl) is only a
+reading, so it now sets each output delay again against the clock edge, less
+the reference register's late arrival at SS for -max and its early arrival
+at FF for -min, after it has read the constraints. It then reads the outputs
+as sign-off does. The constraints, and the repairs of the layout flow, keep
+the router's safer reading. On the release 2.1 layout the two readings are
+given in this table.
+
+======================  =====================  =====================
+Output group, worst     Router's reading       Link report
+======================  =====================  =====================
+mesh_e_out, longest     182.9 ps               149.0 ps
+mesh_s_out, longest     164.9 ps               131.0 ps
+mesh_e_out, shortest    33.1 ps                52.9 ps
+======================  =====================  =====================

@@ -33,13 +33,37 @@ if {$built} {
   read_wires
 }
 
-# Shares as the constraints give them
+# Shares and margins as the constraints give them
 set sdc_text [read [open constraints/nc_core_common.sdc]]
-foreach name {link_output_late link_output_early link_input_late link_input_early} {
+foreach name {link_output_late link_output_early link_input_late link_input_early clk_setup_margin clk_hold_margin} {
   if {![regexp "\nset $name +(\[0-9.\]+)" $sdc_text -> value]} {
     error "no $name in constraints/nc_core_common.sdc"
   }
   set share($name) $value
+}
+
+# The router times an output delay's reference pin like a capture clock pin,
+# early for setup and late for hold with reconvergence credit, and reads the
+# outputs about 35 ps slower at SS than sign-off, which times that pin on the
+# side of the data. Each output delay is therefore set again against the
+# clock edge, less the reference register's late arrival at the stage corner
+# for -max and its early arrival at ff for -min, as sign-off reads it.
+proc reference_arrival {pin corner which} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin] at $corner"
+  }
+  return [expr {$which eq "late" ? $late : $early}]
+}
+
+if {$built} {
+  set reference [lindex [at_mean_arrival clk] end]
+  set period [get_property [get_clocks clk] period]
+  set late  [reference_arrival $reference $::env(CORNER) late]
+  set early [reference_arrival $reference ff early]
+  set outputs [get_ports -filter "direction == output" mesh_*]
+  set_output_delay -clock clk -max [expr {$period - $share(clk_setup_margin) - $share(link_output_late) - $late}] $outputs
+  set_output_delay -clock clk -min [expr {$share(clk_hold_margin) - $share(link_output_early) - $early}] $outputs
 }
 
 # Used share of a port: the share less the slack of its worst path, the
