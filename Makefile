@@ -570,7 +570,79 @@ check-pin-caps:
 	for corner in $(CORNERS); do python3 scripts/pin_caps.py --lib $(CHECK_BUILD)/nc_core/views/nc_core_$$corner.lib \
 	  --spef $(CHECK_BUILD)/nc_core/final_$$corner.spef || exit 1; done
 
-checks: check-utilization check-abutment check-boundary check-scan check-flat check-clock check-reset check-pin-caps
+# Spare clusters and decap of both levels against the specification's
+# pitches, distances and decap need (section 11). The capacitance and
+# leakage of the decap cells, and the capacitance and clock charge of the
+# layouts' logic cells, come from the kit's SPICE netlists. Each level's
+# reserve is the one its cts.tcl keeps free.
+SPARE_nc_tile := --pitch 12 --max-distance 24
+SPARE_nc_core := --pitch 22 --max-distance 44 --lef $(CHECK_BUILD)/nc_tile/views/nc_tile.lef
+DECAP_TABLE   := $(CHECKS)/decap/decap_cells.json
+DECAP_WINDOW  := --window 10.8 --droop 0.070
+DECAP_nc_tile := --reserve 0.10 --charge 0.96 --quiet-cap 13.2 --toggle-share 0.214
+DECAP_nc_core := --reserve 0.30 --charge 0.70 --quiet-cap 25.9 --toggle-share 0.018 \
+                 --lef $(CHECK_BUILD)/nc_tile/views/nc_tile.lef
+SPARE_BAD     := $(CHECKS)/bad/spares
+DECAP_BAD     := $(CHECKS)/bad/decap
+
+# $(call layout_def,LEVEL): the final DEF, or the placed one before routing
+layout_def     = $(firstword $(wildcard $(CHECK_BUILD)/$(1)/final.def) $(CHECK_BUILD)/$(1)/placed.def)
+
+# $(call decap_run,LEVEL,DEF,TABLE)
+decap_run      = python3 scripts/decap_report.py $(2) --table $(3) --signoff $(CHECK_BUILD)/signoff/$(1)/report.json \
+                   $(DECAP_WINDOW) $(DECAP_$(1))
+
+.PHONY: check-spares check-decap check-spares-bad check-decap-bad
+check-spares:
+	status=0; \
+	python3 scripts/spare_report.py $(call layout_def,nc_tile) $(SPARE_nc_tile) || status=1; \
+	python3 scripts/spare_report.py $(call layout_def,nc_core) $(SPARE_nc_core) || status=1; \
+	exit $$status
+
+# The table holds the masters of the layouts as they stand, so it is made
+# again on every run. The layouts are not prerequisites, since a check must
+# never build them.
+$(DECAP_TABLE): scripts/decap_cells.py FORCE
+	python3 scripts/decap_cells.py --out $@ --work $(CHECKS)/decap/spice --jobs $(THREADS) \
+	  --def $(call layout_def,nc_tile) --def $(call layout_def,nc_core)
+
+check-decap: $(DECAP_TABLE)
+	status=0; \
+	$(call decap_run,nc_tile,$(call layout_def,nc_tile),$(DECAP_TABLE)) || status=1; \
+	$(call decap_run,nc_core,$(call layout_def,nc_core),$(DECAP_TABLE)) || status=1; \
+	exit $$status
+
+# Each faulty copy must fail its check on the row that the writer faulted.
+# The decap faults are made in the tile. Its layout passes only as an open
+# item, so the removed decap must fail the check as worse than that item.
+check-spares-bad:
+	python3 scripts/spare_decap_bad.py $(call layout_def,nc_tile) --fault spare --out $(SPARE_BAD)
+	status=0; while read fault row; do \
+	  if python3 scripts/spare_report.py $(SPARE_BAD)/$$fault.def $(SPARE_nc_tile) > $(SPARE_BAD)/$$fault.log 2>&1; then \
+	    echo "check-spares-bad: FAIL: the check passed $$fault"; status=1; \
+	  elif ! grep -F "MISS $$row" $(SPARE_BAD)/$$fault.log | sed "s/^/$$fault: /"; then \
+	    echo "check-spares-bad: FAIL: $$fault failed without the row $$row"; status=1; fi; \
+	done < $(SPARE_BAD)/spare_rows.txt; exit $$status
+
+check-decap-bad: $(DECAP_TABLE)
+	python3 scripts/spare_decap_bad.py $(call layout_def,nc_tile) --fault decap --table $(DECAP_TABLE) --out $(DECAP_BAD)
+	status=0; while read fault row; do \
+	  case $$fault in \
+	    decap_removed) run="$(call decap_run,nc_tile,$(DECAP_BAD)/decap_removed.def,$(DECAP_TABLE))";; \
+	    decap_table)   run="$(call decap_run,nc_tile,$(call layout_def,nc_tile),$(DECAP_BAD)/decap_table.json)";; \
+	    decap_logic)   run="$(call decap_run,nc_tile,$(call layout_def,nc_tile),$(DECAP_BAD)/decap_logic.json)";; \
+	  esac; \
+	  if $$run > $(DECAP_BAD)/$$fault.log 2>&1; then \
+	    echo "check-decap-bad: FAIL: the check passed $$fault"; status=1; \
+	  elif ! grep -F "$$row" $(DECAP_BAD)/$$fault.log | grep -E "MISS|FAIL" | sed "s/^/$$fault: /"; then \
+	    echo "check-decap-bad: FAIL: $$fault failed without the row $$row"; status=1; fi; \
+	done < $(DECAP_BAD)/decap_rows.txt; exit $$status
+
+# The decap report reads the sign-off power and drop of both levels, so make
+# signoff runs it after the core's sign-off and the others beside it
+LAYOUT_CHECKS := check-utilization check-abutment check-boundary check-scan check-flat check-clock check-reset \
+                 check-pin-caps check-spares
+checks: $(LAYOUT_CHECKS) check-decap
 
 # The checks and the pin order of the abstract on the layouts as they stand,
 # building nothing, so that make signoff can run them beside the sign-off
@@ -579,7 +651,7 @@ checks: check-utilization check-abutment check-boundary check-scan check-flat ch
 checks-run:
 	rm -f $(CHECKS)/abutment.json $(CHECKS)/boundary/*_result.json
 	status=0; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k $(LAYOUT_CHECKS) || status=1; \
 	python3 scripts/pin_order.py --lef $(CORE_VIEWS)/nc_core.lef --out $(CHECKS)/pin_order.rst || status=1; \
 	diff -u doc/pin_order.rst $(CHECKS)/pin_order.rst \
 	  && echo "checks: pin order of the core's LEF equals doc/pin_order.rst" \
@@ -730,8 +802,9 @@ layout-compare:
 # result, and the result files of an earlier run are removed first.
 #
 # Once the layouts are built nothing is rebuilt, so the project's checks,
-# the abstract check and the array trial run beside the core's sign-off run.
-# Their logs are printed when each ends.
+# the abstract check and the array trial run beside the core's sign-off run,
+# and the decap report, which reads both sign-off reports, after it. Their
+# logs are printed when each ends.
 
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 
@@ -752,6 +825,8 @@ signoff: tile core array-inputs
 	  if wait $$pid; then verdict=passed; else verdict=FAILED; status=1; fi; \
 	  echo "=== $$job: $$verdict"; cat $(SIGNOFF_LOGS)/$$job.log; \
 	done; \
+	if $(MAKE) check-decap > $(SIGNOFF_LOGS)/decap.log 2>&1; then verdict=passed; else verdict=FAILED; status=1; fi; \
+	echo "=== decap: $$verdict"; cat $(SIGNOFF_LOGS)/decap.log; \
 	python3 scripts/exit_criteria.py --core nc_core --checks $(CHECKS) --package rtl/nc_pkg.sv || status=1; \
 	exit $$status
 

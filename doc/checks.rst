@@ -14,8 +14,9 @@ The sign-off command judges timing per level, the layout and the testbench.
 Scripts of the project cover the targets that it does not measure: timing
 flat across the core and its eight tiles, clock insertion and skew through the
 hierarchy, utilization and the SLVT share, the tile's Liberty views against its
-own netlist, the abutment of neighbouring cores and the scan shift through
-every chain. They are listed in this table.
+own netlist, the abutment of neighbouring cores, the scan shift through
+every chain, and the spare cells and decap of both levels. They are listed
+in this table.
 
 ======================  =========================  ==========================================
 Script                  Runs in                    Judges
@@ -31,10 +32,16 @@ scan_shift.py           Python 3 and the           shift through every scan chai
 abstract_check.py       Python 3 with KLayout      the core's abstract against its layout
 layout_compare.py       Python 3                   layout files of two builds
 flow/array/check.tcl    the router's session       the array trial's routed chip wiring
+decap_cells.py          Python 3 and ngspice       decap and logic cells of the kit
+spare_report.py         Python 3                   spare clusters, their ties and distances
+decap_report.py         Python 3                   decap of every window against its need
+spare_decap_bad.py      Python 3                   writes the faulty inputs of the two above
 ======================  =========================  ==========================================
 
-The last three were added with release 1.2. The array trial's check is
-described with its flow (flow/array/README.rst, section 6).
+abstract_check.py, layout_compare.py and the array trial's check were added
+with release 1.2, and the spare and decap scripts with release 2.1. The
+array trial's check is described with its flow (flow/array/README.rst,
+section 6).
 
 Every script is run from the repository root, prints the figures it measured
 and exits with 1 on a miss, on a missing input or on a report line it can't
@@ -528,3 +535,251 @@ The view's capacitance is the wire plus the port buffer's input, about
 mesh_w_in_flit[3] set to 0.5 fF it failed::
 
     pin_caps: FAIL: 1 pins have less capacitance in the view than their wire, first mesh_w_in_flit[3] (0.500 against 1.392 fF)
+
+15 Decap and Logic Cells
+========================
+
+scripts/decap_cells.py measures the capacitance and leakage of every DECAP
+cell of the kit (DECAPx1, x2, x2b, x4, x6 and x10 in the R, L and SL
+flavours) with ngspice, on the kit's SPICE netlists with their extracted
+parasitics. The supply and temperature of each corner come from the headers
+of the Liberty files (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C), and
+each corner takes its own BSIM-CMG model card. The cell sizes come from the
+cell LEFs. Each cell and corner is run in two decks of its own, written to
+the build folder with the devices renamed for the Verilog-A model. An AC
+analysis at 1.5 GHz gives the capacitance from VDD to VSS as the imaginary
+part of the supply current over 2 pi f, and the series resistance beside it.
+An operating point gives the leakage. The cell is a latch that also has a
+floating state, so its nodes are started in the held one.
+
+The leakage deck raises every extracted resistor to at least 1 ohm. With
+the resistors of 0.03 ohm as drawn, the supply current of a few picoamperes
+was left to the solver's rounding and came out as 0 or slightly negative
+for some cells. The resolution is then about 0.5 pA.
+
+Given the layouts' DEFs (--def), the script also measures every logic master
+that they use, at TT only, since the need of section 17 is judged there.
+Each input is held by a source of its own, so the capacitance read at VSS
+is that of the cell between its rails, without its input pins. Every state
+of the table is measured, and the least capacitance is kept.
+
+======================  ==========================================================
+Cell                    Held states
+======================  ==========================================================
+Combinational           inputs all 0, all 1, and the two alternating patterns
+Clocked (CLK pin)       data inputs all 0 and all 1, each with CLK at 0 and at 1
+======================  ==========================================================
+
+A clocked cell first runs two clock periods with its data held, which sets
+its latches, and the charge drawn from VDD is integrated over the half
+period of the rising edge and over that of the falling edge. The largest
+over the states is kept for each edge. The final node voltages then start
+the operating point of its AC deck, and a node that leaves its rail there
+fails the cell. These decks keep every resistor at 1 ohm or more as well,
+since a flip-flop's transient with the drawn resistors did not finish in
+5 minutes, and every node has a shunt of 1e13 ohm, without which some
+operating points (AND5x1) did not converge. A state that reads a negative
+capacitance counts as nil (down to -0.04 fF, in a few SLVT cells), and so
+does a clock gate's half period that returns charge to VDD through its CLK
+pin.
+
+A deck that fails, times out (120 s) or gives no figure, a decap cell
+without positive capacitance and leakage, or a used master without a
+subcircuit fails the script, which writes its table
+(build/checks/decap/decap_cells.json) only when every cell was measured.
+The decap figures, and those of typical logic cells, are given in the
+specification (Acrylic-NC Core Specification, section 11.2). On the
+release 2.1 layouts in progress (checks of 06:12) both levels use 253 logic
+masters, and the run took 20 to 35 s with 4 jobs::
+
+    decap_cells: 253 logic cells at TT, least over {all 0, all 1, alternating} inputs, and with CLK 0 and 1 for clocked cells
+      cell                          um2 states  least fF  mean fF  rise fC  fall fC
+      AND2x2_ASAP7_75t_R         0.0875      4     0.675    0.836    0.000    0.000
+      INVx1_ASAP7_75t_R          0.0437      2     0.000    0.056    0.000    0.000
+      SDFHx1_ASAP7_75t_R         0.3645      4     2.280    2.527    0.717    1.057
+    decap_cells: PASS: 18 decap cells at 3 corners and 253 logic cells at TT, written to build/checks/decap/decap_cells.json
+
+It failed on a copy of the R netlist in which the PMOS devices of
+DECAPx4_ASAP7_75t_R name a model that does not exist::
+
+      MISS DECAPx4_ASAP7_75t_R at SS: dc: ngspice exit 1 (.../spice/SS/DECAPx4_ASAP7_75t_R)
+    decap_cells: FAIL: 3 cells and corners not measured, first: DECAPx4_ASAP7_75t_R at SS: dc: ngspice exit 1 (...)
+
+16 Spare Cells
+==============
+
+``make check-spares`` runs scripts/spare_report.py on the final DEF of each
+level, or on the placed DEF before routing, with the cell LEFs (and the
+tile's LEF for the core). The spares are found by their names
+(spare_cNNN_KIND_I and the ties spare_cNNN_tielo and spare_cNNN_tiehi) and
+judged against the specification (Acrylic-NC Core Specification, section
+11.1) on the items in this table.
+
+===================  ==================================================================
+Item                 Passes when
+===================  ==================================================================
+Cluster contents     every cluster holds each kind in its count and master, and every
+                     spare is placed
+Cluster extent       every spare lies within half a pitch of its tie-low cell
+Inputs and outputs   every input of a combinational spare is on the tie-low net of its
+                     cluster and its output is on no net or on a net of its own; a
+                     flip-flop's D is on that net and its CLK on clk or a clock net
+Distance             the largest distance, along the axes, from the origin of any logic
+                     cell to the origin of the nearest spare of each kind is within the
+                     limit
+===================  ==================================================================
+
+Logic cells are the placed standard cells other than spares, ties, taps,
+fill and decap. The pitch and the distance limit are given on the command
+line, 12 and 24 um for the tile and 22 and 44 um for the core. The report
+also counts each kind by region and gives the spares' share of the level's
+cells. The core's regions are the 3 x 3 places of the floorplan above the
+30 um south strip, in thirds of the width and of the height above the
+strip, and the strip itself. The tile's regions are its south and north
+halves. The connections are read from the DEF's nets, so a tie made in some
+other way is not seen.
+
+On the release 2.1 layouts in progress (checks of 06:12) both levels
+passed::
+
+    spare_report: nc_tile, build/nc_tile/final.def
+      spare cells  270 of 14927 cells, 1.81 %, in 18 clusters
+        ao22        18 spares     20.09 um  ok    input444 at (1.188, 0.540)
+    spare_report: PASS
+    spare_report: nc_core, build/nc_core/final.def
+      spare cells  1800 of 99854 cells, 1.80 %, in 120 clusters
+        tielo      120 spares     37.75 um  ok    link_delay634 at (296.622, 159.030)
+    spare_report: PASS
+
+The farthest cells are the tile's input buffers in its south corners and
+the core's link delay cells by its east and west pins, where grid points
+are dropped. An earlier core of the same release failed at 48.8 um near
+its south-west corner.
+
+``make check-spares-bad`` writes two faulty copies of the tile's DEF with
+scripts/spare_decap_bad.py, in the middle cluster of the tile: one without
+its XOR2, and one in which input A of its first NAND2 is moved from the
+tie-low net to a net of its own. It passes only if the check fails on each
+copy with that row. On the layout above it printed::
+
+    spare_missing:   MISS cluster c009: 0 xor2, not 1
+    spare_untied:   MISS spare_c009_nand2_0 A: on spare_c009_nand2_0_A_open, not the tie-low net spare_c009_tie
+
+17 Decap
+========
+
+``make check-decap`` builds the table of section 15 for the layouts as they
+stand and runs scripts/decap_report.py on the final DEF of each level, or on
+the placed DEF. The level is cut into windows of 10.8 x 10.8 um from the
+lower left corner of its rows, and a site map of the rows, the placement
+blockages and the cells gives each window's free sites (row sites that hold
+no cell but decap or fill). Each window's decap capacitance at TT, the sum
+over the decap cells whose centre lies in it, is held to the need of the
+specification (Acrylic-NC Core Specification, section 11.2).
+
+The need takes the registers and clock gates of the window (masters DFF,
+SDF, DHL, DLL and ICG), the registers' own charge at the rising edge, the
+area of the other cells and the cells' own capacitance from the table. A
+clock gate adds no own charge, because the sign-off power counts its
+internal power among the clock cells, from which q is derived. Cells with
+a pin on a clock net of the DEF, other than registers, add no capacitance.
+The figures on the command line are given in this table.
+
+=======  =========  ========  ========  ============  ===========  ============
+Level    Window     Droop     q         c             Toggling s   Reserve
+=======  =========  ========  ========  ============  ===========  ============
+Tile     10.8 um    70 mV     0.96 fC   13.2 fF/um2   21.4%        10%
+Core     10.8 um    70 mV     0.70 fC   25.9 fF/um2   1.8%         30%
+=======  =========  ========  ========  ============  ===========  ============
+
+The reserve is each level's decap_reserve of its cts.tcl. The share of a
+window's free sites that its decap leaves free is reported against it and
+not judged. The report then gives the decap count and area, the total
+capacitance and leakage at each corner, and the sign-off figures of the
+level from build/signoff/LEVEL/report.json: power, leakage and static drop.
+The sign-off command counts no decap, because the kit's Liberty files have
+no decap cell. The decap leakage's static drop is estimated by scaling the
+sign-off drop by the decap leakage over the level's current at TT. A missing
+DEF, table or sign-off report, a table entry without figures, or a decap or
+logic master that the table lacks fails the check. Note that ``make
+signoff`` runs the checks beside the core's sign-off run, which writes
+build/signoff/nc_core/report.json only as it ends, so the check fails on
+the core there while that report is missing.
+
+A window below its need fails the check, unless signoff/pending lists the
+level as an open item under the key decap_LEVEL (decap_nc_tile,
+decap_nc_core). The item gives the short windows as "N of M windows", the
+"largest shortfall" and the "total shortfall" in fF. While the layout is
+no worse on any of the three, the check prints OPEN with its figures and
+exits with 0. A layout that is worse on one of them, or an item without the
+three figures, fails it.
+
+On the release 2.1 layouts in progress (checks of 06:12) both levels fell
+short and were listed as open::
+
+    decap_report: nc_tile, build/nc_tile/final.def
+      need         mean   1144.1 fF   largest   1837.5 fF
+      decap        mean    299.9 fF   least over need  -1673.8 fF
+      left free    least    8.5 %   mean   29.2 %   reserve 10 %, 1 windows below it (reported)
+      window (um)      logic um2 registers  own fC  own fF free um2 decap um2  left %  need fF decap fF
+      (1.1, 65.3)           98.2       138    96.7   180.2     18.2      11.6    36.1   1837.5    163.7  MISS
+      decap cells  3858, 625.7 um2
+        TT      9.597 pF   leakage    0.0506 uA,   0.00004 mW at 0.7 V
+      sign-off     15.74 mW (0.0126 mW leakage), static drop 2.39 mV (0.341 %), decap not counted
+      decap drop   about 0.0054 uV more at TT, the sign-off drop scaled by the decap leakage over the level's 22.49 mA
+    decap_report: OPEN: 28 of 32 windows below their need, largest shortfall 1673.8 fF at (1.1, 65.3) with 163.7 of 1837.5 fF, total shortfall 28091.1 fF, listed as decap_nc_tile
+    decap_report: nc_core, build/nc_core/final.def
+      need         mean     19.3 fF   largest    485.1 fF
+      (118.8, 259.2)        58.7       101    72.4   151.0     20.6       9.7    52.9    375.3    132.8  MISS
+      decap cells  38547, 8197.7 um2
+        TT    131.993 pF   leakage    0.7809 uA,   0.00055 mW at 0.7 V
+      sign-off     334.00 mW (2.9189 mW leakage), static drop 12.60 mV (1.801 %), decap not counted
+      decap drop   about 0.0206 uV more at TT, the sign-off drop scaled by the decap leakage over the level's 477.15 mA
+    decap_report: OPEN: 42 of 461 windows below their need, largest shortfall 242.5 fF at (118.8, 259.2) with 132.8 of 375.3 fF, total shortfall 2577.6 fF, listed as decap_nc_core
+
+The figures of the three attempts at the tile are given in this table. The
+first two changed the reserve, and the third the need, which now counts the
+cells' own capacitance and the registers' own charge. Each row names the
+tile's final DEF that it read.
+
+===================  =======  ===============  ==============  ================  ====================
+Need                 Reserve  Tile DEF         Short windows   Worst window      Decap and need
+===================  =======  ===============  ==============  ================  ====================
+without own figures  30%      04:13            21 of 32        (1.1, 11.3)       117.3 of 563.1 fF
+without own figures  10%      05:09            18 of 32        (1.1, 65.3)       163.7 of 597.0 fF
+with own figures     10%      06:05            28 of 32        (1.1, 65.3)       163.7 of 1837.5 fF
+===================  =======  ===============  ==============  ================  ====================
+
+The third attempt corrects the need rather than the layout. The cells' own
+capacitance and the registers' own charge are of the order of the decap and
+of the clock network's charge, so a layout spread to meet the earlier need
+would have been sized against the wrong figure. The registers' own charge
+outweighs their own and their neighbours' capacitance. A lane window of
+138 registers draws 96.7 fC of it at the edge, which needs 1.38 pF, against
+0.14 pF of the cells' own quiet capacitance. Placing the tile's registers
+further apart would not close the need either. Spread evenly over the
+tile's 3,308 um2 of rows, its 2,988 registers would give every window a need
+of about 1.3 pF, where its free sites would hold at most 0.5 pF.
+
+In the core, 37 of the 42 short windows have less than 25 um2 of free
+sites, and 31 hold less than 40 um2 of cells, since macros or blockages
+cover most of them. Two lie in the link register regions link_s and
+link_n_out, which take no decap. The check does not analyse the dynamic
+drop, and its need is a charge budget over a window alone, not a transient
+of the grid.
+
+``make check-decap-bad`` writes three faults into the tile with
+scripts/spare_decap_bad.py: a copy of the DEF without the decap cells of the
+window that holds the most, a copy of the table in which the TT capacitance
+of the most used decap master is lost, and one in which the rising edge
+charge of the most used register is lost. The core cannot serve, since most
+of its windows need nothing. It passes only if the check fails on each with
+that row, and it printed::
+
+    decap_removed:   (22.7, 22.1)          73.8        86    60.9   173.6     41.6       0.4    99.0    938.6      7.6  MISS
+    decap_table: decap_report: FAIL: .../decap_table.json: DECAPx2_ASAP7_75t_R at TT has no valid capacitance and leakage (...)
+    decap_logic: decap_report: FAIL: .../decap_logic.json: logic cell SDFHx1_ASAP7_75t_R has no valid capacitance and edge charges at TT (...)
+
+The copy without the 183 decap cells of that window failed as worse than
+the open item (total shortfall 28629.0 against 28091.1 fF), since that
+window was short already.

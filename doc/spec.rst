@@ -585,3 +585,143 @@ counts by region and the largest distance for each kind.
 
 11.2 Decoupling
 ---------------
+
+Both levels carry decap cells of the kit, DECAPx1 to DECAPx10 of any
+flavour, named decap_N. They are placed after the clock tree and its repair
+and before routing, and the fill cells come at the finish. The level is cut
+into windows of 10.8 x 10.8 um from the lower left corner of its rows. A
+free site is a row site that holds no cell but decap or fill. The decap of
+every window must reach the window's need derived below. A share of every
+gap's free sites stays free for the router and for changes in metal, 10% in
+the tile, whose route stage adds few cells and which has no postroute stage,
+and 30% in the top, whose route and postroute stages add hold and repair
+cells.
+
+The decap cells' capacitance and leakage are measured on the kit's SPICE
+netlists with their extracted parasitics, at the supply and temperature of
+each Liberty corner (Acrylic-NC Project Checks, section 15). The RVT cells at
+TT give the figures in this table. LVT and SLVT cells have up to 2% more
+capacitance and up to 1.9 times the leakage.
+
+==========  ============  ==============  ============  ============
+Cell        Width (um)    Capacitance     Per um2       Leakage
+                          (fF)            (fF)          (pA)
+==========  ============  ==============  ============  ============
+DECAPx1     0.216         0.560           9.60          2.5
+DECAPx2     0.324         1.134           12.96         5.2
+DECAPx4     0.540         2.191           15.02         10.5
+DECAPx6     0.756         3.247           15.91         13.6
+DECAPx10    1.188         5.358           16.70         25.5
+==========  ============  ==============  ============  ============
+
+At SS the capacitance is 13% lower and at FF 19% higher than at TT. The
+leakage is the gate current of the cell's transistors, so a whole level of
+decap leaks less than 1 uA.
+
+A plain charge budget does not close. At the workload the core draws
+331.5 mW at TT, or 315 pC in each 666 ps cycle, and the tile in its own run
+15.48 mW, or 14.7 pC. Held to a droop of 70 mV, that charge would need 4.5 nF
+in the core and 210 pF in a tile, or 7.4 pF in a window of the tile, while a
+window filled with DECAPx10 cells alone holds 1.95 pF. Most of a cycle's
+charge comes through the supply grid, whose static drop is held to section
+7.4.
+
+The decap is therefore sized for the charge that is drawn at the rising clk
+edge, faster than the grid can bring it. Two parts of it are drawn there.
+The clock network's nets rise together with clk (the switching power of the
+clock cells), and half of the clock cells' internal power falls on that
+edge. Each register also charges its own clock nodes from VDD, which the
+sign-off power counts as the internal power of the register and not of the
+clock cells. The capacitance between VDD and VSS that does not switch at
+the edge shares the charge with the decap. The wire and input pin
+capacitance of the data nets is part of it, less the share that toggles at
+the workload, which the data nets' switching power gives. The cells' own
+capacitance between VDD and VSS is the other part, less the same share. It
+comes mostly from the inner node of a two-stage cell, which holds a rail
+through its driver and faces the other rail through the next stage, so a
+one-stage cell such as INVx1 or NAND2x1 adds next to nothing. The clock
+buffers and clock gates switch at the edge and add none. A register adds
+what its held state gives less the part that switches at an edge, taken as
+its larger edge charge over the supply. The need of a window is
+
+   need = (q N + Q) / dV - c A - (1 - s) C, and nil where this is negative,
+
+with N the registers and clock gates of the window, Q the sum of the
+registers' own charge at the rising edge, A the window's area of cells other
+than decap, fill and taps, C the sum of the cells' own quiet capacitance, q
+the clock network's charge per register, c the quiet data net capacitance
+per um2 of cells, s the toggling share, and dV = 70 mV, 10% of the supply at
+TT.
+
+The cells' own figures are measured like the decap cells, on the kit's
+netlists at TT, for every master that the layouts use (Acrylic-NC Project
+Checks, section 15). The capacitance is the least over the held states (all
+inputs 0, all 1 and the two alternating patterns, and for a clocked cell
+each with clk at 0 and at 1). A register's edge charge is the charge drawn
+from VDD in the half cycle that holds the edge, the most over those states.
+Typical RVT cells give the figures in this table.
+
+==========  ============  ==============  ============  ============
+Cell        Area (um2)    Capacitance     Rising edge   Falling edge
+                          (fF)            (fC)          (fC)
+==========  ============  ==============  ============  ============
+SDFHx1      0.365         2.280           0.717         1.057
+AND2x2      0.088         0.675           none          none
+OA22x2      0.146         0.656           none          none
+XOR2x2      0.160         1.166           none          none
+BUFx2       0.073         0.673           none          none
+INVx1       0.044         0.000           none          none
+NAND2x1     0.088         0.000           none          none
+FAx1        0.204         0.000           none          none
+==========  ============  ==============  ============  ============
+
+An SDFHx1 thus adds 0.72 fC at the rising edge to the clock network's 0.96 fC
+in the tile and 0.70 fC in the top, and 2.28 - 1.06 / 0.70 = 0.77 fF of quiet
+capacitance. The falling edge draws 1.06 fC from VDD, but only the internal
+half of the clock network's charge (0.40 fC in the tile), so the rising edge
+governs. The two edges together, 1.77 fC a cycle for each of the tile's
+2,988 registers, come to 2,988 x 1.77 fC x 0.70 V x 1.5 GHz = 5.6 mW, within
+the 7.76 mW of sequential power that the tile's sign-off run reports (run
+release_2_1), the rest being the registers' data switching.
+
+The release 2.0 sign-off power run at TT, its final DEF, its final_tt.spef
+and the pin capacitances of the TT Liberty files give q, c and s in this
+table. Each level counts its own cells, so the top's figures leave out the
+tiles and SRAMs.
+
+===================================  ======================  ======================
+Figure                               nc_tile                 nc_core, top
+===================================  ======================  ======================
+Clock cells, switching and internal  1.784 and 2.542 mW      8.859 and 5.805 mW
+Charge at a clk edge                 2.907 pC                11.190 pC
+Registers and clock gates            3,022                   16,059
+q                                    0.96 fC                 0.70 fC
+Data nets, wires and pins            8.09 and 32.22 pF       189.52 and 177.63 pF
+Data nets' switching power           3.166 mW                2.490 mW
+s, share toggling in a cycle         21.4%                   1.8%
+Quiet capacitance                    31.70 pF                360.4 pF
+Cells other than decap, fill, taps   2,399.6 um2             13,922.1 um2
+c                                    13.2 fF/um2             25.9 fF/um2
+===================================  ======================  ======================
+
+For the tile, q = (1.784 + 2.542 / 2) mW x 0.666 ns / 0.70 V / 3,022 =
+0.96 fC. The share toggling is 2 x 3.166 mW / (40.31 pF x 0.70^2 V^2 x
+1.5 GHz) = 21.4%, so c = 40.31 pF x (1 - 0.214) / 2,399.6 um2 = 13.2 fF/um2.
+
+On the release 2.1 layouts (run release_2_1, make check-decap) the registers'
+own charge raises the need of the tile's lane windows, which hold 100 to 138
+registers, to 1.1 to 1.8 pF. Their free sites hold 0.12 to 0.42 pF of
+decap, and 0.62 pF at most with every free site filled, so this need cannot
+be met by decap at the tile's utilization or by a lower reserve. A lower
+placement density would not meet it either, since the tile's registers
+spread evenly would still need about 1.3 pF in every window. In the top, 42
+of 461 windows are short, by up to 0.24 pF. Both stand as open items in
+signoff/pending.
+
+Only the static drop is analysed. The dynamic drop, the grid's transient
+under these charges, is not, and the need above stands in for it. It treats
+each window as alone, although the rails join its decap to that of its
+neighbours. The sign-off command counts neither decap nor fill cells in
+power or drop, since the kit's Liberty files have neither (review finding
+S5). The decap's own leakage, scaled through the sign-off drop of each
+level, adds less than 1 uV of static drop.

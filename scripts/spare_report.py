@@ -1,0 +1,368 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# spare_report.py    Spare clusters of a tile or core DEF
+# ---------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+import numpy
+
+KINDS = {
+    "nand2": ("NAND2x1_ASAP7_75t_R", 2),
+    "nor2":  ("NOR2x1_ASAP7_75t_R", 2),
+    "inv":   ("INVx1_ASAP7_75t_R", 2),
+    "buf":   ("BUFx2_ASAP7_75t_R", 1),
+    "aoi21": ("AOI21x1_ASAP7_75t_R", 1),
+    "oai21": ("OAI21x1_ASAP7_75t_R", 1),
+    "xor2":  ("XOR2x1_ASAP7_75t_R", 1),
+    "ao22":  ("AO22x1_ASAP7_75t_R", 1),
+    "sdff":  ("SDFHx1_ASAP7_75t_R", 2),
+    "tielo": ("TIELOx1_ASAP7_75t_R", 1),
+    "tiehi": ("TIEHIx1_ASAP7_75t_R", 1),
+}
+TIES = ("tielo", "tiehi")
+FLIP_FLOPS = ("sdff",)
+SPARE_NAME = re.compile(r"^spare_c(\d{3})_(" + "|".join(KINDS) + r")(?:_(\d+))?$")
+STRIP_HEIGHT = 30.0
+CLOCK_PORT = "clk"
+QUOTED = 3
+
+
+def fail(message):
+    print(f"spare_report: FAIL: {message}")
+    sys.exit(1)
+
+
+def kit_lefs():
+    platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")
+    lef_dir = os.path.join(platform, "lef")
+    names = [f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
+    names += [f"{macro}.lef" for macro in ("fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256")]
+    return [os.path.join(lef_dir, name) for name in names]
+
+
+# ---------------------------------------------------------------------------
+# LEF: size, class and signal pin directions of each master
+# ---------------------------------------------------------------------------
+
+class Master:
+    def __init__(self, name, width, height, kind, pins):
+        self.name = name
+        self.width = width
+        self.height = height
+        self.kind = kind
+        self.pins = pins
+
+    @property
+    def is_block(self):
+        return self.kind[0] == "BLOCK"
+
+    @property
+    def is_cell(self):
+        return self.kind[0] == "CORE" and self.kind[1:2] not in (["WELLTAP"], ["SPACER"])
+
+
+def read_lefs(paths, on_error=fail):
+    masters = {}
+    sites = {}
+    for path in paths:
+        if not os.path.exists(path):
+            on_error(f"missing LEF {path}")
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        macro = site = pin = None
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SITE" and macro is None and len(words) == 2:
+                site = words[1]
+            elif words[0] == "MACRO":
+                macro = {"name": words[1], "size": None, "class": None, "pins": {}}
+            elif words[0] == "SIZE" and len(words) >= 4:
+                size = (float(words[1]), float(words[3]))
+                if macro is not None:
+                    macro["size"] = size
+                elif site is not None:
+                    sites[site] = size
+            elif macro is None:
+                if words[:2] == ["END", site]:
+                    site = None
+            elif words[0] == "CLASS" and pin is None and macro["class"] is None:
+                macro["class"] = [word for word in words[1:] if word != ";"]
+            elif words[0] == "PIN":
+                pin = [words[1], "INPUT", "SIGNAL"]
+            elif pin is not None and words[0] == "DIRECTION":
+                pin[1] = words[1]
+            elif pin is not None and words[0] == "USE":
+                pin[2] = words[1]
+            elif words[0] == "END" and pin is not None and words[1:2] == [pin[0]]:
+                if pin[2] not in ("POWER", "GROUND"):
+                    macro["pins"][pin[0]] = pin[1]
+                pin = None
+            elif words[0] == "END" and words[1:2] == [macro["name"]]:
+                if not macro["size"] or not macro["class"]:
+                    on_error(f"{path}: macro {macro['name']} has no SIZE or CLASS")
+                masters[macro["name"]] = Master(macro["name"], macro["size"][0], macro["size"][1],
+                                                macro["class"], macro["pins"])
+                macro = None
+    return masters, sites
+
+
+# ---------------------------------------------------------------------------
+# DEF: die, rows, placed components and net connections
+# ---------------------------------------------------------------------------
+
+class Layout:
+    def __init__(self, path, masters, sites, nets=True, on_error=fail):
+        if not os.path.exists(path):
+            on_error(f"missing DEF {path}")
+        self.path = path
+        with open(path) as handle:
+            text = handle.read()
+        design = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
+        units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+        die = re.search(r"^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+        if not design or not units or not die:
+            on_error(f"{path}: no DESIGN, UNITS or DIEAREA line")
+        self.design = design.group(1)
+        self.scale = float(units.group(1))
+        self.die = tuple(int(value) / self.scale for value in die.groups())
+
+        self.rows = []
+        for row in re.finditer(r"^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)"
+                               r"\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+            site, x, y, count_x, count_y, step_x, step_y = row.groups()
+            if site not in sites:
+                on_error(f"{path}: no LEF gives site {site}")
+            width, height = sites[site]
+            x, y = int(x) / self.scale, int(y) / self.scale
+            span_x = (int(count_x) - 1) * int(step_x) / self.scale + width
+            span_y = (int(count_y) - 1) * int(step_y) / self.scale + height
+            self.rows.append((x, y, x + span_x, y + span_y))
+        if not self.rows:
+            on_error(f"{path}: no ROW lines")
+
+        section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.S | re.M)
+        if not section:
+            on_error(f"{path}: no COMPONENTS section")
+        self.components = {}
+        entries = re.findall(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", section.group(2), re.M)
+        if len(entries) != int(section.group(1)):
+            on_error(f"{path}: COMPONENTS says {section.group(1)}, read {len(entries)}")
+        for name, master, rest in entries:
+            if master not in masters:
+                on_error(f"{path}: no LEF gives master {master} (instance {name})")
+            place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+            position = (int(place.group(1)) / self.scale, int(place.group(2)) / self.scale) if place else None
+            self.components[name.replace("\\", "")] = (masters[master], position, place.group(3) if place else None)
+
+        self.nets = {}
+        self.pin_net = {}
+        self.clock_nets = set()
+        if nets:
+            section = re.search(r"^\s*NETS\s+(\d+)\s*;(.*?)^\s*END\s+NETS", text, re.S | re.M)
+            if not section:
+                on_error(f"{path}: no NETS section")
+            count = 0
+            for match in re.finditer(r"^\s*-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))*)([^;]*);", section.group(2), re.M):
+                count += 1
+                net = match.group(1).replace("\\", "")
+                pins = [(instance.replace("\\", ""), pin)
+                        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))]
+                self.nets[net] = pins
+                for pin in pins:
+                    self.pin_net[pin] = net
+                if re.search(r"\+\s*USE\s+CLOCK", match.group(3)):
+                    self.clock_nets.add(net)
+            if count != int(section.group(1)):
+                on_error(f"{path}: NETS says {section.group(1)}, read {count}")
+
+    @property
+    def row_box(self):
+        return (min(row[0] for row in self.rows), min(row[1] for row in self.rows),
+                max(row[2] for row in self.rows), max(row[3] for row in self.rows))
+
+
+# ---------------------------------------------------------------------------
+# Regions of the floorplan (Acrylic-NC Core Specification, section 6)
+# ---------------------------------------------------------------------------
+
+def region_of(layout, x, y):
+    left, bottom, right, top = layout.die
+    if layout.design == "nc_core":
+        if y < bottom + STRIP_HEIGHT:
+            return "south strip"
+        column = min(2, int(3 * (x - left) / (right - left)))
+        row = min(2, int(3 * (y - bottom - STRIP_HEIGHT) / (top - bottom - STRIP_HEIGHT)))
+        return ("SW", "S", "SE", "W", "hub", "E", "NW", "N", "NE")[3 * row + column]
+    return "south half" if y < (bottom + top) / 2 else "north half"
+
+
+def region_names(layout):
+    if layout.design == "nc_core":
+        return ["NW", "N", "NE", "W", "hub", "E", "SW", "S", "SE", "south strip"]
+    return ["north half", "south half"]
+
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+def collect(layout, misses):
+    clusters = defaultdict(lambda: defaultdict(list))
+    for name, (master, position, _) in layout.components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            misses.append(f"{name}: not a spare name of any kind")
+            continue
+        number, kind, index = match.groups()
+        if (kind in TIES) != (index is None):
+            misses.append(f"{name}: the {kind} spare is named {'without' if index is None else 'with'} an index")
+        if master.name != KINDS[kind][0]:
+            misses.append(f"{name}: master {master.name}, not {KINDS[kind][0]}")
+        if position is None:
+            misses.append(f"{name}: not placed")
+            continue
+        clusters[number][kind].append((name, position))
+    return clusters
+
+
+def check_clusters(clusters, pitch, misses):
+    for number in sorted(clusters):
+        cluster = clusters[number]
+        for kind, (_, count) in KINDS.items():
+            if len(cluster.get(kind, [])) != count:
+                misses.append(f"cluster c{number}: {len(cluster.get(kind, []))} {kind}, not {count}")
+        if not cluster.get("tielo"):
+            continue
+        centre = cluster["tielo"][0][1]
+        for kind, members in cluster.items():
+            for name, (x, y) in members:
+                if abs(x - centre[0]) + abs(y - centre[1]) > pitch / 2:
+                    misses.append(f"{name}: {abs(x - centre[0]) + abs(y - centre[1]):.1f} um from its tie-low "
+                                  f"cell, over half the pitch")
+
+
+def check_ties(layout, clusters, misses):
+    for number in sorted(clusters):
+        cluster = clusters[number]
+        tie_net = None
+        if cluster.get("tielo"):
+            tie_net = layout.pin_net.get((cluster["tielo"][0][0], "L"))
+            if tie_net is None:
+                misses.append(f"cluster c{number}: tie-low cell drives no net")
+        for kind, members in cluster.items():
+            if kind in TIES:
+                continue
+            for name, _ in members:
+                master = layout.components[name][0]
+                for pin, direction in sorted(master.pins.items()):
+                    net = layout.pin_net.get((name, pin))
+                    if kind in FLIP_FLOPS:
+                        if pin == "D" and (tie_net is None or net != tie_net):
+                            misses.append(f"{name} D: on {net or 'no net'}, not the tie-low net {tie_net}")
+                        elif pin == "CLK" and net not in layout.clock_nets and net != CLOCK_PORT:
+                            misses.append(f"{name} CLK: on {net or 'no net'}, neither {CLOCK_PORT} nor a clock net")
+                    elif direction == "INPUT":
+                        if tie_net is None or net != tie_net:
+                            misses.append(f"{name} {pin}: on {net or 'no net'}, not the tie-low net {tie_net}")
+                    elif net is not None and len(layout.nets[net]) > 1:
+                        others = [f"{instance} {other}" for instance, other in layout.nets[net] if instance != name]
+                        misses.append(f"{name} {pin}: output on net {net} with {', '.join(others[:QUOTED])}")
+
+
+def distances(layout, clusters):
+    """Largest distance from a logic cell to the nearest spare of each kind"""
+    logic = [(name, position) for name, (master, position, _) in layout.components.items()
+             if master.is_cell and position is not None and not name.startswith("spare_")
+             and not master.kind[1:2] in (["TIEHIGH"], ["TIELOW"])]
+    if not logic:
+        fail(f"{layout.path}: no placed logic cells")
+    points = numpy.array([position for _, position in logic])
+    results = {}
+    for kind in KINDS:
+        spares = numpy.array([position for cluster in clusters.values() for _, position in cluster.get(kind, [])])
+        if not len(spares):
+            results[kind] = (float("inf"), None, 0)
+            continue
+        nearest = numpy.empty(len(points))
+        for start in range(0, len(points), 4096):
+            block = points[start:start + 4096]
+            span = numpy.abs(block[:, None, 0] - spares[None, :, 0]) + numpy.abs(block[:, None, 1] - spares[None, :, 1])
+            nearest[start:start + 4096] = span.min(axis=1)
+        worst = int(nearest.argmax())
+        results[kind] = (float(nearest[worst]), logic[worst], len(spares))
+    return results, len(logic)
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare clusters of a placed or final DEF against the "
+                                                 "specification's pitch and distance.")
+    parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("--pitch", type=float, required=True, help="cluster pitch of the level, um")
+    parser.add_argument("--max-distance", type=float, required=True,
+                        help="largest distance from a logic cell to the nearest spare of each kind, um")
+    parser.add_argument("--lef", action="append", default=[], help="LEF beyond the kit's cells and SRAMs")
+    args = parser.parse_args()
+
+    masters, sites = read_lefs(kit_lefs() + args.lef)
+    layout = Layout(args.def_file, masters, sites)
+    misses = []
+    print(f"spare_report: {layout.design}, {layout.path}")
+
+    clusters = collect(layout, misses)
+    if not clusters:
+        fail(f"{layout.path} holds no spare cluster")
+    check_clusters(clusters, args.pitch, misses)
+    check_ties(layout, clusters, misses)
+
+    # Counts by region
+    regions = region_names(layout)
+    counts = defaultdict(Counter)
+    for number, cluster in clusters.items():
+        for kind, members in cluster.items():
+            for name, (x, y) in members:
+                counts[region_of(layout, x, y)][kind] += 1
+        tie = (cluster.get("tielo") or next(iter(cluster.values())))[0][1]
+        counts[region_of(layout, *tie)]["clusters"] += 1
+    columns = ["clusters"] + list(KINDS)
+    print(f"  {'region':<12}" + "".join(f"{column[:8]:>9}" for column in columns))
+    for region in regions + ["total"]:
+        row = counts[region] if region != "total" else sum(counts.values(), Counter())
+        print(f"  {region:<12}" + "".join(f"{row[column]:>9}" for column in columns))
+
+    # Share of the level's cells
+    cells = sum(1 for master, _, _ in layout.components.values() if master.is_cell)
+    spares = sum(len(members) for cluster in clusters.values() for members in cluster.values())
+    print(f"  spare cells  {spares} of {cells} cells, {100.0 * spares / cells:.2f} %, in {len(clusters)} clusters")
+
+    # Distance to the nearest spare of each kind
+    results, logic_count = distances(layout, clusters)
+    print(f"  largest distance from {logic_count} logic cells to the nearest spare, limit {args.max_distance:g} um")
+    for kind, (distance, worst, count) in results.items():
+        verdict = "ok" if distance <= args.max_distance else "MISS"
+        where = f"{worst[0]} at ({worst[1][0]:.3f}, {worst[1][1]:.3f})" if worst else "no spare of the kind"
+        print(f"    {kind:<8} {count:>5} spares  {distance:8.2f} um  {verdict:<5} {where}")
+        if verdict != "ok":
+            misses.append(f"{kind}: {distance:.2f} um from {where}, over {args.max_distance:g} um")
+
+    if misses:
+        for miss in misses:
+            print(f"  MISS {miss}")
+        fail(f"{len(misses)} spare problems in {layout.design}, first: {misses[0]}")
+    print("spare_report: PASS")
+
+
+if __name__ == "__main__":
+    main()
