@@ -696,6 +696,10 @@ check-abstract-bad: $(CORE_VIEWS)/nc_core.lef $(BUILD)/nc_core/final.gds $(BUILD
 # of the core, the kit and the rules of the integration notes; see
 # flow/array/README.rst. The trial is no sign-off level. make array builds
 # its inputs first; make array-run runs every stage on what the build holds.
+# array-inputs, and so array-bad, remakes the core's views from the core's
+# stamps, whose digests hold THREADS, even where CORE_VIEWS is given. Views
+# that must stand as they are are named with -o, for example
+#   make array-bad CORE_VIEWS=DIR -o DIR/nc_core.lef -o DIR/nc_core_ss.lib -o DIR/nc_core_ff.lib
 
 ARRAY_DIR     := $(BUILD)/array
 ARRAY_LEF     := $(CORE_VIEWS)/nc_core.lef
@@ -741,12 +745,18 @@ array-run:
 	$(ARRAY_ENV) CORNER=ff CORE_LIB=$(CORE_VIEWS)/nc_core_ff.lib CELL_LIBS="$(call cell_libs,FF)" \
 	  HOOKS_DIR=tools/hooks OUT_DIR=$(ARRAY_LINKS) $(call pnr_run,$(ARRAY_LINKS)/scan_ff.log,flow/array/scan.tcl) \
 	  || { tail -20 $(ARRAY_LINKS)/scan_ff.log; exit 1; }
+	$(ARRAY_ENV) CORNER=ss CORE_LIB=$(CORE_VIEWS)/nc_core_ss.lib CELL_LIBS="$(call cell_libs,SS)" \
+	  HOOKS_DIR=tools/hooks OUT_DIR=$(ARRAY_LINKS) $(call pnr_run,$(ARRAY_LINKS)/broadcast_ss.log,flow/array/broadcast.tcl) \
+	  || { tail -20 $(ARRAY_LINKS)/broadcast_ss.log; exit 1; }
+	$(ARRAY_ENV) CORNER=ff CORE_LIB=$(CORE_VIEWS)/nc_core_ff.lib CELL_LIBS="$(call cell_libs,FF)" \
+	  HOOKS_DIR=tools/hooks OUT_DIR=$(ARRAY_LINKS) $(call pnr_run,$(ARRAY_LINKS)/broadcast_ff.log,flow/array/broadcast.tcl) \
+	  || { tail -20 $(ARRAY_LINKS)/broadcast_ff.log; exit 1; }
 	python3 flow/array/windows.py $(CORE_VIEWS)/nc_core_ss.lib $(ARRAY_LINKS)/links_ss.txt $(ARRAY_LINKS)/links_ff.txt \
 	  --json $(ARRAY_DIR)/windows.json
 	QT_QPA_PLATFORM=offscreen $(ARRAY_ENV) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/array/picture.tcl \
 	  > $(ARRAY_DIR)/picture.log 2>&1 || { tail -20 $(ARRAY_DIR)/picture.log; exit 1; }
 	python3 flow/array/timing_summary.py $(ARRAY_LINKS) --windows $(ARRAY_DIR)/windows.json \
-	  --json $(ARRAY_DIR)/timing.json
+	  --pending signoff/pending --json $(ARRAY_DIR)/timing.json
 	@echo "array: PASS, see $(ARRAY_DIR)"
 
 # Bad-input check: a 2 x 2 array is routed and checked, then check.tcl must

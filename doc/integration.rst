@@ -59,6 +59,8 @@ nc_tile_ss.spef,       parasitics of the tile's nets at each corner, for each of
 nc_tile_tt.spef,       eight instances
 nc_tile_ff.spef
 pin_order.rst          every pin with its side, layer, offset and the pin it meets
+nc_core_spares.csv,    every spare cell of the top and of the tile, with its cell, place,
+nc_tile_spares.csv     orientation and state (section 13)
 array_func_ss.sdc,     constraints with which the array trial timed the links, tick and
 array_func_ff.sdc      rst_n on its clk tree (section 11.5)
 array_shift_ss.sdc,    constraints with which the array trial timed the scan hops
@@ -278,6 +280,8 @@ Offset plus the derate of the unshared      -100 to +100 ps                   sh
 clock paths, each axis                                                        Specification, section 7.6
 Same, held by the layout of release 2.0     east-west -146.2 to +153.4 ps,    release_2_0, array trial
                                             north-south -152.6 to +142.9 ps
+Same, held by the release 2.1 candidate     east-west -142.2 to +147.0 ps,    array_trial_5
+                                            north-south -151.8 to +143.1 ps
 Insertion at the clk pins                   no bound of its own; 0.1 ps of    constraints' derates
                                             the window per ps of unshared
                                             insertion at SS
@@ -285,10 +289,13 @@ Insertion at the clk pins                   no bound of its own; 0.1 ps of    co
 
 A tree whose worst pair of neighbours shares only its root must therefore
 keep their offset plus a tenth of the insertion below that root within
-100 ps. The trial's tree (section 11.5) reaches the pins 938 to 976 ps after
-its array pin at SS, and its worst north-south pair shares only the root and
-the spine's top node, so it exceeds the guaranteed 100 ps and is held by this
-release's window, with 20.9 ps of setup slack left.
+100 ps. Some neighbour pair always lies across the tree's first branch, so
+the delay from that branch to the farthest pin bounds the worst derate.
+The trial's tree (section 11.5) reaches the pins 982.6 to 1,003.5 ps after
+its array pin at SS, and its worst north-south pair sums to 97.7 ps, within
+the target by 2.3 ps (run array_trial_5). The timer's own reading of that
+pair, with the early reading of a clock path about 2% below the late one,
+is 117.4 ps.
 
 4.3 cfg_clk
 -----------
@@ -583,7 +590,7 @@ cores of a row join by their abutted M8 straps, and M8 straps in the margins
 join the margin straps to the cores. The trial draws this grid.
 
 The picture shows the array of the trial, and the close view the channel
-under core (1, 0) with its keep-out and the monitor (run array_trial_1).
+under core (1, 0) with its keep-out and the monitor (run array_trial_5).
 
 .. image:: array.png
    :width: 60%
@@ -612,14 +619,15 @@ Upper        5.4 um    The north-south links: the shares leave at most 5 ps for 
                        about 4 ps at SS. The next multiple, 10.8 um, takes about 8 ps.
 ===========  ========  =================================================================
 
-The channel is therefore 5.4 um, which the trial uses. Its global route had
-no overflow with the clock trees, pipelines and scan repeaters of section
-11.5 in the channels (release_2_0, array trial). The north-south window of
-this release (section 11.4) reaches 42.9 ps beyond 100 ps at its setup end,
-so a taller channel might still close on this layout, by margin that the
-shares do not guarantee. A trial at 10.8 um stopped in detailed routing
-(DRT-0073, no access point for 532 link input pins of the cores) and was not
-pursued, so no window at 10.8 um was measured.
+The channel is therefore 5.4 um, which the trial uses. Its routes ended
+without a router marker with the clock trees, pipelines, broadcast trees and
+repeaters of sections 11.5 and 11.6 in the channels (run array_trial_5).
+The north-south window of that run (section 11.4) reaches 43.1 ps beyond
+100 ps at its narrower end, so a taller channel might still close on this
+layout, by margin that the shares do not guarantee. A trial at 10.8 um
+stopped in detailed routing (DRT-0073, no access point for 532 link input
+pins of the cores) and was not pursued, so no window at 10.8 um was
+measured.
 
 11.3 Chip Nets
 --------------
@@ -632,15 +640,17 @@ lower bound of the channel.
 Nets                                           Wiring
 =============================================  ==============================================
 clk, cfg_clk                                   a buffered tree each from the middle of the
-                                               west edge: a spine in the west margin and a
-                                               tree in each channel (section 11.5)
+                                               east (clk) or west (cfg_clk) edge: a spine
+                                               in the margin and a tree in each channel
+                                               (section 11.5)
 tick, rst_n                                    three pipeline registers on clk beside the
                                                clk tree to every core (section 5.2)
-cfg_rst_n, scan_en, reg_we, reg_addr,          one net each to all 64 cores: a spine in the
-reg_wdata                                      west margin and a trunk in each channel,
-                                               without buffers
+cfg_rst_n, scan_en, reg_we, reg_addr,          one net each to all 64 cores: a buffered
+reg_wdata                                      tree each from the west edge, of the clock
+                                               trees' form (section 11.6)
 reg_req, reg_ack, reg_rdata                    each core's own, leaving at the channel's
-                                               nearer end: columns 0 to 3 west, 4 to 7 east
+                                               nearer end: columns 0 to 3 west, 4 to 7 east,
+                                               with a repeater at most every 100 um
 scan_in, scan_out                              one chain through all 64 cores, serpentine:
                                                the south row west to east, up the east
                                                margin, the next row east to west, and so on,
@@ -705,44 +715,69 @@ in this table.
 ====================================  ====================  =========================================  ======================
 Pair                                  Window                Limited by                                 Run
 ====================================  ====================  =========================================  ======================
-East core less west core, abutted     -146.2 to +153.4 ps   hold at FF at both ends:                   release_2_0, array
-                                                            mesh_e_out_credit into the west core,      trial
-                                                            mesh_e_out_flit[18] into the east core
-North core less south core, across    -152.6 to +142.9 ps   setup at SS at both ends:                  release_2_0, array
-a 5.4 um channel                                            mesh_n_out_flit[15] into the north core,   trial
-                                                            mesh_s_in_credit into the south core
+East core less west core, abutted     -142.2 to +147.0 ps   setup at SS into the east core             array_trial_5
+                                                            (mesh_w_in_flit[32]), hold at FF into
+                                                            the east core (mesh_w_in_flit[2])
+North core less south core, across    -151.8 to +143.1 ps   setup at SS into the north core            array_trial_5
+a 5.4 um channel                                            (mesh_s_in_flit[31]), hold at FF into
+                                                            the north core (mesh_s_out_credit)
 ====================================  ====================  =========================================  ======================
 
 These windows replace those of release 1.2 (-40.7 to +9.8 ps east-west and
 -0.2 to +33.4 ps north-south, run array_trial_1), whose link registers stood
-at the router in the centre. The windows are centred within 4 and 5 ps of
+at the router in the centre. The windows are centred within 3 and 5 ps of
 zero, so the chip's tree needs no offset between rows.
 
 11.5 The Trial's Clock Tree
 ---------------------------
 
-The trial builds a tree to the 64 clk pins and another of the same form to
-the 64 cfg_clk pins, each from an array pin at the middle of the west edge.
-The root buffer drives a spine in the west margin, a balanced binary tree
-over the eight channels, and each channel's entry buffer drives a run of
-repeaters to the centre of its row and a balanced binary tree over the row's
-pins. Every cell is a BUFx12f_ASAP7_75t_SL, no run is longer than 220 um, and
-every clk pin is reached through 19 buffers. East-west neighbours share the
-tree down to the node between them in their channel, and north-south
-neighbours only down to the spine node where their channels part. The two
-middle rows share only the root and the spine's top node. The tree's figures
-are given in this table.
+The trial builds a tree to the 64 clk pins from an array pin at the middle
+of the east edge, and another of the same form to the 64 cfg_clk pins from
+the middle of the west edge. The root buffer drives a spine in the margin, a
+balanced binary tree over the eight channels, and each channel's entry
+buffer drives a run of repeaters to the centre of its row and a balanced
+binary tree over the row's pins. Every cell is a BUFx12f_ASAP7_75t_SL, no
+run is longer than 150 um in a channel or 155 um in the margin, and every
+clk pin is reached through 24 buffers. East-west neighbours share the tree
+down to the node between them in their channel, and north-south neighbours
+only down to the spine node where their channels part. The two middle rows
+share only the root and the spine's top node.
+
+No tree can cross a core. The abstract obstructs M1 to M7 over the whole
+core and M8 and M9 between the straps (Acrylic-NC Core Specification,
+section 6.1), the 3.8 um between the M9 straps of two abutted cores
+included, so the margins are the only vertical route. The farthest pin then
+lies 3,306 um of route below the spine's top node, and the middle rows'
+derate takes 96.1 ps of their 100 ps at SS. The tree's figures are given in
+this table.
 
 =======================================  ====================  ====================  ======================
 Figure                                   SS                    FF                    Run
 =======================================  ====================  ====================  ======================
-Insertion delay at the clk pins          937.8 to 975.6 ps     721.4 to 755.0 ps     release_2_0, array
-                                                                                     trial
-East-west neighbour offsets, 56 pairs    -23.8 to +14.2 ps     -21.7 to +13.4 ps     release_2_0, array
-                                                                                     trial
-North-south neighbour offsets, 56 pairs  -22.8 to +17.6 ps     -19.3 to +15.3 ps     release_2_0, array
-                                                                                     trial
+Insertion delay at the clk pins          982.6 to 1,003.5 ps   732.5 to 750.2 ps     array_trial_5
+East-west neighbour offsets, 56 pairs    -4.8 to +2.9 ps       -4.4 to +2.4 ps       array_trial_5
+North-south neighbour offsets, 56 pairs  -10.6 to +15.2 ps     -9.3 to +12.2 ps      array_trial_5
 =======================================  ====================  ====================  ======================
+
+The neighbour budget of section 4.2 is reported for all 112 pairs. Its worst
+pairs are given in this table.
+
+=====  ======  ========================  ========  ========  ========  ========  =============  ======================
+Axis   Corner  Worst pair                Offset    Derate    Sum       Timer     Pairs over     Run
+                                                                                 100 ps, sum /
+                                                                                 timer
+=====  ======  ========================  ========  ========  ========  ========  =============  ======================
+E-W    SS      u_core_0_3 to u_core_0_4  -4.8 ps   28.8 ps   33.6 ps   38.9 ps   0 / 0 of 56    array_trial_5
+N-S    SS      u_core_3_0 to u_core_4_0  -1.6 ps   96.1 ps   97.7 ps   117.4 ps  0 / 24 of 56   array_trial_5
+E-W    FF      u_core_0_3 to u_core_0_4  -4.4 ps   21.6 ps   26.0 ps   30.1 ps   0 / 0 of 56    array_trial_5
+N-S    FF      u_core_3_0 to u_core_4_0  -1.5 ps   72.2 ps   73.7 ps   88.5 ps   0 / 0 of 56    array_trial_5
+=====  ======  ========================  ========  ========  ========  ========  =============  ======================
+
+Every pair meets the target of section 4.2. The timer's column holds the
+offset that the derated link checks see between the two clk pins, which
+adds the early reading of a clock path, about 2% below the late one. By
+that reading 24 north-south pairs of rows 2 to 5 pass 100 ps at SS, and
+the trial lists them as an open item (section 12).
 
 Every link, scan hop and pipeline stage was timed with both trees
 propagated from their array pins, with the constraints that the hand-off
@@ -754,32 +789,50 @@ table, and none is negative.
 ================================  =====  ==========  ==========  ==========  ======================
 Paths                             Count  Setup, SS   Hold, SS    Hold, FF    Run
 ================================  =====  ==========  ==========  ==========  ======================
-East-west links                   4,256  +99.0 ps    +208.9 ps   +97.7 ps    release_2_0, array
-                                                                             trial
-North-south links                 4,256  +20.9 ps    +161.4 ps   +51.6 ps    release_2_0, array
-                                                                             trial
-Scan hops into clk                945    +1,094 ps   +2,786 ps   +2,656 ps   release_2_0, array
-                                                                             trial
-Scan hops into cfg_clk            63     +796 ps     +3,053 ps   +2,815 ps   release_2_0, array
-                                                                             trial
-tick at the cores' pins           64     +57.5 ps    +209.6 ps   +40.9 ps    release_2_0, array
-                                                                             trial
-rst_n at the cores' pins          64     +183.8 ps   no arc      no arc      release_2_0, array
-                                                                             trial
-Pipeline registers, tick, rst_n   32     +77.0 ps    +314.3 ps   +107.8 ps   release_2_0, array
-                                                                             trial
+East-west links                   4,256  +101.7 ps   +239.1 ps   +120.9 ps   array_trial_5
+North-south links                 4,256  +32.9 ps    +157.1 ps   +55.5 ps    array_trial_5
+Scan hops into clk                945    +1,152 ps   +2,812 ps   +2,663 ps   array_trial_5
+Scan hops into cfg_clk            63     +822 ps     +3,094 ps   +2,852 ps   array_trial_5
+tick at the cores' pins           64     +75.6 ps    +204.3 ps   +47.9 ps    array_trial_5
+rst_n at the cores' pins          64     +208.7 ps   no arc      no arc      array_trial_5
+Pipeline registers, tick, rst_n   32     +160.5 ps   +164.2 ps   +61.7 ps    array_trial_5
 ================================  =====  ==========  ==========  ==========  ======================
 
 The scan hops hold 3,440 repeaters (BUFx4f_ASAP7_75t_R), one at each
 scan_out and then at most 100 um apart, and all 8,896 pins on the hops keep
 their transition and capacitance limits at both corners. The north-south
-setup slack is the thinnest figure. Between the two middle rows the
-unshared clock paths run through about 1,059 um of spine and 2,218 um of
-channel, and their derates take about 109 ps of the window, more than a
-tenth of the insertion, because the early reading of a clock path is also
-about 2% below the late one. The broadcast nets without buffers
-(cfg_rst_n, scan_en and the register bus) are not timed by the trial, and
-their pins break their transition limits, so the chip must buffer them.
+setup slack is the thinnest figure of the links.
+
+11.6 Broadcast Nets
+-------------------
+
+cfg_rst_n, scan_en and the register bus (reg_we, reg_addr and reg_wdata)
+each reach all 64 cores through a balanced tree of the clock trees' form
+from an array pin on the west edge, 25 to 50 um below the middle: a spine in
+the west margin, an entry buffer per channel and a tree over each row's
+pins. The register bus and cfg_rst_n take BUFx12f_ASAP7_75t_SL at most
+100 um apart, and scan_en takes the clock trees' layers and spans. Each
+core's reg_req, reg_ack and reg_rdata run on a chain of BUFx4f_ASAP7_75t_R
+of their own, at most 100 um apart. The trees and chains hold 33,662 cells.
+The bus is timed at 5 ns on cfg_clk with the views' pin arcs, from a
+DFFHQNx2_ASAP7_75t_R per bit at the array pins that is clocked with the
+mean cfg_clk insertion at the cores' pins. scan_en is timed in shift mode
+from a tester edge at half the period. The results are given in this table.
+
+=================================  ===========  ==========  ====================  ======================
+Paths                              Setup, SS    Hold, FF    Chip share, SS        Run
+=================================  ===========  ==========  ====================  ======================
+reg_we, reg_addr, reg_wdata        +2,390 ps    +1,139 ps   2,415 ps              array_trial_5
+reg_req                            +2,988 ps    +54.5 ps    1,517 ps              array_trial_5
+reg_ack, reg_rdata                 +3,065 ps    +126.7 ps   1,441 ps              array_trial_5
+scan_en, shift mode                +1,096 ps    +2,186 ps                         array_trial_5
+=================================  ===========  ==========  ====================  ======================
+
+Every path meets the 2.5 ns share of section 6, and all 72,764 pins of the
+broadcast nets and their cells keep their transition and capacitance limits
+at both corners, with 274.6 ps of transition at most at SS. The chip's own
+bus has 85 ps left on its shared fields, so a bus that starts farther from
+the array than its pins must be pipelined or built with faster wires.
 
 12 Known Limitations
 ====================
@@ -799,7 +852,9 @@ Chip pins in a full mesh            The 121 chip pins sit on the south edge (sec
 Abstract obstructions               M1 to M7 are obstructed over the whole core but for the
                                     keep-out and the pin access cuts, at the least width of
                                     each layer, so no chip wire may cross a core below M8
-                                    (Acrylic-NC Core Specification, section 6.1). The
+                                    (Acrylic-NC Core Specification, section 6.1). M8 and M9
+                                    are obstructed between the straps, so the margins are
+                                    the only way between channels (section 11.5). The
                                     shapes that hang past the north and south edges (up to
                                     0.023 um) meet the channel (section 11.3).
 SRAM layouts                        The kit's SRAM macros have an abstract and a typical
@@ -807,12 +862,14 @@ SRAM layouts                        The kit's SRAM macros have an abstract and a
                                     nc_core.gds, and the chip must bring their layouts.
 Link margins                        The shares guarantee a window of -100 to +100 ps of
                                     neighbour offset plus tree derate (section 4.2). The
-                                    trial's tree exceeds that between its two middle rows
-                                    and is held by this layout's wider window, with 20.9 ps
-                                    of north-south setup slack (section 11.5).
-Broadcast nets of the trial         cfg_rst_n, scan_en and the register bus run unbuffered
-                                    in the trial and break their transition limits; the
-                                    trial does not time them.
+                                    trial's tree meets it with 2.3 ps to spare between its
+                                    two middle rows at SS, and 24 north-south pairs pass
+                                    100 ps, up to 117.4 ps, as the timer reads their clock
+                                    paths (section 11.5, run array_trial_5). The
+                                    north-south links keep 32.9 ps of setup slack.
+Register bus of the trial           The shared fields of the register bus use 2,415 ps of
+                                    their 2,500 ps share at SS on trees from the array's
+                                    west edge (section 11.6).
 Memory write cut by a core reset    A memory write that rst_n cuts before its memory has served
                                     it is acknowledged and not stored, and one served in the
                                     last cycles before the reset may or may not be stored
@@ -836,4 +893,44 @@ Routes off the array                A flit routed past the array's edge takes a 
                                     never returns, and eight of them stall the edge output and
                                     the traffic behind it (Acrylic-NC Core Interface, section
                                     3.5). The core does not check routes against the array.
+Decap below its need                The decap of 28 of the tile's 32 windows and of 42 of the
+                                    top's 461 windows is below the need that the specification
+                                    derives from the charge drawn at the clk edge (Acrylic-NC
+                                    Core Specification, section 11.2). Only the static drop is
+                                    analysed, and the chip's dynamic drop analysis should take
+                                    the core's clock-edge current.
 ==================================  ==========================================================
+
+13 Spare Cells
+==============
+
+The core and each tile carry clusters of spare cells, so that a fault found
+after tape-out can be mended by a change of metal and vias alone (Acrylic-NC
+Core Specification, section 11.1). A cluster holds two NAND2, two NOR2, two
+inverters, a BUFx2, an AOI21, an OAI21, an XOR2, an AO22 and two SDFHx1 scan
+flip-flops, all RVT, with a TIELO and a TIEHI. The top has 120 clusters on a
+22 um grid and each tile 18 on a 12 um grid, and no logic cell is more than
+44 um (top) or 24 um (tile) from a spare of each kind.
+
+The hand-off lists every spare in nc_core_spares.csv and nc_tile_spares.csv,
+with the columns of this table.
+
+===========  ==================================================================
+Column       Contents
+===========  ==================================================================
+level        nc_core (the top) or nc_tile (one tile, the same in all eight)
+instance     name, spare_cNNN_KIND_I, where NNN is the cluster
+cell         library cell
+x_um, y_um   lower left corner in the level's coordinates, um
+orient       DEF orientation
+state        free, used (by a change in metal) or tie
+===========  ==================================================================
+
+A free gate has every input on its cluster's tie-low net (spare_cNNN_tie)
+and its output open. A free flip-flop has its data input on that net, its
+clock on clk and its scan pins on a scan chain, so a change that uses one
+needs no new clock branch and keeps it scanned. A change connects the inputs
+of a spare to the nets it needs, cutting them from the tie net, and gives
+its output a new net. The spare cells, the fill and the decap stay where they
+are, so such a change alters wires and vias only. A change inside a tile
+alters every tile instance alike.

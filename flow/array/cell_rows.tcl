@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
 # cell_rows.tcl    Rows and places of the array's own cells
 # ---------------------------------------------------------------------------
-# Sourced by floorplan.tcl after clock_tree.tcl and scan_repeaters.tcl,
-# which list their cells in array_cells.
+# Sourced by floorplan.tcl after clock_tree.tcl, scan_repeaters.tcl and
+# broadcast_repeaters.tcl, which list their cells in array_cells.
 
 # A cell in a channel takes the free row nearest the channel's middle,
 # away from the rows that touch a core. A cell in a margin takes the free
@@ -24,6 +24,7 @@ array unset occupied
 
 set core_master [[ord::get_db] findMaster nc_core]
 set strap_offsets {}
+set supply_offsets {}
 set ns_link_low  ""
 set ns_link_high ""
 foreach mterm [$core_master getMTerms] {
@@ -36,6 +37,7 @@ foreach mterm [$core_master getMTerms] {
       }
       if {$name in {VDD VSS} && [$layer getName] eq "M9" && [$box dy] == [$core_master getHeight]} {
         lappend strap_offsets [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        dict lappend supply_offsets $name [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       } elseif {[regexp {^mesh_[ns]_} $name]} {
         set low  [microns [$box xMin]]
         set high [microns [$box xMax]]
@@ -56,6 +58,35 @@ foreach {supply first} {VDD 3.2 VSS 6.0} {
   for {set x $first} {$x < $margin} {set x [expr {$x + $strap_pitch}]} {
     lappend straps $x [expr {$die_width - $margin + $x}]
   }
+}
+
+set supply_straps {}
+for {set col 0} {$col < $cols} {incr col} {
+  foreach supply {VDD VSS} {
+    foreach offset [dict get $supply_offsets $supply] {
+      dict lappend supply_straps $supply [expr {[core_x $col] + $offset}]
+    }
+  }
+}
+
+# A row in a channel must reach a strap of each supply, which near a core
+# edge, where two straps of one net stand 10.8 um apart, it may not. The
+# stack needs 0.2 um of rail beyond the strap, and the row's ends move
+# inwards by up to a site onto the site grid.
+proc reaches_both {low high} {
+  foreach supply {VDD VSS} {
+    set found 0
+    foreach x [dict get $::supply_straps $supply] {
+      if {$x > $low + 0.3 && $x < $high - 0.3} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc row_free {index low high} {
@@ -112,7 +143,8 @@ proc free_site {x width lowest highest channel} {
       if {$low < $lowest || $high > $highest || ![clear_of_straps $low $high]} {
         continue
       }
-      if {$channel && ![clear_of_links [expr {$low - $::row_reach}] [expr {$high + $::row_reach}]]} {
+      if {$channel && (![clear_of_links [expr {$low - $::row_reach}] [expr {$high + $::row_reach}]]
+                       || ![reaches_both [expr {$low - $::row_reach}] [expr {$high + $::row_reach}]])} {
         continue
       }
       return $low
@@ -148,17 +180,23 @@ foreach cell $array_cells {
     }
     set span [list $left $right]
   } else {
+    # Where every row is taken at x, the cell moves along the channel
     regexp {channel_(\d+)} $place -> row
-    set x [free_site $x $width [expr {$margin + $row_reach}] [expr {$die_width - $margin - $row_reach}] 1]
-    set low  $x
-    set high [expr {$x + $width}]
     set first [expr {int(round(([core_y $row] - $channel) / $row_height)) + 2}]
     set last  [expr {int(round([core_y $row] / $row_height)) - 3}]
     set middle [expr {($first + $last) / 2}]
-    for {set step 0} {$step <= $last - $first && $chosen eq ""} {incr step} {
-      foreach index [list [expr {$middle - $step}] [expr {$middle + $step + 1}]] {
-        if {$chosen eq "" && $index >= $first && $index <= $last && [row_free $index $low $high]} {
-          set chosen $index
+    set wanted $x
+    for {set move 0} {$move < 400 && $chosen eq ""} {incr move} {
+      set along [expr {($move % 2 == 0 ? 1 : -1) * (($move + 1) / 2) * ($width + $row_clear)}]
+      set x [free_site [expr {$wanted + $along}] $width [expr {$margin + $row_reach}] \
+        [expr {$die_width - $margin - $row_reach}] 1]
+      set low  $x
+      set high [expr {$x + $width}]
+      for {set step 0} {$step <= $last - $first && $chosen eq ""} {incr step} {
+        foreach index [list [expr {$middle - $step}] [expr {$middle + $step + 1}]] {
+          if {$chosen eq "" && $index >= $first && $index <= $last && [row_free $index $low $high]} {
+            set chosen $index
+          }
         }
       }
     }
@@ -193,4 +231,4 @@ dict for {index spans} $row_spans {
     incr cell_rows
   }
 }
-puts "array: [llength $array_cells] cells of the clock trees, pipelines and scan repeaters in $cell_rows rows"
+puts "array: [llength $array_cells] cells of the trees, pipelines and repeaters in $cell_rows rows"

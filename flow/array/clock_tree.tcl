@@ -7,7 +7,10 @@
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set rise_master   [[ord::get_db] findMaster DFFHQx4_ASAP7_75t_R]
 set fall_master   [[ord::get_db] findMaster DFFLQx4_ASAP7_75t_R]
-set clock_span    [expr {[info exists ::env(ARRAY_CLOCK_SPAN)] ? $::env(ARRAY_CLOCK_SPAN) : 220.0}]
+set channel_span  [expr {[info exists ::env(ARRAY_CHANNEL_SPAN)] ? $::env(ARRAY_CHANNEL_SPAN) : 150.0}]
+set margin_span   [expr {[info exists ::env(ARRAY_MARGIN_SPAN)] ? $::env(ARRAY_MARGIN_SPAN) : 155.0}]
+set tree_master   $buffer_master
+set tree_type     CLOCK
 set array_cells   {}
 set cell_count    0
 set cell_outputs  {}
@@ -43,13 +46,14 @@ proc feed {driver iterm} {
 # x in a channel or along y in the margin. Returns the last driver.
 proc tree_run {driver prefix axis fixed from to place} {
   set length [expr {abs($to - $from)}]
-  set pieces [expr {max(1, int(ceil($length / $::clock_span - 1e-6)))}]
+  set span   [expr {$axis eq "x" ? $::channel_span : $::margin_span}]
+  set pieces [expr {max(1, int(ceil($length / $span - 1e-6)))}]
   for {set index 1} {$index < $pieces} {incr index} {
     set position [expr {$from + ($to - $from) * $index / $pieces}]
     if {$axis eq "x"} {
-      set repeater [array_cell $::buffer_master $prefix $position $fixed $place]
+      set repeater [array_cell $::tree_master $prefix $position $fixed $place $::tree_type]
     } else {
-      set repeater [array_cell $::buffer_master $prefix $fixed $position $place]
+      set repeater [array_cell $::tree_master $prefix $fixed $position $place $::tree_type]
     }
     feed $driver [$repeater findITerm A]
     set driver $repeater
@@ -71,9 +75,9 @@ proc tree_node {driver prefix axis fixed from sinks place} {
   set centre [expr {($low + $high) / 2.0}]
   set last [tree_run $driver $prefix $axis $fixed $from $centre $place]
   if {$axis eq "x"} {
-    set node [array_cell $::buffer_master $prefix $centre $fixed $place]
+    set node [array_cell $::tree_master $prefix $centre $fixed $place $::tree_type]
   } else {
-    set node [array_cell $::buffer_master $prefix $fixed $centre $place]
+    set node [array_cell $::tree_master $prefix $fixed $centre $place $::tree_type]
   }
   feed $last [$node findITerm A]
   set half [expr {[llength $sinks] / 2}]
@@ -122,37 +126,48 @@ proc port_y {name} {
 # of rows 3 and 4 took 1.26 ns at SS and its derates more than the whole
 # north-south window. The array pin stands beside the spine's top node.
 #
-# The spine in the west margin is a balanced binary tree over the channels,
-# and each channel holds a balanced binary tree over its row's pins, fed
-# from an entry buffer in the margin through a run along the channel.
-# Every run longer than the span gets repeaters at equal spacing, and
-# siblings always get the same count. clk and cfg_clk get a tree each.
+# The margins are the only way between channels. The abstract obstructs
+# M1 to M7 over the whole core and M8 and M9 between the straps, the
+# 3.8 um between the straps of two abutted cores included, so no tree
+# can cross a core.
+#
+# The spine in a margin is a balanced binary tree over the channels, and
+# each channel holds a balanced binary tree over its row's pins, fed from
+# an entry buffer in the margin through a run along the channel. Every run
+# longer than the span gets repeaters at equal spacing, and siblings always
+# get the same count. The broadcast nets take trees of the same form
+# (broadcast_repeaters.tcl), with cells and spans of their own.
 
-proc clock_tree {pin} {
+proc margin_tree {pin prefix side} {
   set sinks [row_sinks $pin]
+  set spine_x [expr {$side eq "west" ? $::margin / 2.0 : $::die_width - $::margin / 2.0}]
   set root_y [port_y $pin]
-  set root [array_cell $::buffer_master ${pin}_root $::margin_x $root_y west]
+  set root [array_cell $::tree_master ${prefix}_root $spine_x $root_y $side $::tree_type]
   [$root findITerm A] connect [$::block findNet $pin]
   set tree [dict create root $root root_y $root_y]
   set entries {}
   for {set row 0} {$row < $::rows} {incr row} {
     set centre_y [expr {[core_y $row] - $::channel / 2.0}]
-    set entry [array_cell $::buffer_master ${pin}_entry_$row $::margin_x $centre_y west]
+    set entry [array_cell $::tree_master ${prefix}_entry_$row $spine_x $centre_y $side $::tree_type]
     dict set tree entry $row $entry
     lappend entries [list $centre_y [$entry findITerm A]]
-    set top [tree_node $entry ${pin}_channel_$row x $centre_y $::margin_x [dict get $sinks $row] channel_$row]
+    set top [tree_node $entry ${prefix}_channel_$row x $centre_y $spine_x [dict get $sinks $row] channel_$row]
     dict set tree top $row $top
   }
-  tree_node $root ${pin}_spine y $::margin_x $root_y $entries west
+  tree_node $root ${prefix}_spine y $spine_x $root_y $entries $side
   return $tree
 }
 
-set margin_x [expr {$margin / 2.0}]
-set clk_tree [clock_tree clk]
+# clk has the east margin to itself. With the broadcast trees beside it in
+# the west margin its insertion rose by 16 ps and its worst neighbour pair
+# to 103.6 ps at SS.
+set clk_side east
+set margin_x [expr {$die_width - $margin / 2.0}]
+set clk_tree [margin_tree clk clk $clk_side]
 set clock_cells $cell_count
-set cfg_clk_tree [clock_tree cfg_clk]
+margin_tree cfg_clk cfg_clk west
 puts "array: clock trees of $clock_cells (clk) and [expr {$cell_count - $clock_cells}] (cfg_clk) buffers,\
-  span $clock_span um"
+  spans $channel_span um in the channels and $margin_span um in the margin"
 
 # ---------------------------------------------------------------------------
 # tick and rst_n pipelines
@@ -174,8 +189,10 @@ puts "array: clock trees of $clock_cells (clk) and [expr {$cell_count - $clock_c
 # The chains are cut to the window that the view leaves. Each HB4xp67 adds
 # about 118 ps late at SS and 38 ps early at FF. With four and an HB1xp67
 # after the top register, tick keeps about 58 ps of setup slack at SS and
-# 40 ps of hold slack at FF.
-set entry_delays {HB4xp67_ASAP7_75t_R}
+# 40 ps of hold slack at FF. After the entry register an HB4xp67 left the
+# top register 19.5 ps short of setup at SS and 140 ps of hold at FF, so
+# an HB1xp67 stands there.
+set entry_delays {HB1xp67_ASAP7_75t_R}
 set top_delays   {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
                   HB1xp67_ASAP7_75t_R}
 
@@ -192,7 +209,7 @@ set root_y [dict get $clk_tree root_y]
 set pipeline_count 0
 foreach signal {tick rst_n} {
   set sinks [row_sinks $signal]
-  set source [array_cell $fall_master ${signal}_source $margin_x $root_y west]
+  set source [array_cell $fall_master ${signal}_source $margin_x $root_y $clk_side]
   [$source findITerm D] connect [$block findNet $signal]
   feed [dict get $clk_tree root] [$source findITerm CLK]
 
@@ -202,10 +219,10 @@ foreach signal {tick rst_n} {
     set row_sinks [dict get $sinks $row]
     set centre_x [expr {([lindex $row_sinks 0 0] + [lindex $row_sinks end 0]) / 2.0}]
 
-    set entry [array_cell $rise_master ${signal}_entry_$row $margin_x $centre_y west]
+    set entry [array_cell $rise_master ${signal}_entry_$row $margin_x $centre_y $clk_side]
     feed [dict get $clk_tree entry $row] [$entry findITerm CLK]
     lappend stages [list $centre_y [$entry findITerm D]]
-    set last [delay_chain $entry ${signal}_delay_$row $entry_delays $margin_x $centre_y west]
+    set last [delay_chain $entry ${signal}_delay_$row $entry_delays $margin_x $centre_y $clk_side]
 
     set top [array_cell $rise_master ${signal}_top_$row $centre_x $centre_y channel_$row]
     feed [dict get $clk_tree top $row] [$top findITerm CLK]
@@ -226,7 +243,7 @@ foreach signal {tick rst_n} {
     }
     incr pipeline_count 2
   }
-  tree_node $source ${signal}_spine y $margin_x $root_y $stages west
+  tree_node $source ${signal}_spine y $margin_x $root_y $stages $clk_side
   incr pipeline_count
 }
 puts "array: tick and rst_n pipelines of $pipeline_count registers, $cell_count cells with the clock trees"

@@ -13,7 +13,7 @@ VERTICAL = ("M3", "M5", "M7")
 ORDER = ("M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9")
 PITCH = {"M2": 36, "M3": 36, "M4": 48, "M5": 48, "M6": 64, "M7": 64, "M8": 80}
 TRUNK_LAYERS = ("M2", "M4", "M6")
-SPINE_LAYERS = ("M3", "M5", "M7")
+SPINE_LAYERS = ("M3", "M5")
 
 
 def fail(message):

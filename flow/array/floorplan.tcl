@@ -243,11 +243,12 @@ foreach {layer_name axis} {M5 x M6 y M7 x} {
 # Array pins
 # ---------------------------------------------------------------------------
 # The own wires of a channel leave at its nearer end, columns 0 to 3 west
-# and 4 to 7 east. clk, cfg_clk, tick and rst_n enter on the west edge at
-# the middle of the channels, where their trees and pipelines start. The
-# other broadcast nets, the monitor inputs and the scan inputs enter beside
-# the south row, which the spine in the west margin carries north. The scan
-# outputs leave beside the north row.
+# and 4 to 7 east. clk, tick and rst_n enter on the east edge at the middle
+# of the channels, where their tree and pipelines start, and cfg_clk at the
+# same height on the west edge, with the other broadcast nets just below
+# it. The monitor inputs and the scan inputs enter beside the south row,
+# which the spine in the west margin carries north. The scan outputs leave
+# beside the north row.
 
 proc channel_window {row} {
   set low  [expr {max(2.0, [core_y $row] - $::channel - 12.0)}]
@@ -282,9 +283,12 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 set middle [expr {([core_y 0] + [core_y [expr {$rows - 1}]] - $channel) / 2.0}]
-set_io_pin_constraint -pin_names {clk cfg_clk tick rst_n} -region left:[expr {$middle - 20}]-[expr {$middle - 5}]
+set_io_pin_constraint -pin_names {clk tick rst_n} -region right:[expr {$middle - 20}]-[expr {$middle - 5}]
+set_io_pin_constraint -pin_names {cfg_clk} -region left:[expr {$middle - 20}]-[expr {$middle - 5}]
+set broadcast [port_names {^(cfg_rst_n|scan_en|reg_we|reg_addr|reg_wdata)(\[\d+\])?$}]
+set_io_pin_constraint -pin_names $broadcast -region left:[expr {$middle - 50}]-[expr {$middle - 25}]
 set bottom [core_y 0]
-set spine [port_names {^(cfg_rst_n|scan_en|reg_we|reg_addr|reg_wdata|mon_en|mon_clk|scan_in)(\[\d+\])?$}]
+set spine [port_names {^(mon_en|mon_clk|scan_in)(\[\d+\])?$}]
 set_io_pin_constraint -pin_names $spine -region left:[expr {$bottom + 40}]-[expr {$bottom + 130}]
 set top_row [core_y [expr {$rows - 1}]]
 set_io_pin_constraint -pin_names [port_names {^scan_out\[\d+\]$}] \
@@ -293,11 +297,12 @@ set_io_pin_constraint -pin_names [port_names {^scan_out\[\d+\]$}] \
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.096
 
 # ---------------------------------------------------------------------------
-# Clock trees, pipelines and scan repeaters
+# Clock trees, pipelines and repeaters
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] scan_repeaters.tcl]
+source [file join [file dirname [info script]] broadcast_repeaters.tcl]
 source [file join [file dirname [info script]] cell_rows.tcl]
 
 # ---------------------------------------------------------------------------
@@ -608,10 +613,16 @@ dict for {key supply} $rails {
   }
 }
 puts "array: [dict size $rails] tie rails, $stack_count via stacks to M9, $skipped left out"
-set bare [expr {[dict size $rails] - [llength [lsort -unique $fed_rails]]}]
-puts "array: $bare tie rails without a stack"
-if {$bare > 0} {
-  error "$bare tie rails reach no strap"
+set fed [lsort -unique $fed_rails]
+set bare {}
+dict for {key supply} $rails {
+  if {[lsearch -exact -sorted $fed $key] < 0} {
+    lappend bare [format "%s %.3f-%.3f at y %.3f" $supply {*}[lmap value $key {microns $value}]]
+  }
+}
+puts "array: [llength $bare] tie rails without a stack"
+if {[llength $bare] > 0} {
+  error "[llength $bare] tie rails reach no strap, such as [lrange $bare 0 2]"
 }
 
 # Monitor supply: one VIA78 at each crossing of a bar with a strap of its

@@ -108,14 +108,81 @@ if {[dict get $bare ns] > 0} {
 }
 
 # ---------------------------------------------------------------------------
-# Insertion delay and neighbour offsets
+# Insertion delay and neighbour budget
 # ---------------------------------------------------------------------------
 # Read before the derates are set, so the figures are those of the corner's
 # tables. The offset is the arrival at the east (north) core less that at
-# the west (south) core, as the offset windows take it.
+# the west (south) core, as the offset windows take it. The derate of a
+# pair is 5% of each core's insertion below the last tree cell that both
+# clock paths pass, as the integration notes define it, and the pair's
+# budget is the offset's size plus that derate, at most 100 ps.
 
+proc driver_of {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] == 1} {
+    return [lindex $drivers 0]
+  }
+  if {[llength $drivers] == 0 && [llength [get_ports -quiet -of_objects $net]] == 1} {
+    return port
+  }
+  return ""
+}
+
+# Tree cell outputs from the array pin down to a core's clk pin
+proc clock_chain {pin} {
+  set chain {}
+  set current $pin
+  for {set hop 0} {$hop < 200} {incr hop} {
+    set driver [driver_of $current]
+    if {$driver eq "port"} {
+      return [lreverse $chain]
+    }
+    if {$driver eq ""} {
+      fail "[get_full_name $pin] has no single clock driver on its way back"
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      fail "[get_full_name $pin] is clocked through [get_property $cell ref_name]"
+    }
+    lappend chain [get_full_name $driver]
+    set current [get_pins [get_full_name $cell]/A]
+  }
+  fail "[get_full_name $pin] is more than 200 cells from the array pin"
+}
+
+proc last_common {first second} {
+  set common clk
+  foreach a $first b $second {
+    if {$a ne $b} {
+      break
+    }
+    set common $a
+  }
+  return $common
+}
+
+proc rise_at {name kind} {
+  if {$name eq "clk"} {
+    set object [get_ports clk]
+  } else {
+    set object [get_pins $name]
+  }
+  set value [get_property $object arrival_${kind}_rise]
+  if {![string is double -strict $value] || abs($value) > 1e5} {
+    fail "no clock arrival at $name"
+  }
+  return $value
+}
+
+set derate_share  0.05
+set budget_limit 100.0
 if {$clock_mode eq "tree"} {
   set insertion {}
+  set chains {}
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
       set pin [get_pins u_core_${row}_${column}/clk]
@@ -124,19 +191,30 @@ if {$clock_mode eq "tree"} {
         fail "clk at u_core_${row}_${column} arrives at $rise, not through the tree"
       }
       dict set insertion $row $column $rise
+      dict set chains u_core_${row}_${column} [clock_chain $pin]
     }
   }
-  set offsets {ew {} ns {}}
+
+  # Pairs as {axis from to common offset derate}
+  set budget {}
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
       set here [dict get $insertion $row $column]
+      set neighbours {}
       if {$column + 1 < $columns} {
-        dict lappend offsets ew [list u_core_${row}_${column} u_core_${row}_[expr {$column + 1}] \
-          [expr {[dict get $insertion $row [expr {$column + 1}]] - $here}]]
+        lappend neighbours ew $row [expr {$column + 1}]
       }
       if {$row + 1 < $rows} {
-        dict lappend offsets ns [list u_core_${row}_${column} u_core_[expr {$row + 1}]_${column} \
-          [expr {[dict get $insertion [expr {$row + 1}] $column] - $here}]]
+        lappend neighbours ns [expr {$row + 1}] $column
+      }
+      foreach {axis other_row other_column} $neighbours {
+        set from u_core_${row}_${column}
+        set to   u_core_${other_row}_${other_column}
+        set there [dict get $insertion $other_row $other_column]
+        set common [last_common [dict get $chains $from] [dict get $chains $to]]
+        set shared [rise_at $common max]
+        set derate [expr {$derate_share * (($here - $shared) + ($there - $shared))}]
+        lappend budget [list $axis $from $to $common [expr {$there - $here}] $derate]
       }
     }
   }
@@ -148,6 +226,65 @@ if {$clock_mode eq "tree"} {
     }
   }
   set values [lsort -real $values]
+  puts [format "links: clk insertion %.1f to %.1f ps at %s" [lindex $values 0] [lindex $values end] $corner]
+}
+
+# ---------------------------------------------------------------------------
+# Slack of every pair
+# ---------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# Constraints of the chip's tree for the hand-off
+if {$clock_mode eq "tree"} {
+  write_sdc $out_dir/array_func_$corner.sdc
+}
+
+# ---------------------------------------------------------------------------
+# Clock report
+# ---------------------------------------------------------------------------
+# Beside the budget, the timer's own reading of each pair: the offset that
+# a setup or hold check sees between the two clk pins once the derates are
+# set and the shared path is credited, worst of both directions. It also
+# holds the early reading of a clock path, which lies about 2% below the
+# late one before any derate.
+
+if {$clock_mode eq "tree"} {
+  set rows_out {}
+  set worst {}
+  set over 0
+  set over_sum 0
+  set over_timed 0
+  foreach entry $budget {
+    lassign $entry axis from to common offset derate
+    set late_from  [rise_at $from/clk max]
+    set early_from [rise_at $from/clk min]
+    set late_to    [rise_at $to/clk max]
+    set early_to   [rise_at $to/clk min]
+    set late_common  [rise_at $common max]
+    set early_common [rise_at $common min]
+    set timed [expr {max(
+      ($late_from - $late_common) - ($early_to - $early_common),
+      ($late_to - $late_common) - ($early_from - $early_common))}]
+    set sum [expr {abs($offset) + $derate}]
+    if {$sum > $budget_limit || $timed > $budget_limit} {
+      incr over
+    }
+    if {$sum > $budget_limit} {
+      incr over_sum
+    }
+    if {$timed > $budget_limit} {
+      incr over_timed
+    }
+    lappend rows_out [list $axis $from $to $common $offset $derate $sum $timed]
+    if {![dict exists $worst $axis] || $sum > [lindex [dict get $worst $axis] 6]} {
+      dict set worst $axis [lindex $rows_out end]
+    }
+  }
+
   set handle [open $out_dir/clock_$corner.txt w]
   puts $handle "# clock $corner: clk insertion at the clk pins (ps, rising edge, no derates)"
   set line [format "# %-5s" row]
@@ -164,18 +301,37 @@ if {$clock_mode eq "tree"} {
   }
   puts $handle [format "# insertion %.1f to %.1f ps, spread %.1f ps" [lindex $values 0] [lindex $values end] \
     [expr {[lindex $values end] - [lindex $values 0]}]]
-  set json_offsets {}
-  foreach axis {ew ns} {
-    set list [lsort -real -index 2 [dict get $offsets $axis]]
-    lassign [lindex $list 0] low_from low_to low
-    lassign [lindex $list end] high_from high_to high
-    set largest [expr {max(abs($low), abs($high))}]
-    puts $handle [format "# offsets %s: %d pairs, %.1f (%s to %s) to %.1f (%s to %s) ps, largest %.1f ps" \
-      $axis [llength $list] $low $low_from $low_to $high $high_from $high_to $largest]
-    set pairs_json [lmap item $list {format {{"from": "%s", "to": "%s", "offset": %.2f}} {*}$item}]
-    lappend json_offsets [format {"%s": {"pairs": %d, "low": %.2f, "high": %.2f, "largest": %.2f, "each": [%s]}} \
-      $axis [llength $list] $low $high $largest [join $pairs_json ", "]]
+  puts $handle "# neighbour budget: offset (second less first), derate of 5% on each unshared insertion,"
+  puts $handle "# their sum (limit $budget_limit ps), and the offset that the derated checks see"
+  puts $handle [format "# %-4s %-12s %-12s %-24s %8s %8s %8s %8s" axis first second "last common" offset derate sum timed]
+  foreach item $rows_out {
+    puts $handle [format "  %-4s %-12s %-12s %-24s %8.1f %8.1f %8.1f %8.1f" {*}$item]
   }
+  set json_axes {}
+  foreach axis {ew ns} {
+    set list {}
+    foreach item $rows_out {
+      if {[lindex $item 0] eq $axis} {
+        lappend list $item
+      }
+    }
+    set list [lsort -real -index 4 $list]
+    set low  [lindex $list 0 4]
+    set high [lindex $list end 4]
+    lassign [dict get $worst $axis] - worst_from worst_to worst_common worst_offset worst_derate worst_sum
+    set timed_worst [lindex [lsort -real [lmap item $list {lindex $item 7}]] end]
+    puts $handle [format "# %s: %d pairs, offsets %.1f to %.1f ps, worst %s to %s: offset %.1f + derate %.1f = %.1f ps\
+      (common %s), timed worst %.1f ps" $axis [llength $list] $low $high $worst_from $worst_to $worst_offset \
+      $worst_derate $worst_sum $worst_common $timed_worst]
+    puts [format "  %s: worst %s to %s, offset %.1f + derate %.1f = %.1f ps, timed %.1f ps" $axis $worst_from \
+      $worst_to $worst_offset $worst_derate $worst_sum $timed_worst]
+    set each [lmap item $list {format {{"from": "%s", "to": "%s", "common": "%s", "offset": %.2f, "derate": %.2f, "sum": %.2f, "timed": %.2f}} \
+      {*}[lrange $item 1 end]}]
+    lappend json_axes [format {"%s": {"pairs": %d, "low": %.2f, "high": %.2f, "largest": %.2f, "worst": {"from": "%s", "to": "%s", "common": "%s", "offset": %.2f, "derate": %.2f, "sum": %.2f}, "timed_worst": %.2f, "each": [%s]}} \
+      $axis [llength $list] $low $high [expr {max(abs($low), abs($high))}] $worst_from $worst_to $worst_common \
+      $worst_offset $worst_derate $worst_sum $timed_worst [join $each ", "]]
+  }
+  puts $handle "# $over pairs over $budget_limit ps: $over_sum by the sum, $over_timed as the checks see them"
   close $handle
   set pins_json {}
   dict for {row entries} $insertion {
@@ -184,24 +340,9 @@ if {$clock_mode eq "tree"} {
     }
   }
   set handle [open $out_dir/clock_$corner.json w]
-  puts $handle [format {{"corner": "%s", "insertion": {"low": %.2f, "high": %.2f, "pins": {%s}}, "offsets": {%s}}} \
-    $corner [lindex $values 0] [lindex $values end] [join $pins_json ", "] [join $json_offsets ", "]]
+  puts $handle [format {{"corner": "%s", "limit": %.1f, "over": %d, "over_sum": %d, "over_timed": %d, "insertion": {"low": %.2f, "high": %.2f, "pins": {%s}}, "offsets": {%s}}} \
+    $corner $budget_limit $over $over_sum $over_timed [lindex $values 0] [lindex $values end] [join $pins_json ", "] [join $json_axes ", "]]
   close $handle
-  puts [format "links: clk insertion %.1f to %.1f ps at %s" [lindex $values 0] [lindex $values end] $corner]
-}
-
-# ---------------------------------------------------------------------------
-# Slack of every pair
-# ---------------------------------------------------------------------------
-
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late  1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late  1.05 -net_delay
-
-# Constraints of the chip's tree for the hand-off
-if {$clock_mode eq "tree"} {
-  write_sdc $out_dir/array_func_$corner.sdc
 }
 
 set report $out_dir/[expr {$clock_mode eq "tree" ? "links_tree" : "links"}]_$corner.txt
@@ -257,21 +398,6 @@ close $handle
 # all cores. Then every core pin and every register input after the
 # source register is timed. rst_n has a setup arc in the view and no hold
 # arc, so its core pins have setup slack alone.
-
-proc driver_of {pin} {
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    return ""
-  }
-  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-  if {[llength $drivers] == 1} {
-    return [lindex $drivers 0]
-  }
-  if {[llength $drivers] == 0 && [llength [get_ports -quiet -of_objects $net]] == 1} {
-    return port
-  }
-  return ""
-}
 
 if {$clock_mode eq "tree"} {
   set pipe_report $out_dir/pipelines_$corner.txt

@@ -168,29 +168,33 @@ puts "route: [llength $tie_paths] ties joined to M7 pins"
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
-# M9 carries the straps and M1 only the cells' pins, so signals use M2 to
-# M8. The nets of the clock tree and the pipelines (signal type CLOCK)
-# keep to M7 and M8, so every run of a tree lies on one layer a direction.
-# Left to choose among M2 to M8, or M5 to M8, the router put equal runs on
-# layers whose resistance differs up to four times, and the tree came out
-# 60 to 100 ps out of balance. The channels hold few cells, so every layer
-# keeps its full track count for the global router.
+# M9 carries the straps and M1 only the cells' pins. The nets of the clock
+# trees and the pipelines (signal type CLOCK) keep to M7 and M8, so every
+# run of a tree lies on one layer a direction. Left to choose among M2 to
+# M8, or M5 to M8, the router put equal runs on layers whose resistance
+# differs up to four times, and the tree came out 60 to 100 ps out of
+# balance. Signals use M2 to M6 and leave M7 and M8 to the trees. With the
+# bus repeaters in the channels, signals on M8 crowded the tree runs there
+# and spread the clk insertion over 178 ps at SS, and the bus chains on M7
+# slowed the spine in the west margin by about 90 ps. The channels hold
+# few cells, so every layer keeps its full track count for the global
+# router.
 
-set_routing_layers -signal M2-M8 -clock M7-M8
+set_routing_layers -signal M2-M6 -clock M7-M8
 
-# The same nets take twice the least spacing, which keeps the coupling of
-# every run alike. It differed by a fifth between the two halves of the
-# spine, where the detours crowd the west margin. Twice the width as well
-# left 608 minimum step markers on M8 where the wide runs meet.
-create_ndr -name clock_rule -spacing *2
+# The same nets once took twice the least spacing, to keep the coupling of
+# every run alike while signals shared M8. With signals off M8 the trees'
+# runs only meet each other there. At twice the spacing the via stacks of
+# the channels' rows, whose M8 pads stand on every rail at every M9 strap,
+# left the detailed router no M8 track along 146 of the 832 tree nets, and
+# it took them on M4 and M6 instead.
 set clock_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
-    assign_ndr -ndr clock_rule -net [$net getName]
     incr clock_nets
   }
 }
-puts "route: $clock_nets nets of the clock tree and pipelines on M7 and M8 at twice the spacing"
+puts "route: $clock_nets nets of the clock trees and pipelines on M7 and M8"
 
 set_global_routing_layer_adjustment M2-M8 0.0
 
