@@ -252,7 +252,11 @@ L2     medium    The arithmetic leaves out the 5% derate of      Each core's own
                                                                  inside the shares (section 7.6) and not a
                                                                  second time. Run: the array trial's windows
                                                                  with the views' derated insertion (release_2_0,
-                                                                 array trial)
+                                                                 array trial). Closed: each core's own check
+                                                                 times the mean register's path late against
+                                                                 the capture or launch register early, and the
+                                                                 trial with the chip's clk tree passed every
+                                                                 link on both axes (release_2_0)
 L3     medium    Shares taken from a register at the pin give    The own-share form gives -max of 277 and 474
                  input -max under the locked 35%, and shift      ps and -min of -73 and -20 ps in func, and
                  mode holds mesh ports to 35% of 5 ns            -max from the 5 ns period in shift. Run: the
@@ -269,4 +273,44 @@ L5     medium    Scan hops fail hold under a 100 ps neighbour    Every chain end
                                                                  mode sign-off, and the trial's scan hops with
                                                                  both trees built, 1,008 hops positive at SS
                                                                  and FF (release_2_0, array trial)
+=====  ========  ==============================================  ==============================================
+
+6 Spares, Decoupling and ECO 2
+==============================
+
+The plan of spare cells and decap cells in both levels (release 2.1), and of
+ECO 2 as a change in metal on that database (release 2.2), was reviewed
+against the requirements, the plan, the release 2.0 RTL, flow scripts,
+project checks and the sign-off command's notes on changes and spares. The
+findings and the test or run that covers each are listed in this table.
+
+=====  ========  ==============================================  ==============================================
+ID     Severity  Failing case                                    Fix, and the test or run that covers it
+=====  ========  ==============================================  ==============================================
+S1     high      Spare scan flip-flops off the chains fail the   Spare flip-flops are made before the scan
+                 project's chain check on every landing, and a   stitch and stitched like any other, with only
+                 spare that a change uses would hold state       their data input tied. Run: the floorplan
+                 outside every chain                             check's chains in CI and the scan shift
+                                                                 through every chain (make check-scan) on both
+                                                                 levels (release_2_1)
+S2     high      The acknowledge given under rst_n, with the     A taken write keeps busy and holds its one
+                 write stored after the reset, lets a read       acknowledge until its memory's done returns.
+                 sent at once load the held fields, so the       Test: reset_window points 179 to 182 (rst_n
+                 deferred commit stores the read's fields        low for 1 us, a read at once after reg_ack),
+                                                                 make eco2-reset-window
+S3     medium    Exactly once can't hold with both resets        The held request is qualified by the
+                 together, and a hold that ignores the request   synchronized request level, and both resets
+                 level waits forever from a random start state   keep at most once. Test: reset_window points
+                                                                 with both resets held (make eco2-reset-window)
+S4     medium    BANK writes and staged sub-words have no        A BANK word taken before the reset reads 0,
+                 single outcome across the reset                 staged sub-words follow interface section 4.4,
+                                                                 and a commit taken before the reset keeps its
+                                                                 words. Test: the BANK and sub-word points of
+                                                                 make eco2-reset-window
+S5     medium    The kit's Liberty has no decap cell, so the     Decap capacitance and leakage come from the
+                 sign-off power and drop can't count decap       kit's SPICE netlists (scripts/decap_cells.py),
+                 leakage                                         and the decap report gives the leakage and its
+                                                                 static drop beside the sign-off figures. Test:
+                                                                 make check-decap, and make check-decap-bad,
+                                                                 which fails on its faulty inputs
 =====  ========  ==============================================  ==============================================
