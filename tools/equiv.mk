@@ -26,6 +26,23 @@ equiv-core: EQUIV_DESIGN  = nc_core
 equiv-core: EQUIV_LEVEL   = CORE
 equiv-core: EQUIV_NETLIST = $(EQUIV_CORE_NETLIST)
 
+# ECO 2 in two proofs, as the ECO's netlist keeps the release synthesis's
+# gate and net names: the patched RTL against its own synthesis, with that
+# synthesis's inner stages, and then the ECO's netlist against that
+# synthesized netlist (equiv-eco2).
+equiv-eco2-synth: EQUIV_DESIGN       = nc_core_eco2
+equiv-eco2-synth: EQUIV_LEVEL        = ECO2
+equiv-eco2-synth: EQUIV_FLOW         = nc_core
+equiv-eco2-synth: EQUIV_TOP          = nc_core
+equiv-eco2-synth: EQUIV_JOB          = tools/equiv/nc_core.yaml
+equiv-eco2-synth: EQUIV_TIES         =
+equiv-eco2-synth: EQUIV_WORK         = $(ECO2_DIR)/equiv/synth
+equiv-eco2-synth: EQUIV_HINT_NETLIST = $(ECO2_DIR)/synth.v
+equiv-eco2-synth: EQUIV_NETLIST      = stage=synth; source=$(ECO2_DIR)/synth.v
+
+ECO2_MACRO_LIBS_SS = $(CORE_MACRO_LIBS_SS)
+ECO2_BLACKBOXES    = $(CORE_BLACKBOXES)
+
 # The core's RTL ties the tile scan inputs to 0 and the stitched netlist
 # chains them. Tile outputs other than scan_out ignore them while scan_en is
 # low, which the tile check proves, so the copy ties them as the RTL does.
@@ -62,13 +79,13 @@ EQUIV_TOP     = $(EQUIV_DESIGN)
 EQUIV_HINT_RTL     = $($(EQUIV_LEVEL)_RTL)
 EQUIV_HINT_NETLIST = $(BUILD)/$(EQUIV_DESIGN)/synth.v
 
-.PHONY: equiv equiv-tile equiv-core
+.PHONY: equiv equiv-tile equiv-core equiv-eco2-synth equiv-eco2
 equiv: equiv-tile equiv-core
 
 # CI checks both levels once ci-flow has built them
 ci-flow: equiv
 
-equiv-tile equiv-core:
+equiv-tile equiv-core equiv-eco2-synth:
 	@cd $(EQUIV_WORK) 2>/dev/null && rm -rf in stage.v job.yaml run.log report.json eqcheck.log || true
 	@mkdir -p $(EQUIV_WORK)/in $(EQUIV_WORK)/reports
 
@@ -99,6 +116,39 @@ equiv-tile equiv-core:
 	  $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
 	  echo "$(EQUIV_DESIGN): $$(( $$(date +%s) - start )) s, exit $$status, report in $$(pwd -P)"; \
 	  grep -h 'Verdict:' run.log | sed 's/^\(\[[^]]*\] *\)*//' || echo "$(EQUIV_DESIGN): no verdict, see run.log"; \
+	  exit $$status
+
+# Second proof of ECO 2: its netlist against the synthesized netlist of the
+# patched RTL, both with the scan outputs taken off and the tile scan
+# inputs tied as the RTL ties them. The spare flip-flop that holds
+# mem_held takes the synthesized register's name in the copy, because the
+# checker pairs that register, which is nearly always 0, with none of the
+# idle spare flip-flops and gives no answer. EQUIV_ECO2_NETLIST may name
+# another netlist, such as the release's, which must then fail.
+EQUIV_ECO2_NETLIST   ?= $(ECO2_DIR)/final.v
+EQUIV_ECO2_REGISTERS ?= $(basename $(EQUIV_ECO2_NETLIST))_registers.txt
+EQUIV_ECO2_WORK       = $(ECO2_DIR)/equiv/layout
+
+equiv-eco2: equiv-eco2-synth
+	@rm -rf $(EQUIV_ECO2_WORK)
+	@mkdir -p $(EQUIV_ECO2_WORK)/in
+	@echo "nc_core_eco2: netlist $(EQUIV_ECO2_NETLIST)"
+	@python3 tools/equiv/candidate.py $(ECO2_DIR)/synth.v $(EQUIV_ECO2_WORK)/in/gold.v --top nc_core \
+	  --remove-port scan_out --tie nc_tile.scan_in
+	@python3 tools/equiv/candidate.py $(EQUIV_ECO2_NETLIST) $(EQUIV_ECO2_WORK)/in/net.v --top nc_core \
+	  --remove-port scan_out --tie nc_tile.scan_in $(if $(wildcard $(EQUIV_ECO2_REGISTERS)), \
+	  --registers $(EQUIV_ECO2_REGISTERS) --golden $(EQUIV_ECO2_WORK)/in/gold.v)
+	@cp $(ECO2_DIR)/equiv/synth/in/ref.v.boxes $(EQUIV_ECO2_WORK)/in/boxes.v
+	@liberty=$$(realpath -e $(call cell_libs,SS) $(CORE_MACRO_LIBS_SS) | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g'); \
+	  grep -v '^#' tools/equiv/nc_core_eco2.yaml \
+	  | sed -e "s|@LIBERTY@|$$liberty|" -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' \
+	  > $(EQUIV_ECO2_WORK)/job.yaml
+	@echo "nc_core_eco2: equivalence check of the ECO netlist with the patched RTL's netlist"
+	@cd -P $(EQUIV_ECO2_WORK); \
+	  start=$$(date +%s); status=0; \
+	  $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
+	  echo "nc_core_eco2: $$(( $$(date +%s) - start )) s, exit $$status, report in $$(pwd -P)"; \
+	  grep -h 'Verdict:' run.log | sed 's/^\(\[[^]]*\] *\)*//' || echo "nc_core_eco2: no verdict, see run.log"; \
 	  exit $$status
 
 .DEFAULT_GOAL := $(equiv_default_goal)

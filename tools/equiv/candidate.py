@@ -75,6 +75,22 @@ def tie_pin(module, cell, pin):
     return "".join(pieces), tied
 
 
+def rename_instance(module, old, new):
+    instance = re.compile(r"^(\s*\S+\s+)%s(\s*\()" % re.escape(old), re.MULTILINE)
+    module, count = instance.subn(lambda found: found.group(1) + new + " " + found.group(2).lstrip(), module)
+    if count != 1:
+        fail(f"{count} instances named {old}")
+    return module
+
+
+def golden_register(path, rtl_name):
+    with open(path) as handle:
+        names = set(re.findall(r"(\\%s\$\S+)" % re.escape(rtl_name), handle.read()))
+    if len(names) != 1:
+        fail(f"{len(names)} registers named {rtl_name} in {path}")
+    return names.pop()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -82,7 +98,12 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[], metavar="PORT")
     parser.add_argument("--tie", action="append", default=[], metavar="CELL.PIN")
+    parser.add_argument("--registers", metavar="MAP",
+                        help="lines 'INSTANCE RTL_NAME': each instance takes the name of that register in --golden")
+    parser.add_argument("--golden", metavar="NETLIST")
     args = parser.parse_args()
+    if args.registers and not args.golden:
+        fail("--registers needs --golden")
 
     with open(args.netlist) as handle:
         text = handle.read()
@@ -101,6 +122,18 @@ def main():
         cell, pin = name.split(".")
         module, tied = tie_pin(module, cell, pin)
         print(f"tied {pin} of {tied} instances of {cell} to 0")
+
+    # Spare flip-flops that the ECO took for new registers get the golden's
+    # names, which pair them for the proof and settle nothing by themselves
+    if args.registers:
+        with open(args.registers) as handle:
+            for line in handle:
+                if not line.strip():
+                    continue
+                instance, rtl_name = line.split()
+                name = golden_register(args.golden, rtl_name)
+                module = rename_instance(module, instance, name)
+                print(f"named {instance} {name}")
 
     with open(args.output, "w") as handle:
         handle.write(text[:start.start()] + module + text[end:])
