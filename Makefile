@@ -986,3 +986,103 @@ eco2-reset-window: $(ECO2_DIR)/src.digest
 	  echo "eco2-reset-window: release RTL fails exactly points $$(paste -sd' ' $(ECO2_WINDOW)/release_points.txt)"; \
 	fi; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# ECO 2 stage: the change in metal on the finished core
+# ---------------------------------------------------------------------------
+# flow/core/eco2.tcl makes the change of ECO2_PATCH on the finished core by
+# rewiring the spare cells that it already holds, and routes only the nets
+# that it touches. No cell is added, removed or moved. The patched RTL is
+# synthesized as the reference of the equivalence checks, and the changed
+# core gets its GDS and views as the release core does.
+
+ECO2_START   ?= $(BUILD)/nc_core/final.odb
+ECO2_VIEWS   := $(ECO2_DIR)/views
+nc_core_eco2_DIR := $(ECO2_DIR)
+
+# Synthesis of the patched RTL
+$(ECO2_DIR)/synth.sha256: $(ECO2_DIR)/src.digest $(CORE_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk $(CORE_MACRO_LIBS_SS) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(nc_core_ENV) $(nc_core_SS) $(DONT_USE) $(THREADS) $(CORE_BLACKBOXES))
+
+$(ECO2_DIR)/synth.v: $(ECO2_DIR)/synth.sha256
+	@mkdir -p $(ECO2_DIR)/reports
+	$(nc_core_ENV) $(nc_core_SS) REPORTS=$(ECO2_DIR)/reports NETLIST=$@ RTL_FILES="$(ECO2_RTL)" \
+	  BLACKBOXES="$(CORE_BLACKBOXES)" OUTPUT=$@ $(call synth_run,$(ECO2_DIR)/synth)
+
+# The change on the finished core, with the parasitics of its views for the
+# timing reports before and after
+ECO2_SPEF    := $(patsubst %.odb,%_ss.spef,$(ECO2_START)) $(patsubst %.odb,%_ff.spef,$(ECO2_START))
+ECO2_IN      := $(ECO2_START) $(ECO2_SPEF) flow/core/eco2.tcl $(wildcard flow/common/*.tcl) \
+                $(wildcard tools/hooks/*.tcl) $(CORE_SDC_ALL) tools/tools.mk $(CORE_MACRO_LEFS) \
+                $(CORE_MACRO_LIBS_SS) $(CORE_MACRO_LIBS_FF)
+
+$(ECO2_DIR)/eco2.sha256: $(ECO2_IN) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(nc_core_ENV) $(nc_core_SS) $(nc_core_FAST) $(DONT_USE) $(THREADS))
+
+$(ECO2_DIR)/final.odb: $(ECO2_DIR)/eco2.sha256
+	@mkdir -p $(ECO2_DIR)/reports
+	$(nc_core_ENV) $(nc_core_SS) $(nc_core_FAST) REPORTS=$(ECO2_DIR)/reports INPUT_DB=$(ECO2_START) \
+	  OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) SPEF_SLOW=$(word 1,$(ECO2_SPEF)) SPEF_FAST=$(word 2,$(ECO2_SPEF)) \
+	  $(call pnr_run,$(ECO2_DIR)/eco2.log,flow/core/eco2.tcl) \
+	  || { grep -h "eco2: FAIL\|ERROR" $(ECO2_DIR)/eco2.log | tail -20; exit 1; }
+
+$(ECO2_DIR)/final.def $(ECO2_DIR)/final.v: $(ECO2_DIR)/final.odb
+	@test -f $@
+
+$(eval $(call gds_rules,nc_core_eco2,CORE,final))
+
+# Views of the changed core, one corner a session, with their reports in
+# the ECO's own folder
+eco2_reports  = $(subst REPORTS=$(BUILD)/nc_core/reports,REPORTS=$(ECO2_DIR)/reports,$(1))
+
+$(ECO2_VIEWS)/views.sha256: $(subst $(CORE_DB),$(ECO2_DIR)/final.odb,$(CORE_VIEW_IN)) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(nc_core_ENV) $(DONT_USE) $(THREADS))
+
+$(ECO2_VIEWS)/nc_core.sdc $(ECO2_VIEWS)/nc_core_ss.lib $(ECO2_DIR)/final_ss.spef &: $(ECO2_VIEWS)/views.sha256
+	$(call eco2_reports,$(call core_view,SS,ss,1,$(ECO2_DIR)))
+
+$(ECO2_VIEWS)/nc_core_tt.lib $(ECO2_DIR)/final_tt.spef &: $(ECO2_VIEWS)/views.sha256
+	$(call eco2_reports,$(call core_view,TT,tt,0,$(ECO2_DIR)))
+
+$(ECO2_VIEWS)/nc_core_ff.lib $(ECO2_DIR)/final_ff.spef &: $(ECO2_VIEWS)/views.sha256
+	$(call eco2_reports,$(call core_view,FF,ff,0,$(ECO2_DIR)))
+
+$(ECO2_VIEWS)/nc_core_shift.sdc: $(ECO2_VIEWS)/views.sha256 $(ECO2_DIR)/final_ss.spef
+	$(nc_core_ENV) $(nc_core_SS) REPORTS=$(ECO2_DIR)/reports SDC_FILE=constraints/nc_core_views_shift.sdc INPUT_DB=$(ECO2_DIR)/final.odb \
+	  VIEWS_DIR=$(ECO2_VIEWS) WRITE_FUNC_SDC=0 WRITE_SDC=$@ SPEF_FILE=$(ECO2_DIR)/final_ss.spef \
+	  $(call pnr_run,$(ECO2_VIEWS)/views_shift.log,flow/core/views.tcl)
+
+$(ECO2_VIEWS)/abstract.sha256: $(ECO2_DIR)/final.odb $(ABSTRACT_IN) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(ECO2_VIEWS)/nc_core.lef: $(ECO2_VIEWS)/abstract.sha256
+	$(call eco2_reports,$(call core_abstract,$(ECO2_DIR)))
+
+# The abstract of the changed core must pass the abstract check on its own
+# layout and equal the release core's, which integration holds
+eco2-abstract: $(ECO2_VIEWS)/nc_core.lef $(ECO2_DIR)/final.gds $(ECO2_DIR)/final.def
+	@mkdir -p $(ECO2_DIR)/abstract_check
+	python3 scripts/abstract_check.py --lef $(ECO2_VIEWS)/nc_core.lef --gds $(ECO2_DIR)/final.gds \
+	  --def $(ECO2_DIR)/final.def --tech-lef $(TECH_LEF) $(foreach macro,$(CORE_MACROS),--macro-lef $(LEF_DIR)/$(macro).lef) \
+	  --result $(ECO2_DIR)/abstract_check/result.json
+	@cmp -s $(ECO2_VIEWS)/nc_core.lef $(CORE_VIEWS)/nc_core.lef \
+	  || { echo "eco2-abstract: FAIL: the abstract differs from $(CORE_VIEWS)/nc_core.lef"; exit 1; }
+	@echo "eco2-abstract: the abstract equals $(CORE_VIEWS)/nc_core.lef"
+
+# CI builds the patched synthesis and the ECO layout and proves the ECO's
+# netlist equal to the patched RTL (tools/equiv.mk), failing otherwise
+equiv-eco2-synth: $(ECO2_DIR)/synth.v
+equiv-eco2:       $(ECO2_DIR)/final.v
+
+.PHONY: eco2-synth eco2-layout eco2-gds eco2-views eco2 eco2-abstract eco2-ci eco2-signoff
+eco2-ci:     equiv-eco2
+eco2-synth:  $(ECO2_DIR)/synth.v
+eco2-layout: $(ECO2_DIR)/final.odb
+eco2-gds:    $(ECO2_DIR)/final.gds
+eco2-views:  $(ECO2_VIEWS)/nc_core.lef $(ECO2_VIEWS)/nc_core.sdc $(ECO2_VIEWS)/nc_core_shift.sdc \
+             $(foreach corner,ss tt ff,$(ECO2_VIEWS)/nc_core_$(corner).lib $(ECO2_DIR)/final_$(corner).spef)
+eco2:        eco2-src eco2-synth eco2-gds eco2-views eco2-abstract
+
+nc_core_eco2_SIGNOFF_OUT ?= $(BUILD)/signoff/nc_core_eco2
+eco2-signoff: eco2
+	$(SIGNOFF) run signoff/nc_core_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(nc_core_eco2_SIGNOFF_OUT)

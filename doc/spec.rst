@@ -583,6 +583,16 @@ stitch. The spares count among each level's cells in every report, beside
 the logic, and the spare report (Acrylic-NC Project Checks) gives their
 counts by region and the largest distance for each kind.
 
+ECO 2 on release 2.1 (run nc_core_eco2_1) found the mix short of drive. Its
+hold term and the feeders' request levels must reach loads 150 to 285 um
+from their registers within one cycle, and with one BUFx2 in each cluster,
+mostly off those routes, and x1 gates for every group of loads, the change
+missed setup at SS by about 340 ps. The next base layout therefore gives
+every top cluster a BUFx4 and a second BUFx2 beside its BUFx2, and its
+NAND2, NOR2 and AO22 spares at drive x2, so a change can carry a signal
+across the top in one cycle. The tile's clusters keep their mix, since the
+tile is 42 by 84 um.
+
 11.2 Decoupling
 ---------------
 
