@@ -308,9 +308,11 @@ at edge k of its clock resets its domain at edges k + 2 to m + 1, where m is
 the first edge that samples the pin high again. A low pulse must therefore
 last at least one period of its clock to be seen.
 
-This section gives the outcome of release 2.2, which contains ECO 2. Release
-2.1 keeps the outcome of release 2.0, which differs for memory writes only
-and is given at the end of the section.
+This section gives the outcome of ECO 2, which release 2.2 is to carry. The
+change in metal on release 2.1 does not yet meet timing, so release 2.2 is
+not released, and the released core, release 2.1, keeps the outcome of
+release 2.0. That outcome differs for memory writes only and is given at the
+end of the section.
 
 The core domain treats a request that it has dispatched (edge 4 of section
 4.1) as taken. rst_n never executes a taken request again. The core keeps its

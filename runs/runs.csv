@@ -33,3 +33,9 @@ core_links_3,core,postroute,0.3,0.0,7.0,14,0,13922.1,2026-12-23,cfed8b6
 array_trial_4,array,route,20.9,,51.6,0,0,,2026-12-23,e02f3fa
 release_2_0,tile,signoff,20.3,0.0,9.7,0,0,2399.6,2026-12-23,e02f3fa
 release_2_0,core,signoff,6.5,0.0,9.1,1,0,13922.1,2026-12-23,e02f3fa
+spares_decap_1,tile,route,12.1,0.0,11.0,0,0,,2026-12-23,d20c338
+spares_decap_1,core,postroute,3.1,0.0,7.2,0,0,,2026-12-23,d20c338
+array_trial_5,array,route,32.9,,55.5,0,0,,2026-12-23,652c169
+nc_core_eco2_1,core,eco,-347.5,-10316.0,5.6,0,0,,2026-12-23,badb480
+release_2_1,tile,signoff,15.9,0.0,11.1,0,0,2437.8,2026-12-23,5498122
+release_2_1,core,signoff,3.3,0.0,8.5,0,0,13762.8,2026-12-23,5498122
