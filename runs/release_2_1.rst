@@ -174,7 +174,18 @@ cells) and 270 in the tile (234 free, 36 tie cells). The manifest gives
 nc_core.gds the digest e4356f9b and nc_core.lef 4959e5b0, the same LEF as
 release 2.0's.
 
-7 Not Run
+7 CI
+====
+
+The CI script passed on a clean clone of 8e7adc8, which adds documents and
+the ECO 2 stage to this release's commits, with an empty HOME in 10 min 58 s,
+with nothing else running on the machine. Its flow check read the core's
+postroute stage at +0.8 ps of setup at SS and +5.6 ps of hold at FF with 4
+threads, the postroute netlist was proved equal to the RTL, and the ECO 2
+stage on the finished core was proved equal to the patched RTL in its two
+steps.
+
+8 Not Run
 =========
 
 ECO 2 is not part of this release: its change in metal misses setup (run
