@@ -11,6 +11,8 @@ from collections import Counter, defaultdict
 
 import numpy
 
+from utilization import kit_lefs
+
 KINDS = {
     "nand2": ("NAND2x1_ASAP7_75t_R", 2),
     "nor2":  ("NOR2x1_ASAP7_75t_R", 2),
@@ -35,14 +37,6 @@ QUOTED = 3
 def fail(message):
     print(f"spare_report: FAIL: {message}")
     sys.exit(1)
-
-
-def kit_lefs():
-    platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")
-    lef_dir = os.path.join(platform, "lef")
-    names = [f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
-    names += [f"{macro}.lef" for macro in ("fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256")]
-    return [os.path.join(lef_dir, name) for name in names]
 
 
 # ---------------------------------------------------------------------------
