@@ -368,17 +368,28 @@ register port (-169.9 ps, 20 registers), the output converter (-104.9 ps, 5
 registers) and feeders 1, 4 and 7 (-48.8, -26.8 and -3.0 ps, 12 registers)
 fail in the flow, with the causes of section 3.2, and sign-off reads -336.7
 ps at SS and -5.0 ps at TT. The 448 rerouted nets are far over the goal of
-200, which this run did not check. The spares within reach could not carry
+200. The spares within reach could not carry
 the hold in time. The change lacked BUFx2 repeaters on the ways from the hub
 to the somatic unit and to the feeder columns of tiles 4 to 6, where the
 clusters hold one BUFx2 each (27 taken), and a driver stronger than x1 for
 each group of up to eight loads. The spare plan of the core specification
-(section 11) should give the next base layout repeaters of x4 drive along
-those ways and a second BUFx2 in each cluster. A registered hold by each
+(section 11.1) now gives the next base layout a BUFx4 and a second BUFx2 in
+each top cluster, and x2 drive for its NAND2, NOR2 and AO22 spares. A registered hold by each
 memory owner would need the request level there in the same cycle, which a
 copy after the synchronizer's first stage cannot give. ECO 2 therefore
 stays open (signoff/pending).
 
-No whole sign-off of nc_core_eco2 was run, and the bench, gate simulation,
-crossings, goals and the decks were not run on the ECO layout. The
-four-state reset run was not run on the reworked patch.
+A whole sign-off run of nc_core_eco2 on the same layout, with 8 jobs, then
+ended with this line::
+
+    SIGNOFF FAIL nc_core_eco2 (not signed off): 28 passed; failed: record; open: slack, goals; not applicable: antenna, rebuilt, faults
+
+The frozen table held: 0 changes to base_layers, ports, pins, pin_order,
+outline and clock_tree, and 0 cells added, removed or moved. The bench, the
+gate-level runs from random starts (24 items), coverage, mutants,
+crossings, equivalence, the decks and the static drop passed on the ECO
+layout. Slack and the goal of 200 rerouted nets stand open in
+signoff/pending. The record check fails because runs/signoff.csv holds no
+row of nc_core_eco2, which a run with --record writes, and none was made
+while the level misses setup. The four-state reset run was not run on the
+reworked patch.
