@@ -435,9 +435,11 @@ count.
 ``make checks-run`` runs every check above on the layouts of the build, and
 builds nothing, so that ``make signoff`` runs it beside the core's sign-off
 run. It then writes the pin order from the core's LEF and fails unless it
-equals doc/pin_order.rst. In release run release_2_0 every check passed on
-the core of that release and all four exit criteria were met
-(runs/release_2_0.rst, section 4). Each stage stamp of the build is
+equals doc/pin_order.rst. The decap report (section 17) reads both levels'
+sign-off reports, so make signoff runs it after the core's run. In release
+run release_2_1 every check passed on the core of that release, the decap
+report stood open on its two listed items, and all four exit criteria were
+met (runs/release_2_1.rst, section 4). Each stage stamp of the build is
 written through a temporary file of its own process, since these makes renew
 the same stamps side by side.
 

@@ -20,16 +20,17 @@ monitor in a keep-out that every core leaves free.
 
 The ports, the flit format, the register map and the function are given in
 the interface document (Acrylic-NC Core Interface), which this document does
-not repeat. This document describes release 2.0. Its function is that of
+not repeat. This document describes release 2.1. Its function is that of
 release 1.1, and its outline, pins, pin order, keep-out and strap plan are
 those of releases 1.0 to 1.2, so an abstract of release 1.2 keeps its pins
-and cuts. The layout is new. Each link side is held to its own share of the
+and cuts. The layout of release 2.1 is release 2.0's laid out again with
+spare cells and decap cells (section 13). Each link side is held to its own share of the
 register-to-register path, with the link registers placed by their pins
 (Acrylic-NC Core Specification, sections 6.2 and 7.6), so that two cores of
 this layout meet each other for any neighbour clk offset from -100 to
 +100 ps (section 4.2). A trial of the chip's array with a built clock tree
 is given in section 11. The figures below come from release run
-release_2_0 and the project's own checks in its build (Acrylic-NC Project
+release_2_1 and the project's own checks in its build (Acrylic-NC Project
 Checks, section 12), unless a table names another run. The pin order and the
 figures of section 2 are the same for every release.
 
@@ -190,11 +191,11 @@ VDD straps, M9                   55, x = 3.200 + 5.400 k um, 1.600 um wide   bui
 VSS straps, M9                   54, x = 6.000 + 5.400 k um, 1.600 um wide   build of commit eb51329
 VDD straps, M8                   55, y = 3.200 + 5.400 k um, 1.600 um wide   build of commit eb51329
 VSS straps, M8                   54, y = 6.000 + 5.400 k um, 1.600 um wide   build of commit eb51329
-Static drop of the core, VDD     1.77%, limit 2.0%                           release_2_0
-Static drop of the core, VSS     1.73%, limit 2.0%                           release_2_0
-Static drop of a tile, VDD       0.31%, limit 1.0%                           release_2_0
-Static drop of a tile, VSS       0.29%, limit 1.0%                           release_2_0
-Power, TT, workload run          331.5 mW, estimate                          release_2_0
+Static drop of the core, VDD     1.80%, limit 2.0%                           release_2_1
+Static drop of the core, VSS     1.76%, limit 2.0%                           release_2_1
+Static drop of a tile, VDD       0.34%, limit 1.0%                           release_2_1
+Static drop of a tile, VSS       0.31%, limit 1.0%                           release_2_1
+Power, TT, workload run          334.5 mW, estimate                          release_2_1
 ===============================  ==========================================  =======================
 
 The offsets are those of the strap centres, for k from 0. One VSS position
@@ -225,16 +226,16 @@ clock tree path of nc_core_CORNER.lib for a rising edge with a 20 ps
 transition at the pin. The flat figures time the core with its tiles and the
 5% derates of the constraints, and take the late arrival at every register.
 The port budgets are counted from the mean register arrival, which is given
-as the flat mean over the 39,876 registers of the tiles and the top.
+as the flat mean over the 40,404 registers of the tiles and the top.
 
 ==============================  ========  ========  ========  ====================================
 Figure                          SS        TT        FF        Run
 ==============================  ========  ========  ========  ====================================
-Insertion in the views, min     339.0 ps  252.3 ps  203.1 ps  release_2_0, views
-Insertion in the views, max     401.8 ps  306.1 ps  251.6 ps  release_2_0, views
-Mean register arrival, flat     382.9 ps  287.0 ps  232.6 ps  release_2_0, check-clock
-Flat insertion, limit 650 ps    424.1 ps  321.1 ps  263.1 ps  release_2_0, check-clock
-Flat skew, limit 120 ps         54.1 ps   47.2 ps   45.3 ps   release_2_0, check-clock
+Insertion in the views, min     319.7 ps  239.5 ps  190.9 ps  release_2_1, views
+Insertion in the views, max     397.5 ps  298.9 ps  243.5 ps  release_2_1, views
+Mean register arrival, flat     394.9 ps  296.0 ps  239.9 ps  release_2_1, check-clock
+Flat insertion, limit 650 ps    407.7 ps  307.4 ps  251.1 ps  release_2_1, check-clock
+Flat skew, limit 120 ps         39.5 ps   30.8 ps   31.2 ps   release_2_1, check-clock
 ==============================  ========  ========  ========  ====================================
 
 The clk pin presents 5.7 fF in the SS view.
@@ -254,14 +255,15 @@ its four sides.
 ==============  =============  ==============  ==============  ==============  ======================
 Side            Longest, SS    Share           Shortest, FF    Share           Run
 ==============  =============  ==============  ==============  ==============  ======================
-Output          171.7 ps       172 ps          35.0 ps         28 ps           release_2_0, links
-Input           361.1 ps       369 ps          98.7 ps         81 ps           release_2_0, links
+Output          149.0 ps       172 ps          52.9 ps         28 ps           release_2_1, links
+Input           362.1 ps       369 ps          98.8 ps         81 ps           release_2_1, links
 ==============  =============  ==============  ==============  ==============  ======================
 
-The longest output is mesh_e_out_flit[17], the shortest output
-mesh_n_in_credit, the longest input mesh_e_in_flit[24] and the shortest
-input mesh_e_in_flit[20]. The report comes from ``make core-links
-LINK_STAGE=final`` on the extracted wires of the views.
+The longest output is mesh_e_out_flit[32], the shortest output
+mesh_e_out_flit[22], the longest input mesh_s_in_flit[21] and the shortest
+input mesh_s_out_credit. The report comes from ``make core-links
+LINK_STAGE=final`` on the extracted wires of the views, and reads the
+outputs as sign-off does.
 
 The chip's clk tree must hold the target of this table between every pair of
 neighbouring cores, at SS for setup and at SS and FF for hold. The offset is
@@ -280,7 +282,7 @@ Offset plus the derate of the unshared      -100 to +100 ps                   sh
 clock paths, each axis                                                        Specification, section 7.6
 Same, held by the layout of release 2.0     east-west -146.2 to +153.4 ps,    release_2_0, array trial
                                             north-south -152.6 to +142.9 ps
-Same, held by the release 2.1 candidate     east-west -142.2 to +147.0 ps,    array_trial_5
+Same, held by the layout of release 2.1     east-west -142.2 to +147.0 ps,    release_2_1, array trial
                                             north-south -151.8 to +143.1 ps
 Insertion at the clk pins                   no bound of its own; 0.1 ps of    constraints' derates
                                             the window per ps of unshared
@@ -309,11 +311,11 @@ of cfg_clk are given in this table, taken as for clk.
 ==============================  ========  ========  ========  ====================================
 Figure                          SS        TT        FF        Run
 ==============================  ========  ========  ========  ====================================
-Insertion in the views, min     64.8 ps   51.1 ps   41.8 ps   release_2_0, views
-Insertion in the views, max     74.8 ps   58.6 ps   48.8 ps   release_2_0, views
-Mean register arrival, flat     89.4 ps   66.1 ps   52.8 ps   release_2_0, check-clock
-Flat insertion                  91.0 ps   68.0 ps   54.8 ps   release_2_0, check-clock
-Flat skew                       5.0 ps    5.5 ps    5.8 ps    release_2_0, check-clock
+Insertion in the views, min     86.6 ps   65.1 ps   52.5 ps   release_2_1, views
+Insertion in the views, max     120.7 ps  93.5 ps   78.1 ps   release_2_1, views
+Mean register arrival, flat     136.8 ps  101.3 ps  81.1 ps   release_2_1, check-clock
+Flat insertion                  143.2 ps  107.5 ps  87.5 ps   release_2_1, check-clock
+Flat skew                       10.7 ps   11.1 ps   11.6 ps   release_2_1, check-clock
 ==============================  ========  ========  ========  ====================================
 
 The cfg_clk pin presents 9.3 fF in the SS view, and the flat figures cover its
@@ -409,18 +411,17 @@ in the views are given in this table, as the boundary comparison times them
 ===================================  ========  ========  ========  =======================================
 Arc, relative to cfg_clk at its pin  SS        TT        FF        Run
 ===================================  ========  ========  ========  =======================================
-Input setup, reg_req                 456.5 ps  307.3 ps  224.9 ps  release_2_0, check-boundary
-Input hold, reg_wdata                25.5 ps   24.0 ps   21.6 ps   release_2_0, check-boundary
-Clock to output, late, reg_rdata     308.5 ps  215.0 ps  161.2 ps  release_2_0, check-boundary
-Clock to output, early, reg_rdata    206.9 ps  146.9 ps  112.3 ps  release_2_0, check-boundary
+Input setup, reg_req                 418.4 ps  276.9 ps  194.5 ps  release_2_1, check-boundary
+Input hold, reg_wdata                -173.4 ps -84.9 ps  -26.7 ps  release_2_1, check-boundary
+Clock to output, late, reg_rdata     287.6 ps  204.5 ps  170.0 ps  release_2_1, check-boundary
+Clock to output, early, reg_rdata    248.6 ps  191.4 ps  136.8 ps  release_2_1, check-boundary
 ===================================  ========  ========  ========  =======================================
 
 The core uses less than its own 2.5 ns on both sides at every corner, so the
-chip's bus may use its whole budget. The input hold arcs are positive, up to
-25.5 ps at SS on reg_wdata[28], so the bus must hold its inputs that long after
-cfg_clk at the core's pin. The minimum input delay of 0 at the mean cfg_clk
-register arrival (section 4.3) already ensures this, since that arrival is
-more than 50 ps after the pin at every corner.
+chip's bus may use its whole budget. The input hold arcs are negative at
+every corner, at most -26.7 ps at FF on reg_wdata[28], so the bus need not
+hold its inputs after cfg_clk at the core's pin. The minimum input delay of
+0 at the mean cfg_clk register arrival (section 4.3) is the bus's bound.
 
 7 Scan
 ======
@@ -437,13 +438,14 @@ The chains are given in this table.
 ======================  =========================================  =======================================
 Chains                  Figure                                     Run
 ======================  =========================================  =======================================
-0 to 14                 2,557 or 2,558 flip-flops (six of 2,558)   release_2_0, check-scan
+0 to 14                 2,591 or 2,592 flip-flops (six of 2,592)   release_2_1, check-scan
                         and the end latch
-15                      1,585 flip-flops, the lockup latch and     release_2_0, check-scan
+15                      1,603 flip-flops, the lockup latch and     release_2_1, check-scan
                         the end latch
-All                     39,946 flip-flops, 10 chains inverting     release_2_0, check-scan
-Tile, each of two       1,494 flip-flops, not inverting            release_2_0, check-scan
-scan_en, setup at SS    1,552 ps before a clk edge at the pin      release_2_0, check-boundary
+All                     40,474 flip-flops, 10 chains inverting,    release_2_1, check-scan
+                        the 528 spare flip-flops among them
+Tile, each of two       1,512 flip-flops, not inverting            release_2_1, check-scan
+scan_en, setup at SS    1,197 ps before a clk edge at the pin      release_2_1, check-boundary
 ======================  =========================================  =======================================
 
 Chains 0, 1, 3, 5, 6, 8, 10, 11, 13 and 15 are inverting, so each of them
@@ -469,9 +471,9 @@ characterized but not signed off, and it is the corner of the power figure.
 ======  =====================  ==============  ==========================  =======================================
 Corner  Cells                  Signed off      View against netlist        Run
 ======  =====================  ==============  ==========================  =======================================
-SS      slow, 0.63 V, 100 C    setup and hold  7.54 ps worst, limit 10 ps  release_2_0, check-boundary
-TT      typical, 0.70 V, 25 C  no              6.88 ps worst, limit 10 ps  release_2_0, check-boundary
-FF      fast, 0.77 V, 0 C      hold            4.94 ps worst, limit 10 ps  release_2_0, check-boundary
+SS      slow, 0.63 V, 100 C    setup and hold  0.8 ps worst, limit 10 ps   release_2_1, check-boundary
+TT      typical, 0.70 V, 25 C  no              0.6 ps worst, limit 10 ps   release_2_1, check-boundary
+FF      fast, 0.77 V, 0 C      hold            1.6 ps worst, limit 10 ps   release_2_1, check-boundary
 ======  =====================  ==============  ==========================  =======================================
 
 The comparison times 1,692 port arcs of the core flat with its routed tiles
