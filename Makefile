@@ -2,8 +2,22 @@
 # Makefile    Implementation flow for nc_tile and nc_core
 # ---------------------------------------------------------------------------
 
+# Thread count of the release build. A layout repeats exactly only at one
+# count, and every stage stamp names it, so a build folder keeps the count
+# that it was first made at: a make call at another count stops, or builds
+# in a folder of its own given as BUILD.
+RELEASE_THREADS := 8
+THREADS      ?= $(RELEASE_THREADS)
+BUILD        ?= build
+
+BUILD_THREADS := $(shell cat $(BUILD)/threads 2>/dev/null)
+ifeq ($(BUILD_THREADS),)
+$(shell mkdir -p $(BUILD) && echo $(THREADS) > $(BUILD)/threads)
+else ifneq ($(BUILD_THREADS),$(THREADS))
+$(error $(BUILD) holds a build at $(BUILD_THREADS) threads, and THREADS=$(THREADS) would lay it out again: give THREADS=$(BUILD_THREADS), or BUILD=another folder)
+endif
+
 # The tool layer reads THREADS as it is included
-THREADS      ?= 4
 
 include tools/tools.mk
 include tools/equiv.mk
@@ -19,7 +33,6 @@ KLAYOUT      ?= klayout
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
-BUILD        := build
 
 # ---------------------------------------------------------------------------
 # Stage interface
@@ -148,7 +161,7 @@ FORCE:
 # written to the target only when they differ from what it holds
 define stamp
 	@mkdir -p $(@D)
-	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))' | sha256sum | sed 's/-$$/settings/'; } > $$new; \
+	@new=$@.new.$$$$; { echo "threads $(THREADS)"; sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))' | sha256sum | sed 's/-$$/settings/'; } > $$new; \
 	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "changed: $@"; fi
 endef
 
@@ -641,7 +654,7 @@ check-decap-bad: $(DECAP_TABLE)
 # The decap report reads the sign-off power and drop of both levels, so make
 # signoff runs it after the core's sign-off and the others beside it
 LAYOUT_CHECKS := check-utilization check-abutment check-boundary check-scan check-flat check-clock check-reset \
-                 check-pin-caps check-spares
+                 check-pin-caps check-spares check-reset-window
 checks: $(LAYOUT_CHECKS) check-decap
 
 # The checks and the pin order of the abstract on the layouts as they stand,
@@ -913,95 +926,126 @@ pin-order:
 	python3 scripts/pin_order.py --lef $(HANDOFF_LEF) --out doc/pin_order.rst
 
 # ---------------------------------------------------------------------------
-# ECO 2: memory writes held through rst_n
+# Release 2.1's sources and the reset window check
 # ---------------------------------------------------------------------------
-# Release 2.1 keeps the RTL and bench of release 2.0, and ECO 2 is then made
-# on its finished layout with spare cells only. The RTL, model, generator and
-# bench change is a patch that is applied to a copy of the sources in the
-# build folder. eco2-reset-window runs the patched reset window run twice:
-# on the patched RTL, which must pass, and on the release RTL, which must
-# fail at exactly the points that ECO2_MISSES lists.
+# ECO 2 (memory writes held through rst_n) is folded into the RTL, bench and
+# cases, and its patch stays in eco/ as the change from release 2.1.
+# Taking it out of a copy gives release 2.1's RTL, bench and cases again.
+# check-reset-window runs today's reset window run twice: on today's RTL,
+# which must pass, and on release 2.1's, which must fail at exactly the
+# points that ECO2_MISSES lists.
 
-ECO2_DIR     := $(BUILD)/nc_core_eco2
-ECO2_SRC     := $(ECO2_DIR)/src
 ECO2_PATCH   := eco/nc_core_eco2.patch
 ECO2_MISSES  ?= eco/nc_core_eco2_misses.txt
-ECO2_COPIED  := rtl tb tests model
-ECO2_RTL     := $(addprefix $(ECO2_SRC)/,$(CORE_RTL))
-ECO2_WINDOW  := $(ECO2_DIR)/reset_window
+SOURCE_DIRS  := rtl tb tests model
+R21_DIR      := $(BUILD)/release_2_1
+R21_SRC      := $(R21_DIR)/src
+R21_RTL      := $(addprefix $(R21_SRC)/,$(CORE_RTL))
+WINDOW_DIR   := $(CHECKS)/reset_window
 
-# Patched copy of the sources, with a digest of every file in it. The
-# patched cases must be those that the patched generator writes.
-$(ECO2_DIR)/src.sha256: $(ECO2_PATCH) $(shell find $(ECO2_COPIED) -type f -not -path '*/__pycache__/*' | sort) FORCE
-	$(call stamp,$(ECO2_COPIED))
+# Copy with the patch taken out, and a digest of every file in it. Its
+# cases must be those that its generator writes.
+$(R21_DIR)/src.sha256: $(ECO2_PATCH) $(shell find $(SOURCE_DIRS) -type f -not -path '*/__pycache__/*' | sort) FORCE
+	$(call stamp,$(SOURCE_DIRS))
 
-$(ECO2_DIR)/src.digest: $(ECO2_DIR)/src.sha256
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp -r $(ECO2_COPIED) $(ECO2_SRC)/
-	find $(ECO2_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	patch -p1 -d $(ECO2_SRC) --forward --batch --no-backup-if-mismatch < $(ECO2_PATCH) > $(ECO2_DIR)/patch.log \
-	  || { cat $(ECO2_DIR)/patch.log; echo "eco2-src: FAIL: $(ECO2_PATCH) does not apply"; exit 1; }
-	! grep -q "fuzz" $(ECO2_DIR)/patch.log \
-	  || { cat $(ECO2_DIR)/patch.log; echo "eco2-src: FAIL: $(ECO2_PATCH) applies only with fuzz"; exit 1; }
-	cd $(ECO2_SRC) && python3 tests/gen_cases.py --check
-	cd $(ECO2_SRC) && find . -type f -not -path '*/__pycache__/*' | sort | xargs sha256sum > $(abspath $@)
+$(R21_DIR)/src.digest: $(R21_DIR)/src.sha256
+	rm -rf $(R21_SRC)
+	mkdir -p $(R21_SRC)
+	cp -r $(SOURCE_DIRS) $(R21_SRC)/
+	find $(R21_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	patch -R -p1 -d $(R21_SRC) --batch --no-backup-if-mismatch < $(ECO2_PATCH) > $(R21_DIR)/patch.log \
+	  || { cat $(R21_DIR)/patch.log; echo "release-2.1-src: FAIL: $(ECO2_PATCH) does not come out of the sources"; exit 1; }
+	! grep -q "fuzz" $(R21_DIR)/patch.log \
+	  || { cat $(R21_DIR)/patch.log; echo "release-2.1-src: FAIL: $(ECO2_PATCH) comes out only with fuzz"; exit 1; }
+	cd $(R21_SRC) && python3 tests/gen_cases.py --check
+	cd $(R21_SRC) && find . -type f -not -path '*/__pycache__/*' | sort | xargs sha256sum > $(abspath $@)
 
-# $(call eco2_window,RTL_FILES,NAME): the patched reset window run on the
-# given RTL, its log in ECO2_WINDOW/NAME.log and the simulator's exit code
-# in NAME.status
-ECO2_BENCH   = $(wildcard $(ECO2_SRC)/tb/memories/*.v) $(ECO2_SRC)/tb/cells/icg_model.v \
-               $(addprefix $(ECO2_SRC)/tb/,nc_link_sender.sv nc_link_receiver.sv nc_reg_master.sv nc_core_tb.sv)
-eco2_window  = status=0; timeout 1200 $(call RESET_SIMULATOR,$(1) $(ECO2_BENCH) +test=reset_window \
-               +cfg_period_ns=5.0 +cases=$(ECO2_SRC)/tests/cases,nc_core_tb) > $(ECO2_WINDOW)/$(2).log 2>&1 \
-               || status=$$?; echo $$status > $(ECO2_WINDOW)/$(2).status
+# $(call window_run,RTL_FILES,NAME): today's reset window run on the given
+# RTL, its log in WINDOW_DIR/NAME.log and the simulator's exit code in
+# NAME.status
+WINDOW_BENCH = $(wildcard tb/memories/*.v) tb/cells/icg_model.v \
+               $(addprefix tb/,nc_link_sender.sv nc_link_receiver.sv nc_reg_master.sv nc_core_tb.sv)
+window_run   = status=0; timeout 1200 $(call RESET_SIMULATOR,$(1) $(WINDOW_BENCH) +test=reset_window \
+               +cfg_period_ns=5.0 +cases=tests/cases,nc_core_tb) > $(WINDOW_DIR)/$(2).log 2>&1 \
+               || status=$$?; echo $$status > $(WINDOW_DIR)/$(2).status
 
-.PHONY: eco2-src eco2-reset-window
-eco2-src: $(ECO2_DIR)/src.digest
+.PHONY: release-2.1-src check-reset-window
+release-2.1-src: $(R21_DIR)/src.digest
 
-eco2-reset-window: $(ECO2_DIR)/src.digest
-	@test -s $(ECO2_MISSES) || { echo "eco2-reset-window: FAIL: $(ECO2_MISSES) is missing or empty"; exit 1; }
-	rm -rf $(ECO2_WINDOW) && mkdir -p $(ECO2_WINDOW)
-	$(call eco2_window,$(ECO2_RTL),patched)
-	$(call eco2_window,$(CORE_RTL),release)
+check-reset-window: $(R21_DIR)/src.digest
+	@test -s $(ECO2_MISSES) || { echo "check-reset-window: FAIL: $(ECO2_MISSES) is missing or empty"; exit 1; }
+	rm -rf $(WINDOW_DIR) && mkdir -p $(WINDOW_DIR)
+	$(call window_run,$(CORE_RTL),release_2_2)
+	$(call window_run,$(R21_RTL),release_2_1)
 	@status=0; \
-	if [ "$$(cat $(ECO2_WINDOW)/patched.status)" = 0 ] && grep -qx "BENCH PASS" $(ECO2_WINDOW)/patched.log; then \
-	  echo "eco2-reset-window: patched RTL passes, $$(grep '^reset window:' $(ECO2_WINDOW)/patched.log)"; \
+	if [ "$$(cat $(WINDOW_DIR)/release_2_2.status)" = 0 ] && grep -qx "BENCH PASS" $(WINDOW_DIR)/release_2_2.log; then \
+	  echo "check-reset-window: today's RTL passes, $$(grep '^reset window:' $(WINDOW_DIR)/release_2_2.log)"; \
 	else \
-	  grep "^BENCH FAIL" $(ECO2_WINDOW)/patched.log | head -20; \
-	  echo "eco2-reset-window: FAIL: the patched RTL fails, simulator exit $$(cat $(ECO2_WINDOW)/patched.status)"; status=1; \
+	  grep "^BENCH FAIL" $(WINDOW_DIR)/release_2_2.log | head -20; \
+	  echo "check-reset-window: FAIL: today's RTL fails, simulator exit $$(cat $(WINDOW_DIR)/release_2_2.status)"; status=1; \
 	fi; \
-	grep -o "^BENCH FAIL reset window point [0-9]*" $(ECO2_WINDOW)/release.log | awk '{print $$6}' | sort -nu \
-	  > $(ECO2_WINDOW)/release_points.txt; \
-	grep -E "^[0-9]+ " $(ECO2_MISSES) | awk '{print $$1}' | sort -nu > $(ECO2_WINDOW)/expected_points.txt; \
-	if [ "$$(cat $(ECO2_WINDOW)/release.status)" = 0 ] || ! grep -q "^BENCH FAIL [0-9]* reset window checks failed" $(ECO2_WINDOW)/release.log; then \
-	  tail -5 $(ECO2_WINDOW)/release.log; \
-	  echo "eco2-reset-window: FAIL: the release RTL did not end with failed reset window points"; status=1; \
-	elif grep "^BENCH FAIL" $(ECO2_WINDOW)/release.log | grep -v "reset window point\|reset window checks failed"; then \
-	  echo "eco2-reset-window: FAIL: the release RTL fails more than reset window points"; status=1; \
-	elif ! diff $(ECO2_WINDOW)/expected_points.txt $(ECO2_WINDOW)/release_points.txt > $(ECO2_WINDOW)/points.diff; then \
-	  sed 's/^</expected but passed:/; s/^>/failed but not expected:/' $(ECO2_WINDOW)/points.diff | grep ":"; \
-	  echo "eco2-reset-window: FAIL: the release RTL fails other points than $(ECO2_MISSES)"; status=1; \
+	grep -o "^BENCH FAIL reset window point [0-9]*" $(WINDOW_DIR)/release_2_1.log | awk '{print $$6}' | sort -nu \
+	  > $(WINDOW_DIR)/release_2_1_points.txt; \
+	grep -E "^[0-9]+ " $(ECO2_MISSES) | awk '{print $$1}' | sort -nu > $(WINDOW_DIR)/expected_points.txt; \
+	if [ "$$(cat $(WINDOW_DIR)/release_2_1.status)" = 0 ] || ! grep -q "^BENCH FAIL [0-9]* reset window checks failed" $(WINDOW_DIR)/release_2_1.log; then \
+	  tail -5 $(WINDOW_DIR)/release_2_1.log; \
+	  echo "check-reset-window: FAIL: release 2.1's RTL did not end with failed reset window points"; status=1; \
+	elif grep "^BENCH FAIL" $(WINDOW_DIR)/release_2_1.log | grep -v "reset window point\|reset window checks failed"; then \
+	  echo "check-reset-window: FAIL: release 2.1's RTL fails more than reset window points"; status=1; \
+	elif ! diff $(WINDOW_DIR)/expected_points.txt $(WINDOW_DIR)/release_2_1_points.txt > $(WINDOW_DIR)/points.diff; then \
+	  sed 's/^</expected but passed:/; s/^>/failed but not expected:/' $(WINDOW_DIR)/points.diff | grep ":"; \
+	  echo "check-reset-window: FAIL: release 2.1's RTL fails other points than $(ECO2_MISSES)"; status=1; \
 	else \
-	  echo "eco2-reset-window: release RTL fails exactly points $$(paste -sd' ' $(ECO2_WINDOW)/release_points.txt)"; \
+	  echo "check-reset-window: release 2.1's RTL fails exactly points $$(paste -sd' ' $(WINDOW_DIR)/release_2_1_points.txt)"; \
 	fi; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
+# Spare trial: ECO 2 in metal on release 2.1's RTL with the top's spare mix
+# ---------------------------------------------------------------------------
+# A copy of the tree with release 2.1's sources and today's flow is laid out
+# in a build folder of its own, and ECO 2's metal-only stage (below) is run
+# on its finished core, to prove the top's spare mix. The tile's sources are
+# unchanged, so a tile of this build at the same thread count is copied in
+# and not laid out again.
+
+SPARE_TRIAL  := $(BUILD)/spare_trial
+TRIAL_TREE   := $(SPARE_TRIAL)/tree
+
+.PHONY: spare-trial
+spare-trial: $(R21_DIR)/src.digest
+	rm -rf $(TRIAL_TREE)
+	mkdir -p $(TRIAL_TREE) $(SPARE_TRIAL)/build
+	git ls-files -z | xargs -0 cp --parents -t $(TRIAL_TREE)
+	rm -rf $(addprefix $(TRIAL_TREE)/,$(SOURCE_DIRS))
+	cp -r $(addprefix $(R21_SRC)/,$(SOURCE_DIRS)) $(TRIAL_TREE)/
+	ln -sfn $(abspath $(SPARE_TRIAL)/build) $(TRIAL_TREE)/build
+	test -d $(SPARE_TRIAL)/build/nc_tile || ! test -f $(BUILD)/nc_tile/views/nc_tile.lef \
+	  || cp -a $(BUILD)/nc_tile $(SPARE_TRIAL)/build/
+	$(MAKE) -C $(TRIAL_TREE) core-views eco2-layout eco2-ci THREADS=$(THREADS) BUILD=build \
+	  ECO2_RTL="$(abspath $(CORE_RTL))"
+	@echo "spare-trial: setup and hold of the changed core with sign-off's derate"; \
+	cat $(SPARE_TRIAL)/build/nc_core_eco2/reports/eco2_summary_ocv.txt
+
+# ---------------------------------------------------------------------------
 # ECO 2 stage: the change in metal on the finished core
 # ---------------------------------------------------------------------------
-# flow/core/eco2.tcl makes the change of ECO2_PATCH on the finished core by
-# rewiring the spare cells that it already holds, and routes only the nets
-# that it touches. No cell is added, removed or moved. The patched RTL is
-# synthesized as the reference of the equivalence checks, and the changed
-# core gets its GDS and views as the release core does.
+# flow/core/eco2.tcl makes the change of ECO2_PATCH on a finished core of
+# release 2.1's RTL by rewiring the spare cells that it already holds, and
+# routes only the nets that it touches. No cell is added, removed or moved.
+# ECO2_RTL, the RTL with the change, is synthesized as the reference of the
+# equivalence checks, and the changed core gets its GDS and views as the
+# release core does. The spare trial runs these rules in its tree, with
+# today's RTL as ECO2_RTL, and they leave make signoff and CI with the fold.
 
+ECO2_DIR     := $(BUILD)/nc_core_eco2
+ECO2_RTL     ?= $(CORE_RTL)
 ECO2_START   ?= $(BUILD)/nc_core/final.odb
 ECO2_VIEWS   := $(ECO2_DIR)/views
 nc_core_eco2_DIR := $(ECO2_DIR)
 
-# Synthesis of the patched RTL
-$(ECO2_DIR)/synth.sha256: $(ECO2_DIR)/src.digest $(CORE_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk $(CORE_MACRO_LIBS_SS) FORCE
+# Synthesis of the changed RTL
+$(ECO2_DIR)/synth.sha256: $(ECO2_RTL) $(CORE_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk $(CORE_MACRO_LIBS_SS) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(nc_core_ENV) $(nc_core_SS) $(DONT_USE) $(THREADS) $(CORE_BLACKBOXES))
 
 $(ECO2_DIR)/synth.v: $(ECO2_DIR)/synth.sha256
@@ -1081,7 +1125,7 @@ eco2-layout: $(ECO2_DIR)/final.odb
 eco2-gds:    $(ECO2_DIR)/final.gds
 eco2-views:  $(ECO2_VIEWS)/nc_core.lef $(ECO2_VIEWS)/nc_core.sdc $(ECO2_VIEWS)/nc_core_shift.sdc \
              $(foreach corner,ss tt ff,$(ECO2_VIEWS)/nc_core_$(corner).lib $(ECO2_DIR)/final_$(corner).spef)
-eco2:        eco2-src eco2-synth eco2-gds eco2-views eco2-abstract
+eco2:        eco2-synth eco2-gds eco2-views eco2-abstract
 
 nc_core_eco2_SIGNOFF_OUT ?= $(BUILD)/signoff/nc_core_eco2
 eco2-signoff: eco2

@@ -785,3 +785,28 @@ that row, and it printed::
 The copy without the 183 decap cells of that window failed as worse than
 the open item (total shortfall 28629.0 against 28091.1 fF), since that
 window was short already.
+
+18 Reset Window Against Release 2.1
+===================================
+
+ECO 2 is folded into the RTL, bench and cases, and eco/nc_core_eco2.patch
+stays as the change from release 2.1. ``make check-reset-window`` takes the
+patch out of a copy of rtl/, tb/, tests/ and model/ (build/release_2_1/src),
+holds that copy's cases to its own generator, and runs the core bench's
+reset window run (+test=reset_window, cfg_clk at 5 ns) twice in the
+simulator: on today's RTL and on release 2.1's. It passes when today's RTL
+ends with BENCH PASS, and release 2.1's fails at exactly the points that
+eco/nc_core_eco2_misses.txt lists, with no other kind of failure. The patch
+must come out without fuzz. The logs are in build/checks/reset_window/.
+
+Both runs took 6 s with 8 threads, and the check printed::
+
+    check-reset-window: today's RTL passes, reset window: 277 points, 39 before edge 3, 72 taken, 111 after the effect, 55 after reg_ack
+    check-reset-window: release 2.1's RTL fails exactly points 58 59 99 172 173 174 175 176 177 178 179 180 181 182 186 207
+
+It failed on a copy of the list without point 58::
+
+    grep -v "^58 " eco/nc_core_eco2_misses.txt > build/checks/bad/misses_no58.txt
+    make check-reset-window ECO2_MISSES=build/checks/bad/misses_no58.txt
+    failed but not expected: 58
+    check-reset-window: FAIL: release 2.1's RTL fails other points than build/checks/bad/misses_no58.txt

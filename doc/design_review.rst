@@ -297,16 +297,16 @@ S2     high      The acknowledge given under rst_n, with the     A taken write k
                  write stored after the reset, lets a read       acknowledge until its memory's done returns.
                  sent at once load the held fields, so the       Test: reset_window points 179 to 182 (rst_n
                  deferred commit stores the read's fields        low for 1 us, a read at once after reg_ack),
-                                                                 make eco2-reset-window
+                                                                 make check-reset-window
 S3     medium    Exactly once can't hold with both resets        The held request is qualified by the
                  together, and a hold that ignores the request   synchronized request level, and both resets
                  level waits forever from a random start state   keep at most once. Test: reset_window points
-                                                                 with both resets held (make eco2-reset-window)
+                                                                 with both resets held (make check-reset-window)
 S4     medium    BANK writes and staged sub-words have no        A BANK word taken before the reset reads 0,
                  single outcome across the reset                 staged sub-words follow interface section 4.4,
                                                                  and a commit taken before the reset keeps its
                                                                  words. Test: the BANK and sub-word points of
-                                                                 make eco2-reset-window
+                                                                 make check-reset-window
 S5     medium    The kit's Liberty has no decap cell, so the     Decap capacitance and leakage come from the
                  sign-off power and drop can't count decap       kit's SPICE netlists (scripts/decap_cells.py),
                  leakage                                         and the decap report gives the leakage and its

@@ -308,11 +308,9 @@ at edge k of its clock resets its domain at edges k + 2 to m + 1, where m is
 the first edge that samples the pin high again. A low pulse must therefore
 last at least one period of its clock to be seen.
 
-This section gives the outcome of ECO 2, which release 2.2 is to carry. The
-change in metal on release 2.1 does not yet meet timing, so release 2.2 is
-not released, and the released core, release 2.1, keeps the outcome of
-release 2.0. That outcome differs for memory writes only and is given at the
-end of the section.
+This section gives the outcome from release 2.2 on, which holds a taken
+memory write through rst_n. Releases 2.1 and earlier differ for memory
+writes only, as the end of the section gives.
 
 The core domain treats a request that it has dispatched (edge 4 of section
 4.1) as taken. rst_n never executes a taken request again. The core keeps its
@@ -388,13 +386,14 @@ the last edge at which rst_n acts (edge m + 1), and dropped otherwise. Both
 resets held low for at least four cfg_clk edges, as at power-up (section 7),
 always drop it.
 
-Release 2.1 does not hold a memory write. A route write or wide-word commit
-taken at r of 5 or later is acknowledged like a memory read. A write that its
+Releases 2.1 and earlier do not hold a memory write. A route write or
+wide-word commit taken at r of 5 or later is acknowledged like a memory
+read. A write that its
 memory served in the cycles just before r may or may not be stored, and one
 that waits behind events or behind the somatic phase at r is never stored,
 because the reset clears the held request, the staging register and the
-memories' pending state. Software that resets a release 2.1 core during a
-memory write therefore writes that word again.
+memories' pending state. Software that resets such a core during a memory
+write therefore writes that word again.
 
 5 Neuron Model
 ==============

@@ -504,6 +504,30 @@ with release 1.1's function. The reset window run of the core bench covers
 it. Releases 1.1 and 1.2, whose flow applied the change as a patch and an ECO
 stage on the release 1.0 database, stay buildable from commit 1fd65c2.
 
+Release 2.1 acknowledged a taken route write or wide-word commit without
+storing it when rst_n acted before its memory had served it. ECO 2 holds
+such a write through rst_n, with the outcome of section 4.6 of the
+Acrylic-NC Core Interface. Its change in metal on the release 2.1 core
+missed setup (run nc_core_eco2_1), so release 2.2 folds it into the sources
+and lays both levels out again.
+
+The register port loads a flip-flop mem_held in each cycle with whether the
+next cycle holds a taken route write or commit that its memory has not yet
+served. The hold is mem_hold = req_sync & mem_held, so it is one gate from
+flip-flops where it crosses the top. While mem_hold is high the register
+port's own registers stay out of reset, and the somatic unit and the output
+converter keep their side of the access while their request is high. Each
+feeder keeps its side while its weight request is high. A taken write is
+acknowledged once its memory's done returns, during the reset or after it.
+The hold follows the request level, so both resets together still drop the
+request, as section 4.6 of the interface gives.
+
+The request level has exactly one synchronizer, u_req_sync in the register
+port. Every owner of a held write reads its output, or a register behind it,
+and never a second sample of the level. The layout keeps the three handshake
+synchronizers from repair (no copy, resize or removal), and the sign-off
+configuration names u_req_sync as the request level's only synchronizer.
+
 11 Spare Cells and Decoupling
 =============================
 

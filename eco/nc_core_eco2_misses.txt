@@ -1,12 +1,12 @@
 # ---------------------------------------------------------------------------
-# nc_core_eco2_misses.txt    Reset window points that the release RTL fails
+# nc_core_eco2_misses.txt    Reset window points that release 2.1 fails
 # ---------------------------------------------------------------------------
 #
-# The patched reset window run on the release 2.0 RTL, which release 2.1
-# keeps, fails at the points below and at no other. Each line gives the
-# point number, the access, the edge k at which rst_n is first sampled low
-# and what the release RTL does there. Every write listed was taken, and the
-# release RTL acknowledges it without storing it.
+# Today's reset window run on release 2.1's RTL, which is release 2.0's,
+# fails at the points below and at no other. Each line gives the point
+# number, the access, the edge k at which rst_n is first sampled low and
+# what release 2.1's RTL does there. Every write listed was taken, and that
+# RTL acknowledges it without storing it.
 
 58   weight commit, k 3, 2 cycles low: the staged word is not stored
 59   weight commit, k 4, 2 cycles low: the staged word is not stored

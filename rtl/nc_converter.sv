@@ -18,6 +18,7 @@ module nc_converter (
   output logic [35:0]       local_in_flit,
   input  logic              local_in_ready,
   input  logic              mem_req,
+  input  logic              mem_hold,
   input  logic              mem_we,
   input  logic [15:0]       mem_addr,
   input  logic [31:0]       mem_wdata,
@@ -443,8 +444,15 @@ module nc_converter (
   logic [7:0]  bus_addr;
   logic [31:0] bus_wdata;
 
+  // A route write that the port holds through rst_n is served as if there
+  // were no reset, so the bus side and table port registers keep out of
+  // reset while it is held.
+  logic port_rst;
+
+  assign port_rst = rst && !(mem_hold && mem_req);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       bus_req    <= 1'b0;
       bus_served <= 1'b0;
     end else begin
@@ -498,7 +506,7 @@ module nc_converter (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       register_active       <= 1'b0;
       register_read_op      <= 1'b0;
       register_read_capture <= 1'b0;
@@ -536,7 +544,7 @@ module nc_converter (
   logic [31:0] table_write_data;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       table_enable <= 1'b0;
       table_write  <= 1'b0;
     end else begin

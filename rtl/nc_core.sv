@@ -121,6 +121,7 @@ module nc_core
   logic                mem_req_bank;
   logic                mem_req_state;
   logic [7:0]          mem_req_weight;
+  logic                mem_hold;
   logic                mem_done_route;
   logic                mem_done_bank;
   logic                mem_done_state;
@@ -185,6 +186,7 @@ module nc_core
     .mem_req_bank           (mem_req_bank),
     .mem_req_state          (mem_req_state),
     .mem_req_weight         (mem_req_weight),
+    .mem_hold               (mem_hold),
     .mem_done_route         (mem_done_route),
     .mem_done_bank          (mem_done_bank),
     .mem_done_state         (mem_done_state),
@@ -657,6 +659,7 @@ module nc_core
     .out_activation   (somatic_out_activation),
     .out_value        (somatic_out_value),
     .mem_req          (mem_req_state),
+    .mem_hold         (mem_hold),
     .mem_we           (mem_we),
     .mem_addr         (mem_addr),
     .mem_wdata        (mem_wdata),
@@ -690,6 +693,7 @@ module nc_core
     .local_in_flit   (local_in_flit),
     .local_in_ready  (local_in_ready),
     .mem_req         (mem_req_route),
+    .mem_hold        (mem_hold),
     .mem_we          (mem_we),
     .mem_addr        (mem_addr),
     .mem_wdata       (mem_wdata),

@@ -47,6 +47,15 @@ module nc_feeder
     feeder_rst <= rst;
   end
 
+  // The port keeps a taken weight commit and its request through rst_n
+  // until this feeder returns done, and drops every other request at the
+  // first reset edge of the hub. A cycle later, when the feeder's own reset
+  // begins, a request that is still high is therefore held, and the bus
+  // side, staging and SRAM port registers keep out of reset while it is.
+  logic port_rst;
+
+  assign port_rst = feeder_rst && !mem_req;
+
   // ---------------------------------------------------------------------------
   // Inputs from the hub
   // ---------------------------------------------------------------------------
@@ -67,15 +76,22 @@ module nc_feeder
   logic        clear_go;
 
   always_ff @(posedge clk) begin
+    if (port_rst) begin
+      bus_req    <= 1'b0;
+      bus_served <= 1'b0;
+    end
+    else begin
+      bus_req    <= mem_req && !mem_done && !bus_served;
+      bus_served <= mem_req && (bus_served || mem_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (feeder_rst) begin
-      bus_req         <= 1'b0;
-      bus_served      <= 1'b0;
       event_hop_valid <= 1'b0;
       clear_go        <= 1'b0;
     end
     else begin
-      bus_req         <= mem_req && !mem_done && !bus_served;
-      bus_served      <= mem_req && (bus_served || mem_done);
       event_hop_valid <= issue_valid;
       clear_go        <= clear_start;
     end
@@ -144,7 +160,7 @@ module nc_feeder
   assign clear_grant   = clear_active && free_cycle;
 
   always_ff @(posedge clk) begin
-    if (feeder_rst) begin
+    if (port_rst) begin
       request_busy <= 1'b0;
     end
     else begin
@@ -160,14 +176,11 @@ module nc_feeder
   // A last sub-word for another word restarts the staging register empty,
   // because that sub-word is never staged.
   always_ff @(posedge clk) begin
-    if (feeder_rst) begin
+    if (port_rst) begin
       staged_valid   <= '0;
       staged_address <= '0;
-      staging_error  <= 1'b0;
     end
     else begin
-      staging_error <= refused_write;
-
       if (stage_write) begin
         staged_address <= request_address;
         if (staged_match) begin
@@ -191,6 +204,15 @@ module nc_feeder
   always_ff @(posedge clk) begin
     if (stage_write) begin
       staged_data[request_part] <= bus_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (feeder_rst) begin
+      staging_error <= 1'b0;
+    end
+    else begin
+      staging_error <= refused_write;
     end
   end
 
@@ -235,7 +257,15 @@ module nc_feeder
 
   always_ff @(posedge clk) begin
     if (feeder_rst) begin
-      event_valid  <= 1'b0;
+      event_valid <= 1'b0;
+    end
+    else begin
+      event_valid <= event_hop_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
       sram_enable  <= '0;
       sram_write   <= 1'b0;
       access_read  <= 1'b0;
@@ -243,7 +273,6 @@ module nc_feeder
       read_return  <= 1'b0;
     end
     else begin
-      event_valid  <= event_hop_valid;
       access_read  <= sram_grant && !bus_we;
       access_write <= sram_grant && bus_we;
       read_return  <= access_read;
@@ -320,12 +349,19 @@ module nc_feeder
   assign read_word = read_sram ? read_data1 : read_data0;
 
   always_ff @(posedge clk) begin
+    if (port_rst) begin
+      mem_done <= 1'b0;
+    end
+    else begin
+      mem_done <= read_return || access_write || stage_write || refused_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (feeder_rst) begin
-      mem_done  <= 1'b0;
       mem_rdata <= '0;
     end
     else begin
-      mem_done  <= read_return || access_write || stage_write || refused_write;
       mem_rdata <= read_return ? read_word[read_part*32 +: 32] : '0;
     end
   end

@@ -53,6 +53,7 @@ module nc_regport_core
   output logic              mem_req_bank,
   output logic              mem_req_state,
   output logic [7:0]        mem_req_weight,
+  output logic              mem_hold,
   input  logic              mem_done_route,
   input  logic              mem_done_bank,
   input  logic              mem_done_state,
@@ -175,23 +176,32 @@ module nc_regport_core
   logic                     memory_done;
   logic [31:0]              memory_result;
 
+  logic port_rst;
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      source_done <= '0;
+      memory_done <= 1'b0;
+    end
+    else begin
+      source_done[0] <= |mem_done_weight[2:0];
+      source_done[1] <= |mem_done_weight[4:3];
+      source_done[2] <= |mem_done_weight[7:5];
+      source_done[3] <= mem_done_route | mem_done_bank | mem_done_state;
+      memory_done    <= |source_done;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      source_done   <= '0;
       source_rdata  <= '0;
-      memory_done   <= 1'b0;
       memory_result <= '0;
     end
     else begin
-      source_done[0]  <= |mem_done_weight[2:0];
-      source_done[1]  <= |mem_done_weight[4:3];
-      source_done[2]  <= |mem_done_weight[7:5];
-      source_done[3]  <= mem_done_route | mem_done_bank | mem_done_state;
       source_rdata[0] <= mem_rdata_weight[0] | mem_rdata_weight[1] | mem_rdata_weight[2];
       source_rdata[1] <= mem_rdata_weight[3] | mem_rdata_weight[4];
       source_rdata[2] <= mem_rdata_weight[5] | mem_rdata_weight[6] | mem_rdata_weight[7];
       source_rdata[3] <= mem_rdata_route | mem_rdata_bank | mem_rdata_state;
-      memory_done     <= |source_done;
       memory_result   <= source_rdata[0] | source_rdata[1] | source_rdata[2] | source_rdata[3];
     end
   end
@@ -227,8 +237,36 @@ module nc_regport_core
   // while its level is high, so the reset never executes it a second time.
   assign request_taken = req_sync && (state == DISPATCH || state == MEMORY || state == CLEAR || state == ACK);
 
+  // A taken route write or wide-word commit is held through rst_n until its
+  // memory returns done, and only then acknowledged. The memory owners keep
+  // their side of the access out of reset for as long as mem_hold and their
+  // request are high. The hold follows the request level, so both resets
+  // together still drop the request.
+  //
+  // The held write is registered, so that mem_hold is one gate from
+  // flip-flops where it crosses the core. mem_held is loaded with what the
+  // next cycle holds: the fields decoded as the target registers take them,
+  // and a state that stays in DISPATCH or MEMORY. It is also high for the
+  // ACK cycle after a write to an unmapped address ending in 3, where the
+  // hold changes nothing, because that state keeps its outputs alike with
+  // or without reset and no memory request is open.
+  logic held_write_next;
+  logic mem_held;
+
+  assign held_write_next = mem_we && ((mem_addr[15:8] == WINDOW_ROUTE[15:8]) ||
+                           (&mem_addr[1:0] && (mem_addr[15:3] != 13'd0) && (mem_addr[15:9] != WINDOW_BANK[15:9]) &&
+                            (mem_addr[2] || (mem_addr[15:10] != WINDOW_STATE[15:10]))));
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    mem_held <= !port_rst && held_write_next &&
+                (state == DECODE || state == DISPATCH || (state == MEMORY && !memory_done));
+  end
+
+  assign mem_hold = req_sync && mem_held;
+  assign port_rst = rst && !mem_hold;
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
       state          <= request_taken ? ACK : IDLE;
       core_busy      <= request_taken;
       core_ack       <= request_taken;
@@ -313,7 +351,7 @@ module nc_regport_core
   // The held fields are stable for two cycles before the synchronized
   // request is seen, so they are captured as plain data at acceptance.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       mem_we    <= 1'b0;
       mem_addr  <= '0;
       mem_wdata <= '0;

@@ -19,6 +19,7 @@ module nc_somatic (
   output logic [1:0]        out_activation,
   output logic [1:0][7:0]   out_value,
   input  logic              mem_req,
+  input  logic              mem_hold,
   input  logic              mem_we,
   input  logic [15:0]       mem_addr,
   input  logic [31:0]       mem_wdata,
@@ -468,8 +469,15 @@ module nc_somatic (
   logic [9:0]  bus_addr;
   logic [31:0] bus_wdata;
 
+  // A state commit that the port holds through rst_n is served as if there
+  // were no reset, so the bus side, staging and memory port registers keep
+  // out of reset while it is held.
+  logic port_rst;
+
+  assign port_rst = rst && !(mem_hold && mem_req);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       bus_req    <= 1'b0;
       bus_served <= 1'b0;
     end else begin
@@ -519,7 +527,7 @@ module nc_somatic (
   assign register_commit_go = register_accept && bus_we && (access_subword == 3'd7) && staging_complete;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       staging_valid <= 7'd0;
     end else if (register_accept && bus_we) begin
       if (access_subword == 3'd7) begin
@@ -569,13 +577,20 @@ module nc_somatic (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      staging_error <= 1'b0;
+    end else begin
+      staging_error <= register_accept && bus_we && (access_subword == 3'd7) && !staging_complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
       register_active       <= 1'b0;
       register_read_op      <= 1'b0;
       register_read_capture <= 1'b0;
       register_read_result  <= 1'b0;
       register_write_op     <= 1'b0;
       mem_done              <= 1'b0;
-      staging_error         <= 1'b0;
     end else begin
       if (register_accept) begin
         register_active <= 1'b1;
@@ -589,7 +604,6 @@ module nc_somatic (
       mem_done              <= (register_accept && bus_we && !register_commit_go)
                             || register_write_op
                             || register_read_result;
-      staging_error         <= register_accept && bus_we && (access_subword == 3'd7) && !staging_complete;
     end
   end
 
@@ -646,7 +660,7 @@ module nc_somatic (
     assign register_target = (access_memory == m[0]);
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (port_rst) begin
         memory_enable[m] <= 1'b0;
         memory_write[m]  <= 1'b0;
       end else begin

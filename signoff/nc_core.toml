@@ -103,8 +103,14 @@ reason = "scan flip-flops are swapped in and chains stitched after placement; th
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regport_cfg.cfg_req", "u_regport_core.core_ack", "u_regport_core.core_busy"]
-reason = "register port handshake levels, each through a two-stage synchronizer of the receiving clock"
+from   = ["u_regport_cfg.cfg_req"]
+to     = ["u_regport_core.u_req_sync.meta"]
+reason = "register port request level, through the one two-stage synchronizer on clk; every owner of a held write reads its output or a register behind it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport_core.core_ack", "u_regport_core.core_busy"]
+reason = "register port acknowledge and busy levels, each through a two-stage synchronizer on cfg_clk"
 
 [[crossing]]
 scheme = "reset"

@@ -273,6 +273,8 @@ module nc_core_tb;
   bit          point_armed       = 1'b0;
   bit          point_open        = 1'b0;
   bit          point_waits       = 1'b0;
+  bit          point_chase       = 1'b0;
+  bit          point_both        = 1'b0;
   bit          point_tracking    = 1'b0;
   bit          point_reset_end   = 1'b0;
   bit          point_idle_at_end = 1'b0;
@@ -584,7 +586,9 @@ module nc_core_tb;
   endtask
 
   // rst_n falls at the drive point after edge k - 1, so that edge k is the
-  // first to sample it low, and edges k to k + low - 1 sample it low
+  // first to sample it low, and edges k to k + low - 1 sample it low. With
+  // both resets cfg_rst_n falls with it and rises at the first cfg_clk
+  // edge after rst_n, as at power-up.
   task automatic point_pulse();
     int index;
 
@@ -602,22 +606,37 @@ module nc_core_tb;
     point_edge_ps = now_ps();
     #(clk_drive);
     rst_n         = 1'b0;
+    if (point_both) begin
+      cfg_rst_n = 1'b0;
+    end
     point_fall_ps = now_ps();
     repeat (point_low) @(posedge clk);
     #(clk_drive);
-    rst_n             = 1'b1;
-    point_rise_ps     = now_ps();
+    rst_n         = 1'b1;
+    point_rise_ps = now_ps();
+    if (point_both) begin
+      @(posedge cfg_clk);
+      #(cfg_reset_drive);
+      cfg_rst_n     = 1'b1;
+      point_rise_ps = now_ps();
+      if (point_rise_ps - point_fall_ps < 4 * cfg_period_ps) begin
+        fail($sformatf("reset window point %0d: both resets low for %0d ps, less than four cfg_clk periods",
+                       point_number, point_rise_ps - point_fall_ps));
+      end
+    end
     point_idle_at_end = (master_done_count == command_count);
   endtask
 
   // Register access with an rst_n pulse placed in it
   task automatic point_access(input logic we, input logic [15:0] addr, input logic [31:0] data,
                               output logic [31:0] read_value);
-    longint issue_ps;
-    longint sample_ps;
-    longint expected_ps;
-    longint edge5_ps;
-    bit     register_access;
+    longint      issue_ps;
+    longint      sample_ps;
+    longint      expected_ps;
+    longint      edge5_ps;
+    bit          register_access;
+    longint      rise_ps;
+    logic [31:0] chase_value;
 
     point_armed     = 1'b0;
     point_number    = point_number + 1;
@@ -627,6 +646,12 @@ module nc_core_tb;
     point_text      = we ? {"write ", point_text} : {"read ", point_text};
     if (point_waits) begin
       point_text = {point_text, ", behind events"};
+    end
+    if (point_chase) begin
+      point_text = {point_text, ", read after reg_ack"};
+    end
+    if (point_both) begin
+      point_text = {point_text, ", both resets"};
     end
     activity        = $sformatf("reset window point %0d, %s", point_number, point_text);
     register_access = (addr[15:3] == '0) && (addr != ADDR_COMMAND);
@@ -640,12 +665,25 @@ module nc_core_tb;
     #(cfg_reset_drive);
     point_request_ps = issue_ps + cfg_period_ps;
     point_acks       = 0;
+    point_ack_ps     = 0;
     point_tracking   = 1'b1;
     point_reset_end  = 1'b0;
     master_issue(we, addr, data, 1'b1);
+
+    // A chasing read goes out as soon as the master is free, while rst_n
+    // may still be low
     fork
       point_pulse();
-      master_wait_idle(1'b1);
+      begin
+        master_wait_idle(1'b1);
+        rise_ps = req_rise_ps;
+        if (point_chase) begin
+          point_tracking = 1'b0;
+          master_issue(1'b0, addr, '0, 1'b1);
+          master_wait_idle(1'b1);
+          chase_value = master_read_data;
+        end
+      end
     join
     point_tracking  = 1'b0;
     point_reset_end = 1'b1;
@@ -653,9 +691,9 @@ module nc_core_tb;
     read_value      = master_read_data;
     master_locked   = 1'b0;
 
-    if (req_rise_ps <= issue_ps || req_rise_ps >= point_request_ps) begin
+    if (rise_ps <= issue_ps || rise_ps >= point_request_ps) begin
       fail($sformatf("reset window point %0d: reg_req rose %0d ps after the cfg_clk edge, not in its cycle",
-                     point_number, req_rise_ps - issue_ps));
+                     point_number, rise_ps - issue_ps));
     end
 
     // The acknowledge was first sampled by the cfg_clk side two cfg_clk
@@ -663,6 +701,8 @@ module nc_core_tb;
     sample_ps = point_ack_ps - 2 * cfg_period_ps;
     if (point_edge <= 2) begin
       point_row = ROW_BEFORE;
+    end else if (point_acks == 0) begin
+      point_row = ROW_TAKEN;
     end else if (point_ack_ps < point_fall_ps) begin
       point_row = ROW_ACKED;
     end else if (register_access) begin
@@ -677,17 +717,28 @@ module nc_core_tb;
     if (!we) begin
       point_text = {point_text, $sformatf(", data 0x%08h", read_value)};
     end
-    $display("POINT %0d %s: %s, edge 1 at %0d ps, reset held at edges %0d to %0d, reg_ack at %0d ps (edge %0d), %s",
+    if (point_chase) begin
+      point_text = {point_text, $sformatf(", read 0x%08h", chase_value)};
+    end
+    $display("POINT %0d %s: %s, edge 1 at %0d ps, reset held at edges %0d to %0d, %s, %s",
              point_number, point_text, row_name(point_row), clk_edge_time(1) - point_request_ps, point_edge + 2,
-             point_edge + point_low + 1, point_ack_ps - point_request_ps, clk_edge_index(point_ack_ps),
+             point_edge + point_low + 1,
+             (point_acks == 0) ? "no reg_ack" : $sformatf("reg_ack at %0d ps (edge %0d)", point_ack_ps - point_request_ps,
+                                                         clk_edge_index(point_ack_ps)),
              point_idle_at_end ? "port free at the reset end" : "port busy at the reset end");
 
-    if (point_acks != 1) begin
+    // Both resets abandon the request, so its acknowledge may be lost, and
+    // one that the core had not taken is dropped
+    if (point_both && point_row == ROW_BEFORE && point_acks != 0) begin
+      point_fail($sformatf("reg_ack rose %0d times for a request that both resets drop", point_acks));
+    end else if (point_both && point_acks > 1) begin
+      point_fail($sformatf("reg_ack rose %0d times for one access", point_acks));
+    end else if (!point_both && point_acks != 1) begin
       point_fail($sformatf("reg_ack rose %0d times for one access", point_acks));
     end
 
     // A request executed after the reset is acknowledged after it
-    if (point_row == ROW_BEFORE && sample_ps <= point_rise_ps) begin
+    if (point_row == ROW_BEFORE && point_acks > 0 && sample_ps <= point_rise_ps) begin
       point_fail($sformatf("reg_ack rose %0d ps after rst_n, too early for an execution after the reset",
                            point_ack_ps - point_rise_ps));
     end
@@ -707,6 +758,13 @@ module nc_core_tb;
 
     if (point_waits && (point_row == ROW_EFFECT || point_row == ROW_ACKED)) begin
       point_fail("the access was acknowledged before the reset acted, so it did not wait behind the events");
+    end
+
+    // The port holds a taken write until its memory has stored it, so the
+    // next access, sent at once, already finds the new word
+    if (point_chase && chase_value != data) begin
+      point_fail($sformatf("READ 0x%04h right after reg_ack returned 0x%08h, expected the written 0x%08h", addr,
+                           chase_value, data));
     end
   endtask
 
@@ -1127,6 +1185,8 @@ module nc_core_tb;
           point_edge  = int'($signed(step_word[39:32]));
           point_low   = int'(step_word[15:0]);
           point_waits = step_word[48];
+          point_chase = step_word[49];
+          point_both  = step_word[50];
           if (point_low == 0) begin
             fail("RESET_AT with no cycle low");
           end

@@ -260,33 +260,39 @@ class Case:
     # Reset window points
     # -----------------------------------------------------------------------
 
-    def reset_at(self, edge, low, waits=False):
+    def reset_at(self, edge, low, waits=False, chase=False, both=False):
         """Arm an rst_n pulse for the next register access. rst_n is first
         sampled low at clk edge `edge` of the access, counted from 1 after
         the cfg_clk edge that raises the request level, and stays low for
-        `low` edges."""
+        `low` edges. With `chase` the bench reads the written address as
+        soon as the master has its acknowledge, and with `both` cfg_rst_n
+        falls with rst_n and rises at the first cfg_clk edge after it."""
         assert -5 <= edge <= 127 and low > 0
-        self.emit((OP_RESET_AT << 56) | (int(waits) << 48) | ((edge & 0xFF) << 32) | low,
-                  f"RESET_AT edge {edge}, {low} low" + (", behind events" if waits else ""))
+        flags = (int(both) << 50) | (int(chase) << 49) | (int(waits) << 48)
+        text = "".join(name for name, on in ((", behind events", waits), (", read after reg_ack", chase),
+                                             (", both resets", both)) if on)
+        self.emit((OP_RESET_AT << 56) | flags | ((edge & 0xFF) << 32) | low,
+                  f"RESET_AT edge {edge}, {low} low{text}")
 
-    def point_write(self, address, data, edge, low, waits=False):
+    def point_write(self, address, data, edge, low, waits=False, chase=False, both=False):
         """A write with an rst_n pulse in it. Before edge 3 the write runs
-        after the reset, and from edge 3 on it is taken, so the model sees
-        it before the reset. A write that waits behind events is dropped.
-        Where the stored word is left open, the model keeps the new one and
-        the bench accepts either."""
-        self.reset_at(edge, low, waits)
+        after the reset, or is dropped with both resets. From edge 3 on it
+        is taken and stored once, also when it waits behind events, so the
+        model sees it before the reset, which then clears a bank word or a
+        staged sub-word. With both resets the stored word is left open, the
+        model keeps the new one and the bench accepts either."""
+        self.reset_at(edge, low, waits, chase, both)
         self.emit((OP_WRITE << 56) | (address << 32) | (data & 0xFFFFFFFF),
                   f"WRITE {register_name(address)} at the reset")
         if edge <= 2:
             self.model.reset_core()
-            self.model.write(address, data)
-        elif waits:
-            self.model.reset_core()
+            if not both:
+                self.model.write(address, data)
         else:
             self.model.write(address, data)
             self.model.reset_core()
-        self.advance(POINT_CYCLES[0], POINT_CYCLES[1] + low)
+        extra = self.access[1] if chase else 0
+        self.advance(POINT_CYCLES[0], POINT_CYCLES[1] + low + extra)
         self.links_restart()
 
     def point_read(self, address, edge, low):
@@ -1715,14 +1721,25 @@ def case_tiles():
 
 # Edges k at which rst_n is first sampled low, from before the request level
 # rises to past the fall of reg_req at the 5 ns register clock, and the
-# edges for which it stays low
+# edges for which it stays low. CHASE_LOW is 1 us at the 0.666 ns clk, and
+# BOTH_LOW covers more than four cfg_clk edges.
 CTRL_EDGES = range(-3, 34)
 CTRL_EDGES_LONG = (-2, 1, 2, 3, 4, 5, 6, 8, 10, 13, 16, 20, 24, 28, 32)
 MEMORY_EDGES = range(-2, 42)
 MEMORY_EDGES_LONG = range(-2, 42, 3)
 WAITING_EDGES = (2, 3, 4, 6, 9, 14, 22, 40)
+ROUTE_EDGES = range(-2, 42, 2)
+STATE_EDGES = range(-2, 42, 4)
+BANK_EDGES = range(-2, 42, 2)
+SUBWORD_EDGES = range(-2, 42, 3)
+SUBWORD_EDGES_LONG = (2, 3, 5, 8, 14)
+CHASE_EDGES = (3, 4, 6, 9)
+BOTH_EDGES = range(-2, 30, 2)
+BOTH_WAITING_EDGES = (2, 3, 6, 14)
 SHORT_LOW = 2
 LONG_LOW = 50
+CHASE_LOW = 1502
+BOTH_LOW = 50
 EVENTS_GUARD = 100
 
 
@@ -1731,7 +1748,7 @@ def case_reset_window():
     rng = case.rng
 
     def fresh_words(count):
-        """Old and new contents of a weight word, differing in every sub-word."""
+        """Old and new contents of a memory word, differing in every sub-word."""
         old = [rng.getrandbits(32) for _ in range(count)]
         new = []
         for value in old:
@@ -1760,20 +1777,42 @@ def case_reset_window():
         if case.model.status:
             case.clear_status()
 
-    def commit_point(edge, low):
+    def read_word(address, count, old, new, both, edge):
+        """The word after a point, exact unless both resets left it open."""
+        for sub in range(count):
+            if both and edge > 2:
+                case.read_either(address(sub), old[sub], new[sub])
+            else:
+                case.read(address(sub))
+
+    def weight_setup(old, new):
         sram, axon = next_word()
-        old, new = fresh_words(4)
         for sub in range(4):
             case.write(weight_address(sram, axon, sub), old[sub])
         for sub in range(3):
             case.write(weight_address(sram, axon, sub), new[sub])
-        case.point_write(weight_address(sram, axon, 3), new[3], edge, low)
+        return lambda sub: weight_address(sram, axon, sub)
+
+    def events_frame():
+        case.ctrl(run=1, relu=1)
+        for index in range(256):
+            case.flit((NORTH, EAST, SOUTH, WEST)[index % 4], activation(index, rng.randint(1, 255)))
+        case.tick_after_drain(EVENTS_GUARD)
+
+    def commit_point(edge, low, both=False):
+        old, new = fresh_words(4)
+        address = weight_setup(old, new)
+        case.point_write(address(3), new[3], edge, low, both=both)
         after_point()
-        for sub in range(4):
-            if edge <= 2:
-                case.read(weight_address(sram, axon, sub))
-            else:
-                case.read_either(weight_address(sram, axon, sub), old[sub], new[sub])
+        read_word(address, 4, old, new, both, edge)
+
+    def waiting_point(edge, low, chase=False, both=False):
+        old, new = fresh_words(4)
+        address = weight_setup(old, new)
+        events_frame()
+        case.point_write(address(3), new[3], edge, low, waits=edge >= 3, chase=chase, both=both)
+        after_point()
+        read_word(address, 4, old, new, both, edge)
 
     # CTRL write that sets run
     value = ctrl_word(run=1, relu=1, shift=5)
@@ -1807,20 +1846,67 @@ def case_reset_window():
 
     # Commit that waits behind a full frame of events
     for edge in WAITING_EDGES:
-        sram, axon = next_word()
-        old, new = fresh_words(4)
-        for sub in range(4):
-            case.write(weight_address(sram, axon, sub), old[sub])
-        for sub in range(3):
-            case.write(weight_address(sram, axon, sub), new[sub])
-        case.ctrl(run=1, relu=1)
-        for index in range(256):
-            case.flit((NORTH, EAST, SOUTH, WEST)[index % 4], activation(index, rng.randint(1, 255)))
-        case.tick_after_drain(EVENTS_GUARD)
-        case.point_write(weight_address(sram, axon, 3), new[3], edge, SHORT_LOW, waits=edge >= 3)
+        waiting_point(edge, SHORT_LOW)
+
+    # The same for 1 us, with a read of the word as soon as the master has
+    # its acknowledge
+    for edge in CHASE_EDGES:
+        waiting_point(edge, CHASE_LOW, chase=True)
+
+    # Route writes, with the enable bit clear
+    for index, edge in enumerate(ROUTE_EDGES):
+        neuron = 16 + index
+        old = rng.randint(1, 0x7FFFFFFF)
+        case.write(WINDOW_ROUTE + neuron, old)
+        case.point_write(WINDOW_ROUTE + neuron, old ^ rng.randint(1, 0x7FFFFFFF), edge, SHORT_LOW)
+        after_point(first_read=WINDOW_ROUTE + neuron)
+
+    # Commit of a staged state word
+    for index, edge in enumerate(STATE_EDGES):
+        pair = 5 * index + 3
+        old, new = fresh_words(8)
+        address = lambda sub, pair=pair: state_address(pair >> 6, pair & 63, sub)  # noqa: E731
+        for sub in range(8):
+            case.write(address(sub), old[sub])
+        for sub in range(7):
+            case.write(address(sub), new[sub])
+        case.point_write(address(7), new[7], edge, SHORT_LOW)
         after_point()
-        for sub in range(4):
-            case.read(weight_address(sram, axon, sub))
+        for sub in range(8):
+            case.read(address(sub))
+
+    # Bank words, cleared by the reset once taken
+    for index, edge in enumerate(BANK_EDGES):
+        address = WINDOW_BANK + 256 * (index & 1) + 7 * index + 1
+        case.point_write(address, rng.randint(1, 0xFFFFFFFF), edge, SHORT_LOW)
+        after_point(first_read=address)
+
+    # A staged sub-word, cleared by the reset once taken, then the other
+    # lower sub-words again and the commit
+    for low, edges in ((SHORT_LOW, SUBWORD_EDGES), (LONG_LOW, SUBWORD_EDGES_LONG)):
+        for edge in edges:
+            old, new = fresh_words(4)
+            sram, axon = next_word()
+            address = lambda sub, sram=sram, axon=axon: weight_address(sram, axon, sub)  # noqa: E731
+            for sub in range(4):
+                case.write(address(sub), old[sub])
+            for sub in range(2):
+                case.write(address(sub), new[sub])
+            case.point_write(address(2), new[2], edge, low)
+            case.at_reset_end()
+            for sub in (0, 1, 3):
+                case.write(address(sub), new[sub])
+            case.expect_status(STATUS_STICKY)
+            if case.model.status:
+                case.clear_status()
+            for sub in range(4):
+                case.read(address(sub))
+
+    # Both resets together, held as at power-up
+    for edge in BOTH_EDGES:
+        commit_point(edge, BOTH_LOW, both=True)
+    for edge in BOTH_WAITING_EDGES:
+        waiting_point(edge, BOTH_LOW, both=True)
 
     case.end()
     return case

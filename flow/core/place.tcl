@@ -60,6 +60,11 @@ foreach port [all_inputs -no_clocks] {
 }
 set_dont_touch [get_cells port_buffer*]
 
+# The register port's handshake synchronizers stay single: no repair may
+# clone, resize or remove their flip-flops. A copy of the request level must
+# be a register behind u_req_sync, never a second sample of the level.
+set_dont_touch [get_cells {u_regport_core.u_req_sync.* u_regport_cfg.u_ack_sync.* u_regport_cfg.u_busy_sync.*}]
+
 # Designed delay on every link input, in front of its register. The input
 # side's shortest share at FF, with the hold repair's margin and the derates
 # of the capture clock, needs about 120 ps more than the pin, port buffer
