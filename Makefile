@@ -589,7 +589,9 @@ check-pin-caps:
 # layouts' logic cells, come from the kit's SPICE netlists. Each level's
 # reserve is the one its cts.tcl keeps free.
 SPARE_nc_tile := --pitch 12 --max-distance 24
-SPARE_nc_core := --pitch 22 --max-distance 44 --lef $(CHECK_BUILD)/nc_tile/views/nc_tile.lef
+SPARE_nc_core := --pitch 22 --max-distance 44 --lef $(CHECK_BUILD)/nc_tile/views/nc_tile.lef \
+                 --reach-work $(CHECKS)/spares/reach
+SPARE_LEF_nc_core := --lef $(CHECK_BUILD)/nc_tile/views/nc_tile.lef
 DECAP_TABLE   := $(CHECKS)/decap/decap_cells.json
 DECAP_WINDOW  := --window 10.8 --droop 0.070
 DECAP_nc_tile := --reserve 0.10 --charge 0.96 --quiet-cap 13.2 --toggle-share 0.214
@@ -600,6 +602,18 @@ DECAP_BAD     := $(CHECKS)/bad/decap
 
 # $(call layout_def,LEVEL): the final DEF, or the placed one before routing
 layout_def     = $(firstword $(wildcard $(CHECK_BUILD)/$(1)/final.def) $(CHECK_BUILD)/$(1)/placed.def)
+
+# $(call spare_bad_run,LEVEL): the level's faulty copies, each of which must
+# fail the check on the row that the writer faulted
+spare_bad_run  = python3 scripts/spare_decap_bad.py $(call layout_def,$(1)) --fault spare --out $(SPARE_BAD)/$(1) \
+                   $(SPARE_LEF_$(1)) && \
+                 while read fault row; do \
+                   if python3 scripts/spare_report.py $(SPARE_BAD)/$(1)/$$fault.def $(SPARE_$(1)) \
+                        > $(SPARE_BAD)/$(1)/$$fault.log 2>&1; then \
+                     echo "check-spares-bad: FAIL: the check passed $(1) $$fault"; status=1; \
+                   elif ! grep -F "MISS $$row" $(SPARE_BAD)/$(1)/$$fault.log | sed "s/^/$(1) $$fault: /"; then \
+                     echo "check-spares-bad: FAIL: $(1) $$fault failed without the row $$row"; status=1; fi; \
+                 done < $(SPARE_BAD)/$(1)/spare_rows.txt
 
 # $(call decap_run,LEVEL,DEF,TABLE)
 decap_run      = python3 scripts/decap_report.py $(2) --table $(3) --signoff $(CHECK_BUILD)/signoff/$(1)/report.json \
@@ -629,13 +643,10 @@ check-decap: $(DECAP_TABLE)
 # The decap faults are made in the tile. Its layout passes only as an open
 # item, so the removed decap must fail the check as worse than that item.
 check-spares-bad:
-	python3 scripts/spare_decap_bad.py $(call layout_def,nc_tile) --fault spare --out $(SPARE_BAD)
-	status=0; while read fault row; do \
-	  if python3 scripts/spare_report.py $(SPARE_BAD)/$$fault.def $(SPARE_nc_tile) > $(SPARE_BAD)/$$fault.log 2>&1; then \
-	    echo "check-spares-bad: FAIL: the check passed $$fault"; status=1; \
-	  elif ! grep -F "MISS $$row" $(SPARE_BAD)/$$fault.log | sed "s/^/$$fault: /"; then \
-	    echo "check-spares-bad: FAIL: $$fault failed without the row $$row"; status=1; fi; \
-	done < $(SPARE_BAD)/spare_rows.txt; exit $$status
+	status=0; \
+	$(call spare_bad_run,nc_tile) || status=1; \
+	$(call spare_bad_run,nc_core) || status=1; \
+	exit $$status
 
 check-decap-bad: $(DECAP_TABLE)
 	python3 scripts/spare_decap_bad.py $(call layout_def,nc_tile) --fault decap --table $(DECAP_TABLE) --out $(DECAP_BAD)

@@ -620,8 +620,8 @@ judged against the specification (Acrylic-NC Core Specification, section
 ===================  ==================================================================
 Item                 Passes when
 ===================  ==================================================================
-Cluster contents     every cluster holds each kind in its count and master, and every
-                     spare is placed
+Cluster contents     every cluster holds each kind of its level's mix in its count and
+                     master, holds no other kind, and every spare is placed
 Cluster extent       every spare lies within half a pitch of its tie-low cell
 Inputs and outputs   every input of a combinational spare is on the tie-low net of its
                      cluster and its output is on no net or on a net of its own; a
@@ -629,6 +629,8 @@ Inputs and outputs   every input of a combinational spare is on the tie-low net 
 Distance             the largest distance, along the axes, from the origin of any logic
                      cell to the origin of the nearest spare of each kind is within the
                      limit
+Reach (core only)    the estimated SS delay of a route of spare repeaters fits the room
+                     of a change, for each distance of section 16.2
 ===================  ==================================================================
 
 Logic cells are the placed standard cells other than spares, ties, taps,
@@ -641,8 +643,69 @@ strip, and the strip itself. The tile's regions are its south and north
 halves. The connections are read from the DEF's nets, so a tie made in some
 other way is not seen.
 
-On the release 2.1 layouts in progress (checks of 06:12) both levels
-passed::
+16.1 Mix of Each Level
+----------------------
+
+The level is read from the DEF's DESIGN line, and a design other than
+nc_tile and nc_core stops the report. The tile's clusters hold the 15 cells
+of the specification's table. The core's clusters hold 17 cells and differ
+from the tile's in the kinds given in this table.
+
+=======  ======================  ======================
+Kind     nc_tile                 nc_core
+=======  ======================  ======================
+nand2    2 NAND2x1_ASAP7_75t_R   2 NAND2x2_ASAP7_75t_R
+nor2     2 NOR2x1_ASAP7_75t_R    2 NOR2x2_ASAP7_75t_R
+inv      2 INVx1_ASAP7_75t_R     2 INVx3_ASAP7_75t_R
+buf      1 BUFx2_ASAP7_75t_R     2 BUFx2_ASAP7_75t_R
+bufx4    none                    1 BUFx4_ASAP7_75t_R
+ao22     1 AO22x1_ASAP7_75t_R    1 AO22x2_ASAP7_75t_R
+=======  ======================  ======================
+
+A spare of a kind that its level's mix lacks, such as a bufx4 in the tile,
+is a miss. scripts/spare_list.py, which lists the spares for the hand-off,
+and scripts/spare_decap_bad.py know the kind bufx4 as well.
+
+16.2 Reach of the Core's Repeaters
+----------------------------------
+
+The reach is an estimate of whether a change made of the core's spares can
+carry a signal from the hub to a far owner within one cycle at SS. Run
+nc_core_eco2_1 left about 200 ps of the period for this route, after the
+loaded request-synchronizer flip-flop, the hub gate and the owner's own
+logic. Its hold term had to reach loads 150 um and up to 285 um from the
+hub, and the report adds a route of 400 um. scripts/spare_reach.py holds
+the room and the distances.
+
+Each route runs along the axes from a spare NAND2 to the input of a NAND2
+of the same master at its far end. The weakest free NAND2 of the clusters
+is taken. Repeaters stand only at cluster points, a whole number of
+pitches (22 um) from the driver's cluster. Each cluster offers its
+strongest free buffer (BUFx4 ahead of BUFx2), and the weakest offer over
+all clusters repeats, so a single cluster without a free BUFx4 makes every
+repeater a BUFx2. A spare counts as free while its input is on the tie-low
+net. The candidate routes take every k-th cluster, for every k up to the
+whole distance, each with and without a buffer of the driver's own cluster
+beside the driver. Routes over the slew or load limits of the Liberty are
+dropped, and the fastest of the others is judged.
+
+The routes are timed by OpenSTA on a generated netlist and SPEF, with the
+RVT SS Liberty of the kit and slews propagated. Every wire is a ladder of
+1 um pi sections with 32.3 ohm/um and 0.173 fF/um, the platform's
+set_wire_rc figures for signal wires, which the flow's estimate before
+routing also uses. Cells and wires carry the sign-off late derate of 1.05.
+The delay runs from the driver's input to the far gate's input, on the
+worse of the rising and the falling edge, and the setup uncertainty of 20
+ps is added to it. The route with a repeater in every cluster is printed
+beside the fastest for comparison. A distance whose fastest estimate
+exceeds the room, or that has no route within the limits, is a miss, as is
+a timing run that fails or prints an error or warning.
+
+16.3 Results
+------------
+
+On the release 2.1 layouts in progress (checks of 06:12), with the single
+mix of that release, both levels passed::
 
     spare_report: nc_tile, build/nc_tile/final.def
       spare cells  270 of 14927 cells, 1.81 %, in 18 clusters
@@ -658,14 +721,74 @@ the core's link delay cells by its east and west pins, where grid points
 are dropped. An earlier core of the same release failed at 48.8 um near
 its south-west corner.
 
-``make check-spares-bad`` writes two faulty copies of the tile's DEF with
-scripts/spare_decap_bad.py, in the middle cluster of the tile: one without
-its XOR2, and one in which input A of its first NAND2 is moved from the
-tie-low net to a net of its own. It passes only if the check fails on each
-copy with that row. On the layout above it printed::
+The core built with the new mix (final DEF of 10:41 UTC on 2026-12-23)
+passes every item but the reach, with 2040 spares of 102,936 cells (1.98%)
+in 120 clusters and at most 37.64 um from a logic cell to any kind. The
+tile of 10:34 passes as before. The core's reach printed::
 
-    spare_missing:   MISS cluster c009: 0 xor2, not 1
-    spare_untied:   MISS spare_c009_nand2_0 A: on spare_c009_nand2_0_A_open, not the tie-low net spare_c009_tie
+      reach at SS, an estimate: NAND2x2 drives and loads, BUFx4 repeats
+        wire 32.3 ohm/um and 0.173 fF/um (platform signal wire), late derate 1.05, setup uncertainty 20 ps
+        distance  every cluster    fastest    room  verdict  repeaters, um from the driver
+          150 um       367.0 ps   158.3 ps  200 ps  PASS     0
+          285 um       689.5 ps   318.3 ps  200 ps  MISS     0, 154
+          400 um      1003.2 ps   468.1 ps  200 ps  MISS     0, 154, 308
+    spare_report: FAIL: 2 spare problems in nc_core, first: reach 285 um: 318.3 ps estimated at SS, over the room of 200 ps
+
+The release 2.1 core (NAND2x1 driver and load, BUFx2 repeaters) gave the
+fastest estimates in this table beside those of the new mix.
+
+========  ===============  ===============  =======
+Distance  Release 2.1 mix  New mix          Room
+========  ===============  ===============  =======
+150 um    188.0 ps         158.3 ps         200 ps
+285 um    373.5 ps         318.3 ps         200 ps
+400 um    543.7 ps         468.1 ps         200 ps
+========  ===============  ===============  =======
+
+The misses at 285 and 400 um stay open. Beyond 150 um the fastest route
+costs 1.2 to 1.3 ps per um at SS, so the mix's BUFx2 and BUFx4 cannot
+carry a signal 285 um within 200 ps, and the far feeders need more room
+than the hub's logic leaves them in the same cycle. A repeater in every
+cluster is far slower than the fastest route, because a buffer stage at
+SS costs about 46 ps while 22 um of wire adds only 2 ps, and the fastest
+routes use one buffer every 154 um. The estimate holds a single load at
+the far end, so a change that serves groups of loads will be slower.
+
+A reach miss passes as open only while signoff/pending lists it under
+spare_reach_LEVEL with the distance at an estimate no faster ("285 um at
+318.3 ps"). The report then prints OPEN and ends with exit code 0, and it
+fails on a distance that the item does not list or that has grown slower.
+Without the item the core of the new mix failed as printed above. With the
+item, on the core of the INVx3 mix, it printed::
+
+      OPEN reach 285 um: 318.3 ps estimated at SS, over the room of 200 ps, listed as spare_reach_nc_core
+      OPEN reach 400 um: 468.1 ps estimated at SS, over the room of 200 ps, listed as spare_reach_nc_core
+    spare_report: OPEN: reach over the room at 2 distances, listed as spare_reach_nc_core
+
+16.4 Failures on Bad Inputs
+---------------------------
+
+``make check-spares-bad`` writes faulty copies of each level's DEF with
+scripts/spare_decap_bad.py, in the middle cluster of the level: one
+without its XOR2, one in which input A of its first NAND2 is moved from
+the tie-low net to a net of its own, and, in the core, one whose BUFx4 has
+the master BUFx2. It passes only if the check fails on each copy with
+that row. On the layouts of 10:34 and 10:41 it took 30 s and printed::
+
+    nc_tile spare_missing:   MISS cluster c009: 0 xor2, not 1
+    nc_tile spare_untied:   MISS spare_c009_nand2_0 A: on spare_c009_nand2_0_A_open, not the tie-low net spare_c009_tie
+    nc_core spare_missing:   MISS cluster c060: 0 xor2, not 1
+    nc_core spare_untied:   MISS spare_c060_nand2_0 A: on spare_c060_nand2_0_A_open, not the tie-low net spare_c060_tie
+    nc_core spare_weak:   MISS spare_c060_bufx4_0: master BUFx2_ASAP7_75t_R, not BUFx4_ASAP7_75t_R
+
+In the copy with the BUFx2, that one cluster makes every repeater a BUFx2,
+and the estimates rose to 163.8, 349.5 and 519.3 ps. The reach failed at
+150 um on a copy of the release 2.1 core with the inputs of all its
+buffers taken off the tie-low nets, where a NAND2x1 alone drives each
+route::
+
+      150 um            ---        ---  200 ps  MISS     no route within limits
+      MISS reach 150 um: no route within the slew and load limits
 
 17 Decap
 ========

@@ -540,31 +540,37 @@ chosen before any fix was known. It is sized for the changes that the core
 should reach by metal: a few tens of gates and a few flip-flops within a
 short wire of any logic cell, such as a changed state decode, an enable held
 through a reset, or a register added to a control path. Spares are placed
-in clusters of 15 cells, whose contents are given in this table.
+in clusters of 15 cells in the tile and 17 in the top, whose contents are
+given in this table.
 
-=======  =========================  =====  =====================================
-Kind     Cell (RVT)                 Count  Use
-=======  =========================  =====  =====================================
-nand2    NAND2x1_ASAP7_75t_R        2      any two-input function, with an
-                                           inverter
-nor2     NOR2x1_ASAP7_75t_R         2
-inv      INVx1_ASAP7_75t_R          2      inversion, and the select of a mux
-buf      BUFx2_ASAP7_75t_R          1      a repeater or a delay on a changed
-                                           net
-aoi21    AOI21x1_ASAP7_75t_R        1      an enable or a hold term
-oai21    OAI21x1_ASAP7_75t_R        1
-xor2     XOR2x1_ASAP7_75t_R         1      a compare or a toggle
-ao22     AO22x1_ASAP7_75t_R         1      a two-input mux with an inverter,
-                                           since the kit has no mux cell
-sdff     SDFHx1_ASAP7_75t_R         2      a new register, already scanned
-tielo    TIELOx1_ASAP7_75t_R        1      the tie of every spare input
-tiehi    TIEHIx1_ASAP7_75t_R        1      a constant 1 for a change
-=======  =========================  =====  =====================================
+=======  =====================  =====================  ===========  =============================
+Kind     Tile cell (RVT)        Top cell (RVT)         Count,       Use
+                                                       tile / top
+=======  =====================  =====================  ===========  =============================
+nand2    NAND2x1_ASAP7_75t_R    NAND2x2_ASAP7_75t_R    2 / 2        any two-input function, with
+                                                                    an inverter
+nor2     NOR2x1_ASAP7_75t_R     NOR2x2_ASAP7_75t_R     2 / 2
+inv      INVx1_ASAP7_75t_R      INVx3_ASAP7_75t_R      2 / 2        inversion, and the select of
+                                                                    a mux
+buf      BUFx2_ASAP7_75t_R      BUFx2_ASAP7_75t_R      1 / 2        a repeater or a delay on a
+                                                                    changed net
+bufx4    none                   BUFx4_ASAP7_75t_R      0 / 1        a repeater across the top
+aoi21    AOI21x1_ASAP7_75t_R    AOI21x1_ASAP7_75t_R    1 / 1        an enable or a hold term
+oai21    OAI21x1_ASAP7_75t_R    OAI21x1_ASAP7_75t_R    1 / 1
+xor2     XOR2x1_ASAP7_75t_R     XOR2x1_ASAP7_75t_R     1 / 1        a compare or a toggle
+ao22     AO22x1_ASAP7_75t_R     AO22x2_ASAP7_75t_R     1 / 1        a two-input mux with an
+                                                                    inverter, since the kit has
+                                                                    no mux cell
+sdff     SDFHx1_ASAP7_75t_R     SDFHx1_ASAP7_75t_R     2 / 2        a new register, already
+                                                                    scanned
+tielo    TIELOx1_ASAP7_75t_R    TIELOx1_ASAP7_75t_R    1 / 1        the tie of every spare input
+tiehi    TIEHIx1_ASAP7_75t_R    TIEHIx1_ASAP7_75t_R    1 / 1        a constant 1 for a change
+=======  =====================  =====================  ===========  =============================
 
 The spares are RVT, as are the design's flip-flops. They idle for the life of
 the part, so they take the flavour with the least leakage, and they do not
 count toward the SLVT share of section 7.5. A spare that a change uses is
-seldom on a critical path, and where it is, the cluster's BUFx2 or a
+seldom on a critical path, and where it is, the cluster's buffers or a
 resized neighbour can help.
 
 Clusters stand on a square grid, every 22 um in the top and every 12 um in
@@ -615,7 +621,15 @@ missed setup at SS by about 340 ps. The next base layout therefore gives
 every top cluster a BUFx4 and a second BUFx2 beside its BUFx2, and its
 NAND2, NOR2 and AO22 spares at drive x2, so a change can carry a signal
 across the top in one cycle. The tile's clusters keep their mix, since the
-tile is 42 by 84 um.
+tile is 42 by 84 um. The mix was tried by ECO 2's metal-only stage on a
+layout of release 2.1's RTL with the new clusters (``make spare-trial``,
+runs spare_trial_1 to 3). The x1 inverters proved short, so the top's
+inverters are INVx3. The change still missed setup at SS by 210.7 ps at
+best, because four BUFx4 repeaters take about 320 ps to carry a signal
+170 um, against about 200 ps of room after the launch register and the
+owner's logic. A change in metal that must cross the top in one cycle
+therefore needs a registered copy near its far loads, and the mix is not
+proved for one that does not.
 
 11.2 Decoupling
 ---------------

@@ -10,7 +10,7 @@ import re
 import sys
 from collections import Counter
 
-from spare_report import SPARE_NAME, Layout, kit_lefs, read_lefs
+from spare_report import MIXES, SPARE_NAME, Layout, kit_lefs, read_lefs
 
 
 def fail(message):
@@ -42,6 +42,15 @@ def detach_pin(text, instance, pin):
     return text.replace("\nEND NETS", f"\n    - {instance}_{pin}_open ( {instance} {pin} ) + USE SIGNAL ;\nEND NETS", 1)
 
 
+def swap_master(text, instance, master):
+    """Give one component another master"""
+    pattern = re.compile(r"^(\s*-\s+" + re.escape(instance) + r"\s+)\S+", re.M)
+    text, found = pattern.subn(lambda match: match.group(1) + master, text, count=1)
+    if not found:
+        fail(f"no component {instance}")
+    return text
+
+
 def write(path, text):
     with open(path, "w") as handle:
         handle.write(text)
@@ -65,8 +74,15 @@ def spare_faults(layout, text, out):
     # A NAND2 input off the tie-low net
     untied = f"spare_c{cluster}_nand2_0"
     write(os.path.join(out, "spare_untied.def"), detach_pin(text, untied, "A"))
+    rows = [f"spare_missing cluster c{cluster}: 0 xor2", f"spare_untied {untied} A: on {untied}_A_open"]
+
+    # The top's BUFx4 as a BUFx2
+    if "bufx4" in MIXES.get(layout.design, {}):
+        weak = f"spare_c{cluster}_bufx4_0"
+        write(os.path.join(out, "spare_weak.def"), swap_master(text, weak, "BUFx2_ASAP7_75t_R"))
+        rows.append(f"spare_weak {weak}: master BUFx2_ASAP7_75t_R, not BUFx4_ASAP7_75t_R")
     with open(os.path.join(out, "spare_rows.txt"), "w") as handle:
-        handle.write(f"spare_missing cluster c{cluster}: 0 xor2\nspare_untied {untied} A: on {untied}_A_open\n")
+        handle.write("\n".join(rows) + "\n")
 
 
 def decap_faults(layout, text, table_path, out, window):

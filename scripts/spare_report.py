@@ -11,9 +11,11 @@ from collections import Counter, defaultdict
 
 import numpy
 
+import spare_reach
 from utilization import kit_lefs
 
-KINDS = {
+# Cluster contents of each level: kind, master and count
+TILE_MIX = {
     "nand2": ("NAND2x1_ASAP7_75t_R", 2),
     "nor2":  ("NOR2x1_ASAP7_75t_R", 2),
     "inv":   ("INVx1_ASAP7_75t_R", 2),
@@ -26,9 +28,26 @@ KINDS = {
     "tielo": ("TIELOx1_ASAP7_75t_R", 1),
     "tiehi": ("TIEHIx1_ASAP7_75t_R", 1),
 }
+CORE_MIX = {
+    "nand2": ("NAND2x2_ASAP7_75t_R", 2),
+    "nor2":  ("NOR2x2_ASAP7_75t_R", 2),
+    "inv":   ("INVx3_ASAP7_75t_R", 2),
+    "buf":   ("BUFx2_ASAP7_75t_R", 2),
+    "bufx4": ("BUFx4_ASAP7_75t_R", 1),
+    "aoi21": ("AOI21x1_ASAP7_75t_R", 1),
+    "oai21": ("OAI21x1_ASAP7_75t_R", 1),
+    "xor2":  ("XOR2x1_ASAP7_75t_R", 1),
+    "ao22":  ("AO22x2_ASAP7_75t_R", 1),
+    "sdff":  ("SDFHx1_ASAP7_75t_R", 2),
+    "tielo": ("TIELOx1_ASAP7_75t_R", 1),
+    "tiehi": ("TIEHIx1_ASAP7_75t_R", 1),
+}
+MIXES = {"nc_tile": TILE_MIX, "nc_core": CORE_MIX}
+KIND_NAMES = sorted(set(TILE_MIX) | set(CORE_MIX), key=lambda kind: (-len(kind), kind))
 TIES = ("tielo", "tiehi")
 FLIP_FLOPS = ("sdff",)
-SPARE_NAME = re.compile(r"^spare_c(\d{3})_(" + "|".join(KINDS) + r")(?:_(\d+))?$")
+BUFFERS = ("bufx4", "buf")
+SPARE_NAME = re.compile(r"^spare_c(\d{3})_(" + "|".join(KIND_NAMES) + r")(?:_(\d+))?$")
 STRIP_HEIGHT = 30.0
 CLOCK_PORT = "clk"
 QUOTED = 3
@@ -207,7 +226,7 @@ def region_names(layout):
 # Checks
 # ---------------------------------------------------------------------------
 
-def collect(layout, misses):
+def collect(layout, mix, misses):
     clusters = defaultdict(lambda: defaultdict(list))
     for name, (master, position, _) in layout.components.items():
         if not name.startswith("spare_"):
@@ -219,8 +238,11 @@ def collect(layout, misses):
         number, kind, index = match.groups()
         if (kind in TIES) != (index is None):
             misses.append(f"{name}: the {kind} spare is named {'without' if index is None else 'with'} an index")
-        if master.name != KINDS[kind][0]:
-            misses.append(f"{name}: master {master.name}, not {KINDS[kind][0]}")
+        if kind not in mix:
+            misses.append(f"{name}: no {kind} in the {layout.design} mix")
+            continue
+        if master.name != mix[kind][0]:
+            misses.append(f"{name}: master {master.name}, not {mix[kind][0]}")
         if position is None:
             misses.append(f"{name}: not placed")
             continue
@@ -228,10 +250,10 @@ def collect(layout, misses):
     return clusters
 
 
-def check_clusters(clusters, pitch, misses):
+def check_clusters(clusters, mix, pitch, misses):
     for number in sorted(clusters):
         cluster = clusters[number]
-        for kind, (_, count) in KINDS.items():
+        for kind, (_, count) in mix.items():
             if len(cluster.get(kind, [])) != count:
                 misses.append(f"cluster c{number}: {len(cluster.get(kind, []))} {kind}, not {count}")
         if not cluster.get("tielo"):
@@ -272,7 +294,7 @@ def check_ties(layout, clusters, misses):
                         misses.append(f"{name} {pin}: output on net {net} with {', '.join(others[:QUOTED])}")
 
 
-def distances(layout, clusters):
+def distances(layout, clusters, mix):
     """Largest distance from a logic cell to the nearest spare of each kind"""
     logic = [(name, position) for name, (master, position, _) in layout.components.items()
              if master.is_cell and position is not None and not name.startswith("spare_")
@@ -281,7 +303,7 @@ def distances(layout, clusters):
         fail(f"{layout.path}: no placed logic cells")
     points = numpy.array([position for _, position in logic])
     results = {}
-    for kind in KINDS:
+    for kind in mix:
         spares = numpy.array([position for cluster in clusters.values() for _, position in cluster.get(kind, [])])
         if not len(spares):
             results[kind] = (float("inf"), None, 0)
@@ -297,6 +319,84 @@ def distances(layout, clusters):
 
 
 # ---------------------------------------------------------------------------
+# Reach of the top's spare repeaters at SS
+# ---------------------------------------------------------------------------
+
+def drive(master):
+    match = re.search(r"x(\d*)(?:p(\d+))?[a-z]?_ASAP7", master)
+    return float(f"{match.group(1) or 0}.{match.group(2) or 0}") if match else 0.0
+
+
+def short(master):
+    return master.replace("_ASAP7_75t_R", "")
+
+
+def free_spares(layout, cluster, kinds, pin):
+    """Masters of the cluster's spares of the kinds whose input is still on the tie-low net"""
+    if not cluster.get("tielo"):
+        return []
+    tie_net = layout.pin_net.get((cluster["tielo"][0][0], "L"))
+    return [layout.components[name][0].name for kind in kinds for name, _ in cluster.get(kind, [])
+            if tie_net is not None and layout.pin_net.get((name, pin)) == tie_net]
+
+
+def open_reach(path, key):
+    """Estimated delay by distance that the open item lists, or an empty dict"""
+    if not os.path.exists(path):
+        fail(f"missing open items {path}")
+    with open(path) as handle:
+        lines = [line.split(None, 1) for line in handle if line.strip() and not line.startswith("#")]
+    text = next((words[1] if len(words) > 1 else "" for words in lines if words[0] == key), None)
+    if text is None:
+        return {}
+    found = {float(distance): float(delay) for distance, delay in re.findall(r"\b([0-9.]+) um at ([0-9.]+) ps\b", text)}
+    if not found:
+        fail(f"{path}: open item {key} gives no 'D um at X ps'")
+    return found
+
+
+def reach_report(layout, clusters, pitch, work, misses, reach_misses):
+    # The weakest NAND2 drives and loads the route. Each cluster offers its
+    # strongest free buffer, and the weakest of those offers repeats.
+    drivers = [master for cluster in clusters.values() for master in free_spares(layout, cluster, ("nand2",), "A")]
+    offers = [max(found, key=drive) for found in (free_spares(layout, cluster, BUFFERS, "A")
+                                                  for cluster in clusters.values()) if found]
+    if not drivers:
+        misses.append("reach: no free spare NAND2 to drive a route")
+        return
+    driver = min(drivers, key=drive)
+    repeater = min(offers, key=drive) if offers else None
+    strongest = max(offers, key=drive) if offers else None
+    try:
+        summary, (resistance, capacitance) = spare_reach.reach(spare_reach.DISTANCES, pitch, driver, repeater, work)
+    except spare_reach.ReachError as error:
+        misses.append(f"reach: {error}")
+        return
+
+    lacking = len(clusters) - sum(1 for offer in offers if offer == strongest)
+    if repeater is None:
+        print(f"  reach at SS, an estimate: {short(driver)} drives and loads, and no cluster holds a free buffer")
+    else:
+        print(f"  reach at SS, an estimate: {short(driver)} drives and loads, {short(repeater)} repeats"
+              + (f", since {lacking} of {len(clusters)} clusters hold no free {short(strongest)}" if lacking else ""))
+    print(f"    wire {1000 * resistance:.1f} ohm/um and {capacitance:.3f} fF/um (platform signal wire), late derate "
+          f"{spare_reach.LATE_DERATE:g}, setup uncertainty {spare_reach.SETUP_UNCERTAINTY:g} ps")
+    print(f"    {'distance':>8}  {'every cluster':>13}  {'fastest':>9}  {'room':>6}  {'verdict':<7}  "
+          f"repeaters, um from the driver")
+    for distance, every, best in summary:
+        total, fits = spare_reach.verdict(best, spare_reach.ROOM)
+        every_total = f"{every['delay'] + spare_reach.SETUP_UNCERTAINTY:7.1f} ps" if every else "    ---"
+        places = ", ".join(f"{place:g}" for place in best["places"]) or "none" if best else "no route within limits"
+        fastest = f"{total:6.1f} ps" if best else "     ---"
+        print(f"    {distance:5.0f} um  {every_total:>13}  {fastest:>9}  {spare_reach.ROOM:3.0f} ps  "
+              f"{'PASS' if fits else 'MISS':<7}  {places}")
+        if best and not fits:
+            reach_misses.append((distance, round(total, 1)))
+        elif not best:
+            misses.append(f"reach {distance:g} um: no route within the slew and load limits")
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -308,6 +408,8 @@ def main():
     parser.add_argument("--max-distance", type=float, required=True,
                         help="largest distance from a logic cell to the nearest spare of each kind, um")
     parser.add_argument("--lef", action="append", default=[], help="LEF beyond the kit's cells and SRAMs")
+    parser.add_argument("--reach-work", help="folder for the core's reach netlist, SPEF and log")
+    parser.add_argument("--pending", default="signoff/pending", help="open items")
     args = parser.parse_args()
 
     masters, sites = read_lefs(kit_lefs() + args.lef)
@@ -315,10 +417,13 @@ def main():
     misses = []
     print(f"spare_report: {layout.design}, {layout.path}")
 
-    clusters = collect(layout, misses)
+    if layout.design not in MIXES:
+        fail(f"{layout.path}: no spare mix for design {layout.design}")
+    mix = MIXES[layout.design]
+    clusters = collect(layout, mix, misses)
     if not clusters:
         fail(f"{layout.path} holds no spare cluster")
-    check_clusters(clusters, args.pitch, misses)
+    check_clusters(clusters, mix, args.pitch, misses)
     check_ties(layout, clusters, misses)
 
     # Counts by region
@@ -330,7 +435,7 @@ def main():
                 counts[region_of(layout, x, y)][kind] += 1
         tie = (cluster.get("tielo") or next(iter(cluster.values())))[0][1]
         counts[region_of(layout, *tie)]["clusters"] += 1
-    columns = ["clusters"] + list(KINDS)
+    columns = ["clusters"] + list(mix)
     print(f"  {'region':<12}" + "".join(f"{column[:8]:>9}" for column in columns))
     for region in regions + ["total"]:
         row = counts[region] if region != "total" else sum(counts.values(), Counter())
@@ -342,7 +447,7 @@ def main():
     print(f"  spare cells  {spares} of {cells} cells, {100.0 * spares / cells:.2f} %, in {len(clusters)} clusters")
 
     # Distance to the nearest spare of each kind
-    results, logic_count = distances(layout, clusters)
+    results, logic_count = distances(layout, clusters, mix)
     print(f"  largest distance from {logic_count} logic cells to the nearest spare, limit {args.max_distance:g} um")
     for kind, (distance, worst, count) in results.items():
         verdict = "ok" if distance <= args.max_distance else "MISS"
@@ -351,10 +456,31 @@ def main():
         if verdict != "ok":
             misses.append(f"{kind}: {distance:.2f} um from {where}, over {args.max_distance:g} um")
 
+    # Reach of the top's repeaters
+    reach_misses = []
+    if layout.design == "nc_core":
+        reach_report(layout, clusters, args.pitch, args.reach_work, misses, reach_misses)
+
+    # A reach over the room stays open only while the open item lists that
+    # distance at an estimate no faster than this one
+    key = f"spare_reach_{layout.design}"
+    listed = open_reach(args.pending, key) if reach_misses else {}
+    for distance, total in reach_misses:
+        text = f"reach {distance:g} um: {total:.1f} ps estimated at SS, over the room of {spare_reach.ROOM:g} ps"
+        if distance not in listed:
+            misses.append(text)
+        elif total > listed[distance]:
+            misses.append(f"{text}, worse than the open item {key} ({listed[distance]:.1f} ps)")
+        else:
+            print(f"  OPEN {text}, listed as {key}")
+
     if misses:
         for miss in misses:
             print(f"  MISS {miss}")
         fail(f"{len(misses)} spare problems in {layout.design}, first: {misses[0]}")
+    if reach_misses:
+        print(f"spare_report: OPEN: reach over the room at {len(reach_misses)} distances, listed as {key}")
+        return
     print("spare_report: PASS")
 
 

@@ -9,17 +9,20 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Cluster contents: name, master, count
-set spare_mix {
-  nand2  NAND2x1_ASAP7_75t_R  2
-  nor2   NOR2x1_ASAP7_75t_R   2
-  inv    INVx1_ASAP7_75t_R    2
-  buf    BUFx2_ASAP7_75t_R    1
-  aoi21  AOI21x1_ASAP7_75t_R  1
-  oai21  OAI21x1_ASAP7_75t_R  1
-  xor2   XOR2x1_ASAP7_75t_R   1
-  ao22   AO22x1_ASAP7_75t_R   1
-  sdff   SDFHx1_ASAP7_75t_R   2
+# Cluster contents: name, master, count. The tile's mix, unless the level's
+# script sets its own.
+if {![info exists spare_mix]} {
+  set spare_mix {
+    nand2  NAND2x1_ASAP7_75t_R  2
+    nor2   NOR2x1_ASAP7_75t_R   2
+    inv    INVx1_ASAP7_75t_R    2
+    buf    BUFx2_ASAP7_75t_R    1
+    aoi21  AOI21x1_ASAP7_75t_R  1
+    oai21  OAI21x1_ASAP7_75t_R  1
+    xor2   XOR2x1_ASAP7_75t_R   1
+    ao22   AO22x1_ASAP7_75t_R   1
+    sdff   SDFHx1_ASAP7_75t_R   2
+  }
 }
 set tie_low  TIELOx1_ASAP7_75t_R
 set tie_high TIEHIx1_ASAP7_75t_R

@@ -350,15 +350,20 @@ proc claim {inst kind} {
   return $inst
 }
 
+# Where a cluster holds a BUFx4 beside its BUFx2, the stronger one counts
+# kind_bonus um nearer.
+set kind_bonus {bufx4 5.0}
+
 proc take_spare {kinds point {from ""}} {
-  global spare_pool
+  global spare_pool kind_bonus
   set best ""
   foreach kind $kinds {
     if {![dict exists $spare_pool $kind]} {
       continue
     }
+    set bonus [expr {[dict exists $kind_bonus $kind] ? [dict get $kind_bonus $kind] : 0.0}]
     foreach inst [dict get $spare_pool $kind] {
-      set cost [spare_cost $inst $point $from]
+      set cost [expr {[spare_cost $inst $point $from] - $bonus}]
       if {$best eq "" || $cost < $best_cost} {
         set best $inst
         set best_kind $kind
@@ -386,15 +391,15 @@ proc spare_gate {kind point function inputs output_name {from ""}} {
   return $output
 }
 
-# A net carried from its driver towards a point through spare BUFx2
-# repeaters, each the free one that gets nearest to the point within
+# A net carried from its driver towards a point through spare buffers,
+# each the free one that gets nearest to the point within
 # repeater_span um of the last driver and at most detour_limit um off the
 # way. The last repeater's output is the named net.
 set repeater_span 55.0
 set detour_limit  15.0
 
 proc carry {net point name} {
-  global repeater_span detour_limit spare_pool spares_used
+  global repeater_span detour_limit spare_pool spares_used kind_bonus
   set driver [driver_iterm $net]
   if {$driver eq ""} {
     eco_fail "[$net getName] has no driver to carry"
@@ -403,23 +408,30 @@ proc carry {net point name} {
   set chain {}
   while {[distance $from $point] > $repeater_span} {
     set best ""
-    foreach inst [dict get $spare_pool buf] {
-      set place [location $inst]
-      set step [distance $from $place]
-      set left [distance $place $point]
-      if {$step > $repeater_span || $step + $left - [distance $from $point] > $detour_limit
-          || $left > [distance $from $point] - 10.0} {
+    foreach kind {bufx4 buf} {
+      if {![dict exists $spare_pool $kind]} {
         continue
       }
-      if {$best eq "" || $left < $best_left} {
-        set best $inst
-        set best_left $left
+      set bonus [expr {[dict exists $kind_bonus $kind] ? [dict get $kind_bonus $kind] : 0.0}]
+      foreach inst [dict get $spare_pool $kind] {
+        set place [location $inst]
+        set step [distance $from $place]
+        set left [distance $place $point]
+        if {$step > $repeater_span || $step + $left - [distance $from $point] > $detour_limit
+            || $left > [distance $from $point] - 10.0} {
+          continue
+        }
+        if {$best eq "" || $left - $bonus < $best_left} {
+          set best $inst
+          set best_kind $kind
+          set best_left [expr {$left - $bonus}]
+        }
       }
     }
     if {$best eq ""} {
       break
     }
-    lappend chain [claim $best buf]
+    lappend chain [claim $best $best_kind]
     set from [location $best]
   }
   set index 0
@@ -442,7 +454,7 @@ set tap_reach 20.0
 proc tap {net point name} {
   global tap_reach spares_used
   set driver [location [[driver_iterm $net] getInst]]
-  set inst [take_spare buf $driver $driver]
+  set inst [take_spare {bufx4 buf} $driver $driver]
   set near [expr {[distance [location $inst] $point] <= $tap_reach}]
   set output [new_net [expr {$near ? $name : "${name}_tap"}]]
   rewire [$inst findITerm A] $net
@@ -674,7 +686,7 @@ if {$mem_held_n eq "NULL"} {
 touch $mem_held_n
 set request_n     [port_signal u_regport_core.u_req_sync.q 1]
 set mem_hold      [spare_gate nor2 $hub "mem_hold = req_sync & mem_held" [list A $request_n B $mem_held_n] eco2_hub_mem_hold]
-set mem_hold_far  [spare_gate buf $hub "mem_hold towards the loads" [list A $mem_hold] eco2_hub_mem_hold_far]
+set mem_hold_far  [spare_gate {bufx4 buf} $hub "mem_hold towards the loads" [list A $mem_hold] eco2_hub_mem_hold_far]
 set port_rst_n    [spare_gate oai21 $hub "port_rst complement, register port" \
   [list A1 $request_n A2 $mem_held_n B [signal $core_reset 0 0 $hub eco2_hub_rst rst]] eco2_regport_port_rst_n]
 
@@ -727,8 +739,10 @@ close $register_map
 set group_limit 8
 
 # A group whose loads lie more than drive_reach um from its middle in all
-# is driven through a spare BUFx2, since the x1 gate's slew breaks the limit
-set drive_reach 150.0
+# is driven through a spare buffer. An x1 gate driving eight loads over
+# 150 um took 181 ps at SS on the spare trial, against about 90 ps with a
+# buffer behind it.
+set drive_reach 40.0
 
 # The point of a group of loads nearest to another point
 proc entry_point {iterms point} {
@@ -853,7 +867,7 @@ dict for {label entries} $loads {
         set spread [expr {$spread + [distance $point [location [$iterm getInst]]]}]
       }
       if {$spread > $drive_reach} {
-        set gate [spare_gate buf $point "port_rst driver, $label" [list A $gate] [$gate getName]_drive $point]
+        set gate [spare_gate {bufx4 buf} $point "port_rst driver, $label" [list A $gate] [$gate getName]_drive $point]
       }
       foreach iterm $group {
         rewire $iterm $gate
@@ -980,6 +994,14 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/eco2_hold.rpt
 report_checks -through [get_nets eco2_*] -path_delay min_max -format full_clock_expanded > $reports/eco2_change_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco2_electrical.rpt
+
+# Setup and hold again with sign-off's 5% derate on cells and wires
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+slack_summary $reports/eco2_summary_ocv.txt $corners
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/eco2_setup_ocv.rpt
 
 # Setup of the moved registers at the slow corner, by unit
 set table [open $reports/eco2_units.txt w]

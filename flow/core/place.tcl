@@ -19,6 +19,21 @@ set density 0.75
 # First placement, for the spares and the scan order
 global_placement -density $density
 
+# The top's mix drives across the top in one cycle: x2 gates, x3
+# inverters, two BUFx2 and a BUFx4 in each cluster
+set spare_mix {
+  nand2  NAND2x2_ASAP7_75t_R  2
+  nor2   NOR2x2_ASAP7_75t_R   2
+  inv    INVx3_ASAP7_75t_R    2
+  buf    BUFx2_ASAP7_75t_R    2
+  bufx4  BUFx4_ASAP7_75t_R    1
+  aoi21  AOI21x1_ASAP7_75t_R  1
+  oai21  OAI21x1_ASAP7_75t_R  1
+  xor2   XOR2x1_ASAP7_75t_R   1
+  ao22   AO22x2_ASAP7_75t_R   1
+  sdff   SDFHx1_ASAP7_75t_R   2
+}
+
 # Spare clusters every 22 um, clear of the link register regions by a
 # micron, so the links' designed placement stays as it was
 set spare_pitch 22.0
