@@ -576,6 +576,12 @@ check-reset:
 	  echo "check-reset: FAIL: simulator exit $$status, log in $(RESET_OUT)/simulation.log"; exit 1; fi
 	@echo "check-reset: PASS"
 
+# Worst paths of the held-write term and the request level at SS, flat
+# with the tiles, with sign-off's derate (a report, not a check)
+.PHONY: hold-term-paths
+hold-term-paths:
+	BUILD_DIR=$(CHECK_BUILD) CORNER=ss MODE=func THREADS=$(THREADS) $(STA) -exit scripts/hold_term_paths.tcl
+
 # Link input pin capacitance of the core's views against the routed wire
 # behind each pin, every corner
 .PHONY: check-pin-caps

@@ -433,9 +433,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ---------------------------------------------------------------------------
 # The reset synchronizers, the tick register and the cfg_clk side of the
 # register port are kept in the strip east of the keep-out, beside their
-# pins. Other cells may use the strip too.
+# pins. Other cells may use the strip too. The held request fields are left
+# free, so the placer can put them between their pins, which have 2.5 ns,
+# and the core side's capture registers, which must be reached within one
+# clk period (a core side in the hub is about 90 um from the strip).
 
 set strip_cells [find_instances {^u_(core_reset|cfg_reset|regport_cfg)[./]}]
+set strip_cells [lsearch -all -inline -not -regexp [lmap inst $strip_cells {$inst getName}] \
+  {^u_regport_cfg\.cfg_(addr|wdata|we)\M}]
+set strip_cells [lmap name $strip_cells {$block findInst $name}]
 foreach pin [get_fanout -from [get_ports tick] -endpoints_only] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {![[$inst getMaster] isBlock]} {

@@ -323,6 +323,21 @@ dict for {chain content} $chains {
   $buffer setLocation $x [expr {$y + round(0.5 * $dbu)}]
   $buffer setPlacementStatus PLACED
 
+  # Where the pin lies in a placement region, the latch and the buffer join
+  # it. Outside it they were pushed out to its edge, and the buffer once 48 um
+  # away from its latch.
+  set joined 0
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {!$joined && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set group [lindex [$region getGroups] 0]
+        $group addInst $latch
+        $group addInst $buffer
+        set joined 1
+      }
+    }
+  }
+
   # The scan output leaves the tie of the netlist for the port buffer
   set tied [$out getNet]
   $out disconnect
