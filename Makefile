@@ -645,6 +645,22 @@ check-decap: $(DECAP_TABLE)
 	$(call decap_run,nc_core,$(call layout_def,nc_core),$(DECAP_TABLE)) || status=1; \
 	exit $$status
 
+# Transient analysis of the supply grid over the clk edge (Acrylic-NC
+# Project Checks, section 19): the DC correlation of each level's deck with
+# its sign-off drop, then one flat deck of the core with its tiles. It reads
+# both sign-off runs, so make signoff runs it after the core's.
+TRANSIENT_DIR  := $(CHECKS)/transient
+TRANSIENT_ARGS  = --build $(CHECK_BUILD) --signoff $(CHECK_BUILD)/signoff --table $(DECAP_TABLE) --threads $(THREADS)
+TRANSIENT_DECK := --lump-rows 8 --rail-tap 5.4 --step 4 --timeout 1500
+
+.PHONY: check-transient check-transient-bad
+check-transient: $(DECAP_TABLE)
+	python3 scripts/grid_transient.py $(TRANSIENT_ARGS) $(TRANSIENT_DECK) --work $(TRANSIENT_DIR) \
+	  --levels tile,core,flat --result $(TRANSIENT_DIR)/result.json
+
+check-transient-bad: $(DECAP_TABLE)
+	python3 scripts/grid_transient_bad.py --out $(TRANSIENT_DIR)/bad $(TRANSIENT_ARGS)
+
 # Each faulty copy must fail its check on the row that the writer faulted.
 # The decap faults are made in the tile. Its layout passes only as an open
 # item, so the removed decap must fail the check as worse than that item.
@@ -867,6 +883,8 @@ signoff: tile core array-inputs
 	done; \
 	if $(MAKE) check-decap > $(SIGNOFF_LOGS)/decap.log 2>&1; then verdict=passed; else verdict=FAILED; status=1; fi; \
 	echo "=== decap: $$verdict"; cat $(SIGNOFF_LOGS)/decap.log; \
+	if $(MAKE) check-transient > $(SIGNOFF_LOGS)/transient.log 2>&1; then verdict=passed; else verdict=FAILED; status=1; fi; \
+	echo "=== transient: $$verdict"; cat $(SIGNOFF_LOGS)/transient.log; \
 	python3 scripts/exit_criteria.py --core nc_core --checks $(CHECKS) --package rtl/nc_pkg.sv || status=1; \
 	exit $$status
 
