@@ -36,10 +36,18 @@ decap_cells.py          Python 3 and ngspice       decap and logic cells of the 
 spare_report.py         Python 3                   spare clusters, their ties and distances
 decap_report.py         Python 3                   decap of every window against its need
 spare_decap_bad.py      Python 3                   writes the faulty inputs of the two above
+spare_reach.py          Python 3 and OpenSTA       reach of the top's spare buffers at SS
+grid_transient.py,      Python 3, OpenSTA and      DC correlation and transient drop of the
+grid_transient_bad.py   ngspice                    supply grid over the clk edge
+hold_term_paths.tcl     OpenSTA                    worst paths of the held-write term (a
+                                                   report)
+check-reset-window      make and the simulator     reset window run on today's and release
+                                                   2.1's RTL
 ======================  =========================  ==========================================
 
 abstract_check.py, layout_compare.py and the array trial's check were added
-with release 1.2, and the spare and decap scripts with release 2.1. The
+with release 1.2, the spare and decap scripts with release 2.1, and the
+reach, transient and reset window checks with release 2.2. The
 array trial's check is described with its flow (flow/array/README.rst,
 section 6).
 
@@ -435,11 +443,12 @@ count.
 ``make checks-run`` runs every check above on the layouts of the build, and
 builds nothing, so that ``make signoff`` runs it beside the core's sign-off
 run. It then writes the pin order from the core's LEF and fails unless it
-equals doc/pin_order.rst. The decap report (section 17) reads both levels'
-sign-off reports, so make signoff runs it after the core's run. In release
-run release_2_1 every check passed on the core of that release, the decap
-report stood open on its two listed items, and all four exit criteria were
-met (runs/release_2_1.rst, section 4). Each stage stamp of the build is
+equals doc/pin_order.rst. The decap report (section 17) and the transient
+analysis (section 19) read both levels' sign-off reports, so make signoff
+runs them after the core's run. In release run release_2_2 every check
+passed on the core of that release or stood open on a listed item (the
+spare reach, the decap of both levels), the transient analysis failed as
+listed, and all four exit criteria were met (runs/release_2_2.rst). Each stage stamp of the build is
 written through a temporary file of its own process, since these makes renew
 the same stamps side by side.
 
@@ -933,3 +942,77 @@ It failed on a copy of the list without point 58::
     make check-reset-window ECO2_MISSES=build/checks/bad/misses_no58.txt
     failed but not expected: 58
     check-reset-window: FAIL: release 2.1's RTL fails other points than build/checks/bad/misses_no58.txt
+
+19 Transient Drop over the clk Edge
+===================================
+
+``make check-transient`` runs scripts/grid_transient.py on the final DEFs of
+both levels with the decap table of section 15, the sign-off runs of both
+levels and the flat clock arrivals at TT (scripts/clock_arrivals.tcl, with
+the routed netlists and TT parasitics). It writes SPICE decks of the VDD
+and VSS grids and runs them in ngspice.
+
+The grid is every rail, strap and via of the DEFs' special nets. M1 to M7
+take the platform's per-length resistance over the technology LEF's width,
+M8 and M9 the extraction rules' 8.4e-3 and 8.9e-3 kohm/um (0.336 and 0.356
+ohm a square), and each via
+its per-cut resistance over the cuts of its array. Rails are cut into nodes
+every 0.54 um in the DC decks and every 5.4 um in the transient deck, where
+eight neighbouring rails of a net are also lumped into one. Every cell sits
+at its nearest rail node pair with its decap and quiet capacitance between
+VDD and VSS and its average current at TT from the sign-off power. Each
+register's and clock cell's edge charge is a triangular current pulse at its
+clock arrival, as wide as its clock slew, and each SRAM's access charge (its
+power in the requirements over the clock frequency at 0.7 V, 3.8 pC for a
+256x128 macro and 1.4 pC for the others) a pulse of 100 ps at its clock
+arrival. The SRAM figures are estimates, since the macro models carry no
+current. The supply is ideal at sign-off's source points of each level.
+
+The decks are checked before the result is trusted. Each level's totals of
+registers, decap cells, decap capacitance and average current must equal
+those of its DEF and its sign-off power within 0.1%, every crossing of a
+rail and a strap of one net must hold a via, and each level at DC must give
+its sign-off static drop within 15% on both nets. The tolerance was set
+after the first correlation on release 2.1 (VDD -3.6%, VSS +13.3% in the
+core), so it rests on that run and not on an analysis of the lumping. The transient deck is then one flat
+deck of the core with the eight tiles' grids and charge in place, so the
+tiles' and the top's drops add as they do on silicon, and droop plus bounce
+(the drop of VDD less VSS) is read at every node pair that holds a register,
+clock cell or SRAM, against 70 mV, 10% of the TT supply. A deck that fails
+its checks still runs, and the check then fails as not trusted. The
+analysis leaves out the chip's grid and package, and the data switching
+after the edge, which the average currents stand for.
+
+On the release 2.2 core (run release_2_2) the check gave the figures in this
+table, and failed.
+
+===========================  ==================  ==================  ======
+Figure                       Deck                Sign-off or limit   Result
+===========================  ==================  ==================  ======
+Tile DC, VDD and VSS         2.576 and 2.366 mV  2.390 and 2.170 mV  ok
+Core DC, VDD                 12.152 mV           12.600 mV           ok
+Core DC, VSS                 15.276 mV           12.300 mV           MISS
+Transient, top sinks         100.05 mV           70 mV               MISS
+Transient, SRAM pins         73.58 mV            70 mV               MISS
+Transient, tile sinks        44.53 mV            70 mV               ok
+===========================  ==================  ==================  ======
+
+The DC decks held 23,726 nodes (tile) and 275,770 nodes (core) and ran in
+seconds. The flat transient deck held 58,854 nodes and 121,494 elements,
+and ngspice took 919 s over 614 ps in 4 ps steps. The worst top sink is the
+clock buffer clkbuf_6_5__f_clk at (101.36, 114.48) at 228 ps, beside the
+somatic SRAMs and the hub's registers, and the worst SRAM pin is the route
+SRAM's at 352 ps. The core's VSS deck reads 24% above sign-off, and its
+cause was not found, so neither the transient figure nor the per-window
+need is replaced. The per-window need of section 17 stays the decap check,
+and the transient result is listed in signoff/pending as decap_transient.
+
+``make check-transient-bad`` runs the check on two faulty inputs and passes
+only if each fails on its row: a deck writer that leaves out every decap
+cell, and a copy of the tile's DEF without the via stacks under its middle
+VDD strap. It printed::
+
+    grid_transient_bad: stack_removed: 459 vias under the VDD strap at x 24.222 um removed
+    decap_dropped: MISS tile decap cells: deck 0.000 against 3858.000
+    stack_removed: MISS tile: 153 crossings of same-net wires without a via, first VDD M2-M5 at (24.222, 82.890)
+    grid_transient_bad: PASS: 2 faulty inputs refused

@@ -314,3 +314,53 @@ S5     medium    The kit's Liberty has no decap cell, so the     Decap capacitan
                                                                  make check-decap, and make check-decap-bad,
                                                                  which fails on its faulty inputs
 =====  ========  ==============================================  ==============================================
+
+7 ECO 2 in the Base Layers
+==========================
+
+The plan of release 2.2 (ECO 2 folded into the sources, the spare mix
+corrected after the metal-only miss, and the decap need decided by a
+transient analysis of the supply grid) was reviewed against the
+requirements, the plan, specification sections 7 and 11, interface section
+4.6, the metal-only run record, the release 2.1 record, the open items, the
+bench part of the ECO 2 patch, the Makefile and the CI script. The findings
+and the test or run that covers each are listed in this table.
+
+=====  ========  ==============================================  ==============================================
+ID     Severity  Failing case                                    Fix, and the test or run that covers it
+=====  ========  ==============================================  ==============================================
+B1     high      The tile and the top analysed apart, each       One flat deck of the core with the eight
+                 against 70 mV, never see that their drops add:  tiles' grids and charge in place, fed at the
+                 the tiles' 41 pC at the clk edge flows through  core's supply pins and read at every
+                 the top's straps                                register, clock cell and SRAM against 70 mV.
+                                                                 Run: make check-transient in make signoff,
+                                                                 its deck size and run time in the release
+                                                                 record (release_2_2)
+B2     high      The SRAMs' access charge, about three times     Each SRAM is a current pulse at its clock
+                 the top's register charge, is neither modelled  arrival with the charge of its power in the
+                 nor listed as left out                          requirements (68.1 pC in all), marked as an
+                                                                 estimate, and the drop is read at the SRAMs
+                                                                 too. Run: make check-transient (release_2_2)
+B3     high      The analysis's bad inputs need not fail, and    Each level's deck must equal the DEF's
+                 its grid model is never checked against a       registers and decap and the sign-off current,
+                 known figure                                    and give sign-off's static drop at DC within
+                                                                 15%, or the result fails as not trusted. Test:
+                                                                 make check-transient-bad (a deck without its
+                                                                 decap, a tile without the via stacks under one
+                                                                 strap), and the DC correlation in make
+                                                                 signoff
+B4     medium    Spare reach judged against the whole period     The reach is judged against the 200 ps of
+                 passes a mix that would miss again              room that run nc_core_eco2_1 measured, with
+                                                                 sign-off's derate and uncertainty, and ECO 2
+                                                                 in metal is made on a trial layout of release
+                                                                 2.1's RTL with the new mix. Runs: the spare
+                                                                 report's reach (make check-spares) and
+                                                                 spare_trial_1 to 3, which still miss
+B5     medium    A second sample of the request level for a far  The request level has one synchronizer: the
+                 owner passes the bench, equivalence and the     sign-off crossings entry names u_req_sync as
+                 crossings check, yet lets owners end their      its only synchronizer, and the layout keeps
+                 hold a cycle apart under both resets            the handshake synchronizers from repair. The
+                                                                 fold takes no copy of the level. Runs: the
+                                                                 crossings check, and the reset window run
+                                                                 with both resets (make check-reset-window)
+=====  ========  ==============================================  ==============================================

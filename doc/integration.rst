@@ -20,17 +20,18 @@ monitor in a keep-out that every core leaves free.
 
 The ports, the flit format, the register map and the function are given in
 the interface document (Acrylic-NC Core Interface), which this document does
-not repeat. This document describes release 2.1. Its function is that of
-release 1.1, and its outline, pins, pin order, keep-out and strap plan are
-those of releases 1.0 to 1.2, so an abstract of release 1.2 keeps its pins
-and cuts. The layout of release 2.1 is release 2.0's laid out again with
+not repeat. This document describes release 2.2. Its function is that of
+release 1.1 with ECO 2, which holds a taken memory write through rst_n
+(interface section 4.6), and its outline, pins, pin order, keep-out and
+strap plan are those of releases 1.0 to 2.1, so its abstract equals release
+2.1's. The layout of release 2.2 is laid out again from the folded RTL with
 spare cells and decap cells (section 13). Each link side is held to its own share of the
 register-to-register path, with the link registers placed by their pins
 (Acrylic-NC Core Specification, sections 6.2 and 7.6), so that two cores of
 this layout meet each other for any neighbour clk offset from -100 to
 +100 ps (section 4.2). A trial of the chip's array with a built clock tree
 is given in section 11. The figures below come from release run
-release_2_1 and the project's own checks in its build (Acrylic-NC Project
+release_2_2 and the project's own checks in its build (Acrylic-NC Project
 Checks, section 12), unless a table names another run. The pin order and the
 figures of section 2 are the same for every release.
 
@@ -191,11 +192,11 @@ VDD straps, M9                   55, x = 3.200 + 5.400 k um, 1.600 um wide   bui
 VSS straps, M9                   54, x = 6.000 + 5.400 k um, 1.600 um wide   build of commit eb51329
 VDD straps, M8                   55, y = 3.200 + 5.400 k um, 1.600 um wide   build of commit eb51329
 VSS straps, M8                   54, y = 6.000 + 5.400 k um, 1.600 um wide   build of commit eb51329
-Static drop of the core, VDD     1.80%, limit 2.0%                           release_2_1
-Static drop of the core, VSS     1.76%, limit 2.0%                           release_2_1
-Static drop of a tile, VDD       0.34%, limit 1.0%                           release_2_1
-Static drop of a tile, VSS       0.31%, limit 1.0%                           release_2_1
-Power, TT, workload run          334.5 mW, estimate                          release_2_1
+Static drop of the core, VDD     1.80%, limit 2.0%                           release_2_2
+Static drop of the core, VSS     1.76%, limit 2.0%                           release_2_2
+Static drop of a tile, VDD       0.34%, limit 1.0%                           release_2_2
+Static drop of a tile, VSS       0.31%, limit 1.0%                           release_2_2
+Power, TT, workload run          333.7 mW, estimate                          release_2_2
 ===============================  ==========================================  =======================
 
 The offsets are those of the strap centres, for k from 0. One VSS position
@@ -226,16 +227,16 @@ clock tree path of nc_core_CORNER.lib for a rising edge with a 20 ps
 transition at the pin. The flat figures time the core with its tiles and the
 5% derates of the constraints, and take the late arrival at every register.
 The port budgets are counted from the mean register arrival, which is given
-as the flat mean over the 40,404 registers of the tiles and the top.
+as the flat mean over the 40,405 registers of the tiles and the top.
 
 ==============================  ========  ========  ========  ====================================
 Figure                          SS        TT        FF        Run
 ==============================  ========  ========  ========  ====================================
-Insertion in the views, min     319.7 ps  239.5 ps  190.9 ps  release_2_1, views
-Insertion in the views, max     397.5 ps  298.9 ps  243.5 ps  release_2_1, views
-Mean register arrival, flat     394.9 ps  296.0 ps  239.9 ps  release_2_1, check-clock
-Flat insertion, limit 650 ps    407.7 ps  307.4 ps  251.1 ps  release_2_1, check-clock
-Flat skew, limit 120 ps         39.5 ps   30.8 ps   31.2 ps   release_2_1, check-clock
+Insertion in the views, min     324.3 ps  243.2 ps  195.2 ps  release_2_2, views
+Insertion in the views, max     399.6 ps  302.4 ps  248.6 ps  release_2_2, views
+Mean register arrival, flat     399.3 ps  299.7 ps  243.4 ps  release_2_2, check-clock
+Flat insertion, limit 650 ps    411.9 ps  313.3 ps  256.9 ps  release_2_2, check-clock
+Flat skew, limit 120 ps         34.7 ps   31.0 ps   32.0 ps   release_2_2, check-clock
 ==============================  ========  ========  ========  ====================================
 
 The clk pin presents 5.7 fF in the SS view.
@@ -255,8 +256,8 @@ its four sides.
 ==============  =============  ==============  ==============  ==============  ======================
 Side            Longest, SS    Share           Shortest, FF    Share           Run
 ==============  =============  ==============  ==============  ==============  ======================
-Output          149.0 ps       172 ps          52.9 ps         28 ps           release_2_1, links
-Input           362.1 ps       369 ps          98.8 ps         81 ps           release_2_1, links
+Output          155.5 ps       172 ps          52.7 ps         28 ps           release_2_2, links
+Input           364.7 ps       369 ps          99.5 ps         81 ps           release_2_2, links
 ==============  =============  ==============  ==============  ==============  ======================
 
 The longest output is mesh_e_out_flit[32], the shortest output
@@ -284,6 +285,8 @@ Same, held by the layout of release 2.0     east-west -146.2 to +153.4 ps,    re
                                             north-south -152.6 to +142.9 ps
 Same, held by the layout of release 2.1     east-west -142.2 to +147.0 ps,    release_2_1, array trial
                                             north-south -151.8 to +143.1 ps
+Same, held by the layout of release 2.2     east-west -148.8 to +147.6 ps,    release_2_2, array trial
+                                            north-south -145.8 to +148.8 ps
 Insertion at the clk pins                   no bound of its own; 0.1 ps of    constraints' derates
                                             the window per ps of unshared
                                             insertion at SS
@@ -311,11 +314,11 @@ of cfg_clk are given in this table, taken as for clk.
 ==============================  ========  ========  ========  ====================================
 Figure                          SS        TT        FF        Run
 ==============================  ========  ========  ========  ====================================
-Insertion in the views, min     86.6 ps   65.1 ps   52.5 ps   release_2_1, views
-Insertion in the views, max     120.7 ps  93.5 ps   78.1 ps   release_2_1, views
-Mean register arrival, flat     136.8 ps  101.3 ps  81.1 ps   release_2_1, check-clock
-Flat insertion                  143.2 ps  107.5 ps  87.5 ps   release_2_1, check-clock
-Flat skew                       10.7 ps   11.1 ps   11.6 ps   release_2_1, check-clock
+Insertion in the views, min     61.2 ps   46.2 ps   37.2 ps   release_2_2, views
+Insertion in the views, max     81.8 ps   63.3 ps   52.7 ps   release_2_2, views
+Mean register arrival, flat     100.9 ps  73.4 ps   58.0 ps   release_2_2, check-clock
+Flat insertion                  105.8 ps  78.0 ps   62.5 ps   release_2_2, check-clock
+Flat skew                       10.9 ps   10.4 ps   10.3 ps   release_2_2, check-clock
 ==============================  ========  ========  ========  ====================================
 
 The cfg_clk pin presents 9.3 fF in the SS view, and the flat figures cover its
@@ -411,17 +414,21 @@ in the views are given in this table, as the boundary comparison times them
 ===================================  ========  ========  ========  =======================================
 Arc, relative to cfg_clk at its pin  SS        TT        FF        Run
 ===================================  ========  ========  ========  =======================================
-Input setup, reg_req                 418.4 ps  276.9 ps  194.5 ps  release_2_1, check-boundary
-Input hold, reg_wdata                -173.4 ps -84.9 ps  -26.7 ps  release_2_1, check-boundary
-Clock to output, late, reg_rdata     287.6 ps  204.5 ps  170.0 ps  release_2_1, check-boundary
-Clock to output, early, reg_rdata    248.6 ps  191.4 ps  136.8 ps  release_2_1, check-boundary
+Input setup, reg_req                 381.5 ps  249.9 ps  179.6 ps  release_2_2, check-boundary
+Input hold, largest (reg_wdata[14])  40.7 ps   35.6 ps   30.5 ps   release_2_2, check-boundary
+Input hold, smallest (reg_addr[3])   -56.2 ps  -33.0 ps  -17.0 ps  release_2_2, check-boundary
+Clock to output, late, reg_rdata     377.6 ps  258.1 ps  189.6 ps  release_2_2, check-boundary
+Clock to output, early, reg_rdata    229.7 ps  161.6 ps  122.6 ps  release_2_2, check-boundary
 ===================================  ========  ========  ========  =======================================
 
 The core uses less than its own 2.5 ns on both sides at every corner, so the
-chip's bus may use its whole budget. The input hold arcs are negative at
-every corner, at most -26.7 ps at FF on reg_wdata[28], so the bus need not
-hold its inputs after cfg_clk at the core's pin. The minimum input delay of
-0 at the mean cfg_clk register arrival (section 4.3) is the bus's bound.
+chip's bus may use its whole budget. The largest input hold arc is
+positive at every corner, 40.7 ps at SS on reg_wdata[14], so the bus must
+hold its inputs that long after cfg_clk at the core's pin. The minimum input
+delay of 0 at the mean cfg_clk register arrival (100.9 ps at SS, section
+4.3) covers it. The notes of release 2.1 gave the smallest arc in this row
+and said wrongly that no hold was needed. Its largest arc was +67.5 ps at
+SS.
 
 7 Scan
 ======
@@ -438,14 +445,14 @@ The chains are given in this table.
 ======================  =========================================  =======================================
 Chains                  Figure                                     Run
 ======================  =========================================  =======================================
-0 to 14                 2,591 or 2,592 flip-flops (six of 2,592)   release_2_1, check-scan
+0 to 14                 2,591 or 2,592 flip-flops (six of 2,592)   release_2_2, check-scan
                         and the end latch
-15                      1,603 flip-flops, the lockup latch and     release_2_1, check-scan
+15                      1,603 flip-flops, the lockup latch and     release_2_2, check-scan
                         the end latch
-All                     40,474 flip-flops, 10 chains inverting,    release_2_1, check-scan
+All                     40,475 flip-flops, 10 chains inverting,    release_2_2, check-scan
                         the 528 spare flip-flops among them
-Tile, each of two       1,512 flip-flops, not inverting            release_2_1, check-scan
-scan_en, setup at SS    1,197 ps before a clk edge at the pin      release_2_1, check-boundary
+Tile, each of two       1,512 flip-flops, not inverting            release_2_2, check-scan
+scan_en, setup at SS    1,369 ps before a clk edge at the pin      release_2_2, check-boundary
 ======================  =========================================  =======================================
 
 Chains 0, 1, 3, 5, 6, 8, 10, 11, 13 and 15 are inverting, so each of them
@@ -471,9 +478,9 @@ characterized but not signed off, and it is the corner of the power figure.
 ======  =====================  ==============  ==========================  =======================================
 Corner  Cells                  Signed off      View against netlist        Run
 ======  =====================  ==============  ==========================  =======================================
-SS      slow, 0.63 V, 100 C    setup and hold  0.8 ps worst, limit 10 ps   release_2_1, check-boundary
-TT      typical, 0.70 V, 25 C  no              0.6 ps worst, limit 10 ps   release_2_1, check-boundary
-FF      fast, 0.77 V, 0 C      hold            1.6 ps worst, limit 10 ps   release_2_1, check-boundary
+SS      slow, 0.63 V, 100 C    setup and hold  0.7 ps worst, limit 10 ps   release_2_2, check-boundary
+TT      typical, 0.70 V, 25 C  no              0.9 ps worst, limit 10 ps   release_2_2, check-boundary
+FF      fast, 0.77 V, 0 C      hold            1.3 ps worst, limit 10 ps   release_2_2, check-boundary
 ======  =====================  ==============  ==========================  =======================================
 
 The comparison times 1,692 port arcs of the core flat with its routed tiles
@@ -717,12 +724,12 @@ in this table.
 ====================================  ====================  =========================================  ======================
 Pair                                  Window                Limited by                                 Run
 ====================================  ====================  =========================================  ======================
-East core less west core, abutted     -142.2 to +147.0 ps   setup at SS into the east core             array_trial_5
-                                                            (mesh_w_in_flit[32]), hold at FF into
-                                                            the east core (mesh_w_in_flit[2])
-North core less south core, across    -151.8 to +143.1 ps   setup at SS into the north core            array_trial_5
-a 5.4 um channel                                            (mesh_s_in_flit[31]), hold at FF into
-                                                            the north core (mesh_s_out_credit)
+East core less west core, abutted     -148.8 to +147.6 ps   setup at SS into the east core             release_2_2
+                                                            (mesh_w_in_flit[33]), setup at SS into
+                                                            the west core (mesh_e_in_flit[5])
+North core less south core, across    -145.8 to +148.8 ps   setup at SS into the north core            release_2_2
+a 5.4 um channel                                            (mesh_s_in_flit[32]), hold at FF into
+                                                            the north core (mesh_s_in_valid)
 ====================================  ====================  =========================================  ======================
 
 These windows replace those of release 1.2 (-40.7 to +9.8 ps east-west and
@@ -908,9 +915,13 @@ Decap below its need                The decap of 28 of the tile's 32 windows and
 
 The core and each tile carry clusters of spare cells, so that a fault found
 after tape-out can be mended by a change of metal and vias alone (Acrylic-NC
-Core Specification, section 11.1). A cluster holds two NAND2, two NOR2, two
-inverters, a BUFx2, an AOI21, an OAI21, an XOR2, an AO22 and two SDFHx1 scan
-flip-flops, all RVT, with a TIELO and a TIEHI. The top has 120 clusters on a
+Core Specification, section 11.1). A tile cluster holds two NAND2, two NOR2,
+two inverters, a BUFx2, an AOI21, an OAI21, an XOR2, an AO22 and two SDFHx1
+scan flip-flops, all RVT, with a TIELO and a TIEHI. A top cluster holds the
+NAND2, NOR2 and AO22 at x2, INVx3 inverters, and two BUFx2 and a BUFx4,
+17 cells. A change in metal that must cross the top in one cycle misses
+setup even with this mix (runs spare_trial_1 to 3), so it needs a registered
+copy near its far loads. The top has 120 clusters on a
 22 um grid and each tile 18 on a 12 um grid, and no logic cell is more than
 44 um (top) or 24 um (tile) from a spare of each kind.
 

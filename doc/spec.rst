@@ -766,10 +766,19 @@ spread evenly would still need about 1.3 pF in every window. In the top, 42
 of 461 windows are short, by up to 0.24 pF. Both stand as open items in
 signoff/pending.
 
-Only the static drop is analysed. The dynamic drop, the grid's transient
-under these charges, is not, and the need above stands in for it. It treats
-each window as alone, although the rails join its decap to that of its
-neighbours. The sign-off command counts neither decap nor fill cells in
+The need above treats each window as alone, although the rails join its
+decap to that of its neighbours. Whether the grid and the neighbours carry
+the edge charge is decided by a transient analysis of the supply grid over
+the clk edge at TT (Acrylic-NC Project Checks, section 19). One flat deck of
+the core holds the eight tiles' grids and charge in place, because the drops
+of the levels add, and droop plus bounce at every register, clock cell and
+SRAM must stay within dV = 70 mV. Before it is trusted, each level's deck
+must reproduce its sign-off static drop at DC within 15%, and its totals of
+registers, decap and current must equal the DEF and the sign-off power.
+Where the analysis meets its limit it replaces the per-window need. On
+release 2.2 the core's VSS deck read 24% above sign-off at DC and the flat
+deck read 100.05 mV at the top's clock buffers, so the per-window need stays
+the check and both figures stand as open items. The sign-off command counts neither decap nor fill cells in
 power or drop, since the kit's Liberty files have neither (review finding
 S5). The decap's own leakage, scaled through the sign-off drop of each
 level, adds less than 1 uV of static drop.

@@ -42,3 +42,5 @@ release_2_1,core,signoff,3.3,0.0,8.5,0,0,13762.8,2026-12-23,5498122
 spare_trial_1,core,eco,-301.9,-7515.1,5.2,0,0,,2026-12-23,e920979-dirty
 spare_trial_2,core,eco,-210.7,-5571.0,2.0,0,0,,2026-12-23,e920979-dirty
 spare_trial_3,core,eco,-286.1,-6270.9,2.0,0,0,,2026-12-23,e920979-dirty
+release_2_2,tile,signoff,15.9,0.0,11.1,0,0,2437.8,2026-12-23,e190c7e
+release_2_2,core,signoff,9.4,0.0,8.9,0,0,13792.2,2026-12-23,e190c7e
