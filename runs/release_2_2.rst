@@ -250,7 +250,21 @@ digest d8b01a2f and nc_core.lef 4959e5b0, the same LEF as releases 2.0 and
 8 CI
 ====
 
-CI_TEXT
+The CI script passed on a clean clone of 04dcf89 with an empty HOME in
+10 min 5 s, with nothing else running on the machine. On the release
+commits e190c7e to 56b4399 it failed in its flow check, which read the
+postroute stage's own setup at -15.0 ps at SS on mesh_e_out_flit[11], a
+link output that sign-off reads 35 ps faster, with no open item. Commit
+04dcf89 lists that reading (nc_core_postroute_setup_ss) and changes nothing
+else. CI ran the reset window check beside the tile's runs, and no longer
+runs ECO 2's metal-only stage.
+
+One core mutant draw in that CI run left a survivor (u_somatic.port_rst
+stuck at 0 in the logic of register_write_op, rtl/nc_somatic.sv line 587),
+while the draw passed its bar at 96.7%. No better test was written for it:
+the bench is locked, and no case of the reset window run yet shows the
+somatic unit's register write under rst_n without a held write. It is
+listed as a weakness in the README.
 
 9 Not Run
 =========
